@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, check and sign-off targets of Fulmar-DPD
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+BUILD        := build
+SIGNOFF_JOBS ?= 8
+
+export TMPDIR ?= /tmp
+
+.PHONY: all test ci lock bench bench-lane bench-top mutants mutants-lane mutants-top \
+        early early-lane early-top signoff clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Block fragments
+# ----------------------------------------------------------------------------
+
+-include model/model.mk
+-include tb/tb.mk
+-include flow/dpd_lane/block.mk
+-include flow/fulmar_dpd/block.mk
+-include scripts/scripts.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off groups used while working and in CI
+# ----------------------------------------------------------------------------
+
+lock:
+	signoff lock
+
+bench-lane:
+	signoff run signoff/dpd_lane.toml --only lock,design,bench --out $(BUILD)/check/lane-bench -j $(SIGNOFF_JOBS)
+
+bench-top:
+	signoff run signoff/fulmar_dpd.toml --only lock,design,bench --out $(BUILD)/check/top-bench -j $(SIGNOFF_JOBS)
+
+bench: bench-lane bench-top
+
+mutants-lane:
+	signoff run signoff/dpd_lane.toml --only mutants --out $(BUILD)/check/lane-mutants -j $(SIGNOFF_JOBS)
+
+mutants-top:
+	signoff run signoff/fulmar_dpd.toml --only mutants --out $(BUILD)/check/top-mutants -j $(SIGNOFF_JOBS)
+
+mutants: mutants-lane mutants-top
+
+# ----------------------------------------------------------------------------
+# Test command of the README (run by CI)
+# ----------------------------------------------------------------------------
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/check $(BUILD)/signoff

@@ -1,0 +1,185 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    Faults found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=========================
+Fulmar-DPD design review
+=========================
+
+The plan of Fulmar-DPD was reviewed against the Fulmar-DPD requirements before
+design work, by reviewers who had no part in it. Each fault was shown with a
+failing case worked step by step. The plan was then fixed, and a second review
+of the fixed plan found three more faults (DR12 to DR14). No limit of the
+requirements was eased. A finding stays open until the test or run that covers
+it exists and passes.
+
+---------------------------------------------------------------------------
+1 Findings
+---------------------------------------------------------------------------
+
+The findings are listed below with their severity, the fix now in the
+specification, and the testbench run, model or script that covers each.
+Testbench runs are named as ``bench +test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Channel 2 is adapted and the host writes accumulator (table 5, entry 17).
+       The pending table has no table field, so the value is committed to
+       lane 2 and lane 5 never gets it. A clear of table 5 corrupts lane 2, and
+       a commit to a lane whose root gate is off is lost.
+     - High
+     - Host writes and clears of other tables, and the refresh, are direct
+       commits that carry their lane. The spine holds a lane's clock enable
+       high while a commit to it is in flight.
+     - ``fulmar_dpd_tb +test=dr1``, commit protocol model
+   * - DR2
+     - Tables 2 and 3 share every word. A clear write of (3, 17) at edge E+1 is
+       followed by an update of (2, 17) that reads the word at E+1 and takes the
+       last-write value, so acc(2, 17) becomes 0 + delta.
+     - High
+     - The last-write register holds word, half and value, and forwards only on
+       a match of word and half.
+     - Engine pipeline model, ``fulmar_dpd_tb +test=dr2``
+   * - DR3
+     - Observed samples are 444.4 ps apart at rate A, and a FIFO word starts on
+       phase 2 as often as on phase 0. For a loop of N cycles plus 444 ps no
+       whole-cycle delay pairs an observation with its code, and every update
+       goes to the wrong entry.
+     - High
+     - The delay is counted in observed samples (0 to 1023), with a held sample
+       and a 2:1 pairing select for odd delays.
+     - ``fulmar_dpd_tb +test=dr3`` with even and odd loop delays
+   * - DR4
+     - With a delay of 300 cycles the line still holds channel 2's references
+       for 300 cycles after the select moves to channel 5, and the FIFO holds
+       up to 128 cycles of earlier observations. Some 600 to 860 updates from
+       channel 2 would be added to table 5.
+     - High
+     - Each half word of the delay line carries a valid bit and an epoch. The
+       epoch advances on a change of channel, rate or delay and on a FIFO
+       flush, and pairs of an old epoch are discarded and counted.
+     - ``fulmar_dpd_tb +test=channel``
+   * - DR5
+     - With ``ENTRIES`` = 96, a sample of +16384 (current bin 24) indexes
+       entries 96 to 99, which do not exist, and the top quarter of the code
+       range has no entry.
+     - High
+     - ``ENTRIES`` is 32 x 2 to the number of previous-bin bits, so 128 or 64.
+       128 stays unless the first synthesis calls for 64.
+     - ``dpd_lane_tb +test=indices`` at the chosen ``ENTRIES``
+   * - DR6
+     - An AXI master on its own clk_a / 2 comes up in the opposite phase half
+       the time, which leaves 24 ps for the inputs and 62 ps for the outputs at
+       rate A. During a rate switch ctl_clk stops while the master runs, and a
+       word the master believes accepted is never taken.
+     - High
+     - The block drives ``ctl_clk_out`` on the west edge as a forwarded clock,
+       and the AXI ports are timed against it.
+     - Sign-off timing of ``s_axi_*`` against ctl_clk_out in rate_a and
+       rate_b, ``fulmar_dpd_tb +test=switch`` with a register access in flight
+   * - DR7
+     - With 32 words in the FIFO (write pointer 100, read pointer 68),
+       obs_rst_n alone sets the write pointer to 0. The read side then sees a
+       level of 60 and reads 60 stale words, and the write side overflows after
+       four more writes. core_rst_n alone is the mirror case.
+     - High
+     - Each FIFO reset is synchronized into both clocks and clears both
+       pointers and both synchronizer copies. Reads stay blocked until both
+       sides are out of reset. Every reset lasts at least 8.0 ns, three
+       obs_clk periods at rate B.
+     - ``fulmar_dpd_tb +test=resets`` (each reset alone at 8.0 ns, FIFO full
+       and mid-read, access in the first cycle after), ``+test=fifo``
+   * - DR8
+     - A commit in the group register or the lane write register when core
+       reset arrives is lost and never resent, so a rarely hit bin keeps a
+       stale value. ctl_rst_n alone returns the channel to 0 without a drain,
+       so table 5's pending values go to lane 0.
+     - High
+     - When core reset ends the engine refreshes all 1,024 lane entries from
+       the accumulators. The engine's channel changes only after a drain, and
+       ctl reset leaves it alone.
+     - ``fulmar_dpd_tb +test=resets`` (core and ctl reset alone in mid-traffic,
+       every lane table checked), commit protocol model
+   * - DR9
+     - During a rate switch core_clk stops for about three clk_b cycles while
+       obs_clk writes about two more words, and every observation then pairs
+       with the wrong code. A loop of 180 ns is 202 cycles at rate A but 135 at
+       rate B, so a kept delay is wrong.
+     - High
+     - A rate change flushes the FIFO and advances the epoch, updates stop
+       until the line refills, and each rate has its own delay register.
+     - ``fulmar_dpd_tb +test=switch``, which compares every table and register
+       with its value before the switch
+   * - DR10
+     - From SS Liberty an AND2x4 then OR2x4 mux leaves a low phase of
+       444.4 - (1.4 + 13.6) = 429.4 ps in every rate-A cycle, and an AO22 scan
+       mux takes up to 5 ps more. A zero-delay netlist run cannot see this.
+     - High
+     - One clock select stage for clk_a, clk_b and scan_clk, built of NAND-NAND
+       inverting pairs in LVT or SLVT, with 3 ps of distortion allowed from the
+       pins to its output.
+     - Switch simulation on the SDF-annotated netlists at SS and FF, and its
+       run on a deliberately unbalanced mux netlist, which must fail
+   * - DR11
+     - Recomputed from SS Liberty with RVT clock cells, the path to the
+       farthest lane register is about 595 ps, and 625 ps with the 5% late
+       derate, over the 600 ps limit. ctl_clk to a register interface at the
+       west end reaches 695 ps against 700 ps.
+     - Medium
+     - LVT or SLVT on every clock-path cell, the scan select merged into the
+       clock select stage, and the register interface near the clock root. The
+       budget, re-derived from SS Liberty with the derate, is 441 ps.
+     - Insertion and skew scripts on the first clock-tree run of each level,
+       and on flat timing at SS and FF in both rate modes
+   * - DR12
+     - A rate switch, or a flush by the level watch, restarts the FIFO at a
+       level that can differ by a word. The loop delay through the FIFO moves,
+       and every update pairs an observed sample with the wrong reference while
+       the delay register still holds the old value.
+     - High
+     - Every rate change flushes the FIFO. After a flush, a rate change or a
+       reset of the FIFO, updates are blocked until the DELAY register of the
+       current rate is written again.
+     - ``fulmar_dpd_tb +test=fifo``, ``+test=switch``
+   * - DR13
+     - The host clears the selected table while an older value of entry e is
+       still flagged in the pending table. The clear reaches the lane as a
+       direct commit, and the picker then sends the older value, so the lane
+       ends with a value that the accumulator no longer holds.
+     - High
+     - Clears and host writes of the selected table go through the bank slots
+       and the pending table, so they replace any older pending value.
+     - Commit protocol model with the direct clear as a fault, ``fulmar_dpd_tb
+       +test=host``
+   * - DR14
+     - After core reset the epoch returns to 0, and the delay line, which has
+       no reset, still holds words written before the reset with a valid bit
+       and epoch 0. They pass both checks and are paired with new observations.
+     - High
+     - A fill counter outside the SRAM, cleared by core reset, marks how far
+       back the line has been written since, and older words are stale. The
+       counter is also cleared at every epoch advance.
+     - ``fulmar_dpd_tb +test=resets`` (core reset alone in mid-traffic with
+       adaptation on)
+
+---------------------------------------------------------------------------
+2 Checked and found sound
+---------------------------------------------------------------------------
+
+These parts of the plan were worked through and found sound: lane indexing
+with phase 0 taking phase 3 of the previous cycle, table writes between the two
+read-mux levels, back-to-back updates of one accumulator, alternate-cycle use
+of the delay line at odd and even cycle delays, bank throughput (about 2.0
+retired per cycle at queue depth 4 on random codes), the FIFO rates, the
+outline (41 x 143 um lanes in a 433 x 180 um die), macro fit in legal
+orientations, pins per edge, east-west demand in the strip (about 480 nets
+against about 1,276 tracks on M4 and M6), the engine add, the 5-cycle lane
+latency and the split of the IR-drop limit.

@@ -1,0 +1,652 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst    Fulmar-DPD design specification
+.. ----------------------------------------------------------------------------
+
+=========================
+Fulmar-DPD specification
+=========================
+
+Fulmar-DPD is the dynamic DAC linearizer of an eight-transmitter RF-sampling
+transceiver, built in ASAP7 for 1.125 GHz (rate A) and 750 MHz (rate B). Every
+channel has its own lane partition, which corrects four samples per cycle with
+a table indexed by the current and the previous sample. A top spine observes
+one channel at a time through the observation receiver, aligns the observed
+samples with the codes that were sent, and adapts that channel's table through
+an update engine of 24-bit accumulators. This document refines the Fulmar-DPD
+architecture into the design that is built. What is seen at the ports and
+registers, and the outcome of every conflict, is given in the Fulmar-DPD
+interface, and its rules are not repeated here.
+
+---------------------------------------------------------------------------
+1 Overview
+---------------------------------------------------------------------------
+
+1.1 Levels and modes
+====================
+
+The design has two levels. The lane is hardened once and placed eight times.
+The names below are fixed, because the sign-off limits use them.
+
+==================  ===================================================================
+Item                Name
+==================  ===================================================================
+Top level           ``fulmar_dpd``
+Lane partition      ``dpd_lane``, instances ``u_lane_0`` to ``u_lane_7``
+Modes               ``rate_a`` (main), ``rate_b``, ``shift``
+Top SDC clocks      clk_a, clk_b, core_clk, ctl_clk, ctl_clk_out, obs_clk, scan_clk
+Lane SDC clocks     core_clk on port clk (rate_a, rate_b), scan_clk on port clk (shift)
+Sizing parameter    ``ENTRIES``, entries per table, 128 (section 10)
+==================  ===================================================================
+
+1.2 Data flow
+=============
+
+Samples enter each lane on the north edge from the upconverter and leave it on
+the south edge to the DAC tile, without a spine register on either side. Each
+lane also sends phases 0 and 2 of every cycle, with their table indices, north
+to the spine. The spine selects the adapted channel's phases, stores them in a
+delay line, and pairs each observed sample read from the observation FIFO with
+the code that produced it. The error of each pair becomes an update of one
+accumulator, and the rounded accumulator returns to the lane on the commit
+bus. The units of the spine are listed below in the order of this flow.
+
+=====================  ===========================================================  ==================
+Unit                   Contents                                                     Clock
+=====================  ===========================================================  ==================
+Clock generation       Clock select stage, ctl_clk divider, reset synchronizers     clk_a, clk_b
+Observation capture    Capture registers, FIFO write side, fakeregfile_64x64        obs_clk, core_clk
+Observation select     8:1 select of obs_code and obs_index, in two stages          core_clk
+Delay alignment        fakeram_256x128 delay line, epoch, fill counter, realign     core_clk
+Gain and error         Two 12 x 16 multiplies, error, step shift                    core_clk
+Update engine          Four fakeregfile_128x64 banks, queues, pending table         core_clk
+Commit distribution    Group registers, lane clock enables                          core_clk
+Register interface     AXI4-Lite slave, registers, counters                         ctl_clk
+=====================  ===========================================================  ==================
+
+---------------------------------------------------------------------------
+2 Lane
+---------------------------------------------------------------------------
+
+2.1 Pipeline
+============
+
+The lane is four identical phase columns side by side, each running from the
+north pins to the south pins. A column holds its own copy of the table, 128
+entries of 10 bits in flip-flops, and its own index decode, so that no select
+net crosses to another column. Each column passes the top two bits of its
+sample to the next column for the previous bin. Phase 0 takes those of phase 3
+from a two-bit register, which holds them for one cycle. The stages are given
+below.
+
+=======  ================  ==============================================================
+Edge     Stage             Logic before the register
+=======  ================  ==============================================================
+n        Input register    None, in_data straight from the pins
+n+1      Partial select    Index from the input register, eight 16:1 selects of 10 bits
+n+2      Final select      8:1 select by the three top index bits
+n+3      Add               17-bit add of sample and sign-extended entry, saturation
+n+4      Output register   None, out_data straight to the pins
+=======  ================  ==============================================================
+
+The partial select register also carries the sample, its index and the group
+number, and the index and sample at this stage are the observed outputs
+(``obs_code`` and ``obs_index``). The five stages give the 5-cycle latency,
+which is the specification's limit.
+
+2.2 Table writes
+================
+
+The commit bus arrives at the lane write register, the first register behind
+the ``tbl_wr_*`` pins. At the next edge all four copies are written from that
+register through one 128-way decode per column. A write therefore reaches the
+copies one edge before the partial select can read them, and the copies never
+differ after that edge. The resulting timing, with the sample that first sees
+a new value, is given in Fulmar-DPD interface, section 3.3. Table flip-flops
+have no reset, because every reset must keep the tables.
+
+2.3 Root gate
+=============
+
+The lane clock enters through a clock gate wrapper (an ICG cell), which is the
+first cell after the ``clk`` pin. Its enable is ``clk_en`` and its test enable
+is ``scan_en``. The spine holds ``clk_en`` high while core reset is active and
+while a commit to the lane is in flight, so that a disabled lane still takes
+its reset and every table write.
+
+2.4 Size
+========
+
+The lane is planned at 24,000 cells. The table copies take 5,120 flip-flops
+(4 x 128 x 10), and the partial selects about 1,300 select inputs per column.
+These two groups set the lane area, and they scale with ``ENTRIES``.
+
+---------------------------------------------------------------------------
+3 Spine
+---------------------------------------------------------------------------
+
+3.1 Observation capture and FIFO
+================================
+
+The observation word is registered on obs_clk at the west pins and written
+into the 64 x 64 register file, 48 bits used. The pointers are Gray coded and
+cross to the other clock through two-flop synchronizers. The write side runs
+on obs_clk and the read side on core_clk, which reads one word every second
+cycle. The observation receiver is clocked from the same reference as the DAC,
+so obs_clk equals core_clk / 2 in frequency and the two rates match exactly.
+
+The read side restarts at a synchronized level of 8 words and then watches the
+level within 2 to 14 words. With equal rates, the level moves only with the
+synchronizer delay, about one word either way, so the window leaves a margin of
+five words on each side. A level outside the window means that the rates
+differ or that a clock stopped, and the FIFO is flushed. A flush moves the read
+pointer up one word per cycle until it meets the write pointer, so that the
+Gray code seen by the write side changes by one bit at a time. The 64-word
+depth is that of the smallest register file macro. Only about 16 words are
+used.
+
+Each FIFO reset (obs_rst_n and core_rst_n) is synchronized into both clocks,
+and each clears both pointers and both synchronizer copies. Reads stay blocked
+while either side is in reset.
+
+3.2 Observation select
+======================
+
+The selected channel's ``obs_code`` and ``obs_index`` pass through a 4:1
+select near each group of four lanes and then a 2:1 select in the column, one
+register stage each. These two stages are the register stages across the
+strip (section 8.1). After core reset or a change of channel the selected codes
+are marked invalid until the lane and both select stages hold samples of the
+present channel.
+
+3.3 Delay alignment
+===================
+
+The delay line is the single-port 256 x 128 SRAM. Each 64-bit half word holds
+one core cycle of references. A word holds two cycles, and it is written on odd
+cycles and read on even cycles, so that one port serves both. The fields of a
+half word are given below.
+
+=========  ==============================
+Bits       Field
+=========  ==============================
+[15:0]     Code, slot 0 (phase 0)
+[22:16]    Index, slot 0
+[38:23]    Code, slot 1 (phase 2)
+[45:39]    Index, slot 1
+[46]       Valid
+[50:47]    Epoch
+[63:51]    Written as zero, not read
+=========  ==============================
+
+The delay D of the current rate (``DELAY_A`` or ``DELAY_B``) is counted in
+observed samples, which are half a core cycle apart. Bits D[9:2] select the
+word, D[1] adds one cycle by taking the half word of the previous cycle, and
+D[0] pairs each observed sample with the code one sample earlier by holding the
+previous half. The line holds 512 cycles, so D covers 0 to 1023 samples. One
+delay register per rate is kept, because the loop delay in cycles differs
+between the rates.
+
+The SRAM has no reset, so a reference is trusted only if it is younger than a
+fill counter outside the SRAM. Core reset and every epoch advance clear the
+counter. The 4-bit epoch is written with every half word and compared when it
+is read, and it advances on a change of channel, of rate or of delay, and on a
+FIFO flush. A reference older than the counter, without its valid bit, or of
+another epoch is stale, and its pair is discarded.
+
+3.4 Realign block
+=================
+
+A FIFO flush, a rate change, core reset and observation reset each move the
+observed stream against the references by a whole number of samples, because
+the FIFO restarts at a level that can differ by a word. The delay that matched
+before is then wrong. Updates are therefore blocked from any of these events
+until software has written the DELAY register of the current rate, normally
+after a new delay search with ``ERR_SUM`` and ``PAIR_COUNT``.
+
+3.5 Gain and error
+==================
+
+Each of the two observed samples of a cycle has its own multiply, 12-bit signed
+by 16-bit unsigned, in two register stages. The first stage forms the partial
+products of the two gain bytes, and the second adds them, scales by 2\ :sup:`-10`
+and saturates to 16 bits. The reference pipeline is matched to the multiply.
+The error against the reference code and the step shift follow in one more
+stage, and the pair is then offered to the engine or discarded.
+
+3.6 Update engine
+=================
+
+The engine keeps a 24-bit accumulator for every entry of all eight tables in
+four 128 x 64 banks. Two accumulators share a word, and the bank bit mask
+writes one half without touching the other. Because only the selected table is
+adapted, the two halves of a word are never written by the same update.
+
+Each bank has a conflict queue of depth 4 and retires one read-modify-write per
+cycle. The two updates of a cycle go to different banks three times in four on
+random codes. At depth 4 the banks retire about 2.0 updates per cycle on random
+codes, against the specification's limit of 1.8. The read starts at edge E,
+the data arrives 218 ps after E, and the forwarding mux and the 24-bit
+saturating add complete before the write at edge E+1. A last-write register
+holds the word, the half and the value written at the previous edge. It feeds
+the add only when word and half both match, because a read at the edge of a
+write returns the old word and the other half belongs to another table.
+
+Every result of the selected table writes the pending table, 128 entries of
+the rounded accumulator (bits 23:14, rounded and saturated) with a flag each. A
+round-robin picker sends one flagged entry per cycle to the selected lane. Host
+writes and clears of the selected table go through the bank slots, so they
+pass through the pending table and replace any older pending value. Host
+writes and clears of other tables and the refresh after core reset are direct
+commits, which carry their own lane and take the commit bus ahead of the
+picker.
+
+A drain empties the queues and the pipeline, then the pending flags, before the
+engine's channel changes. It runs on a change of channel and on a change of
+rate. When core reset ends, the engine reads all 1,024 accumulators in turn and
+sends each as a direct commit, which restores any commit lost in flight when
+the reset arrived.
+
+3.7 Commit distribution
+=======================
+
+The commit bus ({valid, lane, entry, value}, 21 bits) is registered once in
+the strip near each group of four lanes and again in each lane's write
+register. The lane clock enables are registered next to the group registers.
+An enable is high for a lane whose ``LANE_EN`` bit is set, for every lane
+during core reset, and for the target lane of a commit in the group register
+or the lane write register.
+
+3.8 Register interface
+======================
+
+The AXI4-Lite slave and the registers run on ctl_clk and are placed at the top
+of the column near the clock root. Control values and write events cross to
+core_clk, and status and counters cross back, as synchronous paths within one
+core period. A write event lasts one ctl_clk cycle, which is two core cycles,
+and the core side takes its rising edge as a one-cycle pulse. The counters are
+core-domain registers, so ctl reset does not clear them.
+
+---------------------------------------------------------------------------
+4 Clocking
+---------------------------------------------------------------------------
+
+4.1 Clock select stage
+======================
+
+A single clock select stage chooses among clk_a, clk_b and scan_clk, and its
+output is the source of core_clk. Each input is gated by a two-input NAND with
+its own enable, and a three-input NAND combines the three. Every path through
+the stage has two inverting levels, so the rise and fall delays match, which an
+AND-OR mux cannot achieve. The enable of each input is requested through a
+two-flop synchronizer on that input's clock and changes only on its falling
+edge, while that clock is low. An input is requested only after the enables of
+the other inputs are seen low, which makes the switch glitch-free. The stage,
+the pin buffers before it and the divider use LVT or SLVT cells.
+
+A rate A high phase is 444.4 ps, and the specification's limit is no pulse
+under 440 ps. The stage and the pin buffers are allowed 3 ps of duty-cycle
+distortion from the pins to the stage output at SS and at FF, which leaves 1.4
+ps of margin. The switch simulation measures the pulses at the stage output on
+the SDF-annotated netlist.
+
+4.2 Switch sequence
+===================
+
+A rate switch runs in these steps:
+
+1. ``rate_sel`` changes at any time.
+2. The running clock's synchronizer sees the change, and its enable falls at
+   its next falling edge, so core_clk stays low after a complete high phase.
+3. The other clock's synchronizer sees that enable low, and its enable rises at
+   its own falling edge, so the first high phase is complete.
+4. core_clk, ctl_clk and ctl_clk_out are low between steps 2 and 3, for a few
+   cycles of each clock.
+5. In the core domain the synchronized rate changes, which starts a drain,
+   flushes the FIFO, advances the epoch and sets the realign block.
+
+Nothing is reset by the switch. Tables, accumulators, registers and counters
+keep their values, and the ctl_clk divider keeps its phase.
+
+4.3 ctl_clk and ctl_clk_out
+===========================
+
+ctl_clk is core_clk divided by 2 in a divider flop at the foot of the column,
+so each of its rising edges falls on a core_clk rising edge. Paths between
+ctl_clk and core_clk are timed in both directions at one core period, with no
+exception. ctl_clk is also forwarded to the ``ctl_clk_out`` port on the west
+edge for the AXI master, and the AXI ports are timed against that port. The
+master therefore sees the block's own ctl_clk phase, and it stops with the
+block during a rate switch.
+
+4.4 obs_clk and scan_clk
+========================
+
+obs_clk enters on the west edge beside the observation pins and drives only
+the capture registers and the FIFO write side, through a short tree next to
+the FIFO macro. The observation inputs are timed against the obs_clk pin, so
+a short obs_clk insertion keeps the hold fix small. In ``shift``, scan_clk
+reaches core registers through the clock select stage, obs_clk registers
+through a scan clock mux and ctl_clk registers with the divider bypassed.
+
+4.5 Insertion budget
+====================
+
+Every register is on one core_clk tree after the clock select stage, in both
+modes. The trunk rises up the column to the strip and splits into a balanced
+H-tree with a tap above each lane's ``clk`` pin. The spine's own registers hang
+on branches balanced to the lane's internal insertion, which the lane Liberty
+view gives. Every clock-path cell is LVT or SLVT.
+
+The budget from the clk_a or clk_b pin to the farthest lane register is derived
+below for LVT and SLVT cells at SS, with the 5% late derate.
+
+==========================================  ===========  ===============
+Segment                                     SS (ps)      With derate
+==========================================  ===========  ===============
+Pin to the clock select stage               30           31.5
+Clock select stage, two NAND levels         45           47.3
+Column trunk and strip H-tree, 300 um       170          178.5
+Lane root gate                              35           36.8
+Lane tree, 5,900 sinks over 143 um          140          147.0
+Total                                       420          441
+==========================================  ===========  ===============
+
+This leaves 159 ps against the specification's limit of 600 ps. With RVT
+clock cells the same path came to 595 ps, and 625 ps with the derate, which is
+why no RVT cell is used on a clock path. ctl_clk adds the divider, about 70 ps.
+Its registers are balanced to the core registers that they exchange data with,
+so their insertion is also about 441 ps, against a limit of 700 ps. Skew is
+held within 100 ps over lanes and top, and the 512 DAC output registers within
+80 ps, in both rate modes. The project's insertion and skew scripts measure
+these on flat timing at SS and FF.
+
+---------------------------------------------------------------------------
+5 Resets
+---------------------------------------------------------------------------
+
+There is one reset input for each domain. Each is asserted asynchronously into
+its synchronizers and released through them, two flops in each clock that it
+serves. Functional registers use synchronous reset, because the ASAP7 scan
+flip-flops have no asynchronous reset. The synchronizers of each reset are
+listed below.
+
+============  ====================================================================
+Reset         Synchronized into
+============  ====================================================================
+core_rst_n    core_clk (core logic and FIFO read side), obs_clk (FIFO write side)
+ctl_rst_n     ctl_clk
+obs_rst_n     obs_clk (capture and FIFO write side), core_clk (FIFO read side)
+============  ====================================================================
+
+The minimum length of every reset is 8.0 ns, three obs_clk periods at rate B,
+as derived in Fulmar-DPD interface, section 7.2. In ``shift`` the reset
+synchronizers pass the pin straight through, so that scan patterns control the
+resets.
+
+---------------------------------------------------------------------------
+6 Scan
+---------------------------------------------------------------------------
+
+Each lane has four scan chains and the spine four more, 36 in all, on
+``scan_in`` and ``scan_out``. The flow replaces every flip-flop with an ASAP7
+SDFH scan flip-flop, which has only the inverting output QN. Each cell in a
+chain therefore inverts the shifted data, and a chain of odd length delivers
+its pattern inverted. The scan shift simulation accounts for the inversion
+per chain. With about 5,900 flip-flops, a lane chain holds about 1,500 cells,
+which is 15 us per load at 10 ns. The chains are cut from the placed flip-flops
+in vertical slices, so each lane chain covers about one phase column, and both
+ends of every chain are at the north edge. The flow writes the shift order of
+each chain to a chain file for the scan shift simulation.
+
+---------------------------------------------------------------------------
+7 Floorplan
+---------------------------------------------------------------------------
+
+7.1 Arrangement
+===============
+
+The die is a rectangle of about 2.4:1. The lanes sit in a row along the south
+edge, each facing its DAC tile, lanes 0 to 3 west and lanes 4 to 7 east of the
+PLL keep-out. The keep-out is 60 um wide and 40 um deep at the middle of the
+south edge, with a hard placement blockage and routing blockages on M1 to M6.
+West lanes are placed R0 and east lanes MY, so that their clock and commit
+pins mirror about the middle.
+
+The spine is a T. Its bar is a strip along the north edge over the full width,
+and its stem is the column above the keep-out between lanes 3 and 4. M7 is
+vertical and the top routes no higher, so the top cannot cross a lane from east
+to west. All east-west top wiring (commit bus, observed phases, register
+outputs and the clock trunk) therefore runs in the strip. The channel between
+lanes, and beside the keep-out, is 5 um, within the specification's limit of
+10 um.
+
+7.2 Macros and pins
+===================
+
+The macros sit where their data flows. Their sizes and places are given below.
+
+===================  ==============  ======================================================
+Macro                Size (um)       Place
+===================  ==============  ======================================================
+fakeram_256x128      16.72 x 84.0    Column, west side, pins facing the engine
+fakeregfile_128x64   8.36 x 33.6     Column, east side in two stacks of two, pins facing
+                                     the engine
+fakeregfile_64x64    8.36 x 28.0     West end of the strip, next to the observation pins
+===================  ==============  ======================================================
+
+The engine logic lies between the delay line and the banks, between the
+observation select above and the commit bus. The clock generation cluster is at
+the foot of the column, just north of the keep-out and next to the clock pins,
+and the register interface is at the top of the column. The 35 um strip is set
+by the 28 um FIFO macro and the west pins.
+
+The pins of the top level are placed by edge as given below.
+
+======  ===================================================================  ======
+Edge    Pins                                                                 Count
+======  ===================================================================  ======
+North   up_data above each lane, lane scan_in and scan_out above each lane   576
+South   dac_data below each lane, clk_a, clk_b and scan_clk beside the       515
+        keep-out
+West    obs_data, obs_valid, obs_clk, resets, rate_sel, AXI, ctl_clk_out,    179
+        spine scan chains, scan_en, scan_mode
+======  ===================================================================  ======
+
+About 480 nets cross the strip east to west at its busiest cut, against about
+1,276 horizontal tracks on M4 and M6 in its 35 um height.
+
+7.3 Outline
+===========
+
+The lane core is set by its utilization, and the die by the lane row and the
+aspect ratio. With w and h the lane core width and height, A the lane cell area
+(scan flip-flops counted), r the lane core ring, s the strip height, m the
+height of the port buffer band and row gaps, and e the edge margin:
+
+* w x h = A / 0.56,
+* W = 8 (w + 2r) + 8 x 5 + 60 + 2e,
+* H = h + 2r + s + m,
+* W = 2.4 H.
+
+The terms and their values are given below.
+
+=====  ===========================================================  ========
+Term   Meaning                                                      Value
+=====  ===========================================================  ========
+A      Lane cell area, estimate                                     3,300 um2
+r      Lane core ring                                               1.08 um
+s      Strip height                                                 35 um
+m      Port buffer band (10 rows) and two row gaps above and below  3.78 um
+e      Edge margin, east and west, at least                         2 um
+=====  ===========================================================  ========
+
+Without the ring and the band (r = 0, m = 2 um, e = 2.5 um), the equations
+give a lane of about 41 x 143 um and a die of about 433 x 180 um. With the
+ring and the band they give a lane core of 40.6 x 145.0 um (height to width
+3.57) and a die of 446 x 186 um. A lane core at a height to width of 3.49 makes
+the lane row the wider constraint and gives a die of 450 x 184 um, a ratio of
+2.44. The outline is frozen from the measured lane area at RTL freeze, and the
+measured figures are entered in the following table.
+
+==========================  ============  ====================
+Figure                      Estimate      Measured
+==========================  ============  ====================
+Lane cell area              3,300 um2     (entered at freeze)
+Lane core                   40.6 x 145.0  (entered at freeze)
+Lane outline                42.8 x 147.2  (entered at freeze)
+Die                         446 x 186     (entered at freeze)
+Aspect ratio                2.40          (entered at freeze)
+==========================  ============  ====================
+
+7.4 Power grid and IR drop
+==========================
+
+Lanes route signals up to M6 and bring their supply out as M6 straps. The top
+routes up to M7. Its M7 straps cross the lanes and join their M6 straps, and M5
+straps over the macros join their M4 supply pins. No strap below M7 crosses
+the keep-out.
+
+The static IR-drop limit is 3% of 0.63 V per rail, 18.9 mV. Drops of the two
+levels add, because a lane cell sees the top grid's drop at its M6 straps plus
+its own. The limit is split as 1% (6.3 mV) for the lane and 2% (12.6 mV) for
+the top. The lane grid is short, because M7 straps reach every lane at their
+own pitch, while the top grid carries the current of all eight lanes and of the
+macros. The macro estimates are 3 mW for each 128 x 64 bank, 1.5 mW for the
+64 x 64 FIFO and 5 mW for the 256 x 128 delay line, 18.5 mW in all. Of this,
+17 mW (27 mA) is drawn in the column, so the column gets the densest M5 and
+M7 straps.
+
+---------------------------------------------------------------------------
+8 Timing budgets
+---------------------------------------------------------------------------
+
+8.1 Binding paths
+=================
+
+At rate A a core cycle is 888.9 ps, and setup uncertainty is 27 ps. The paths
+planned to bind are listed below with how each fits the cycle.
+
+======================================  =====================================================
+Path                                    Design
+======================================  =====================================================
+Lane read mux                           Two registered levels (16:1, then 8:1), with the
+                                        index decode replicated in every column
+Engine add                              One cycle after a registered SRAM read (section 8.2)
+12 x 16 multiply                        Two register stages
+Commit bus and observed phases          One register stage in each half of the strip
+ctl_clk to core_clk, both ways          One core period, no exception
+======================================  =====================================================
+
+8.2 Engine add
+==============
+
+The engine add must fit in the cycle between the bank read at edge E and the
+write at E+1. The SRAM model has a single typical view, so its read time
+carries a 10% derate for SS on top of the 5% late derate. The budget is derived
+below.
+
+==================================================  ===========
+Item                                                ps
+==================================================  ===========
+Core cycle, rate A                                  888.9
+Setup uncertainty                                   -27.0
+SRAM read, 218 ps x 1.10 x 1.05                     -251.8
+SRAM write setup, estimate                          -50.0
+Left for forwarding mux, 24-bit add and wiring      560.1
+==================================================  ===========
+
+The forwarding mux is a 2:1 select whose control comes from registers, and the
+24-bit add with saturation is about ten gate levels. Both are estimated well
+under 560 ps in LVT at SS. These figures rest on the typical-only SRAM model
+and are estimates until the routed timing replaces them.
+
+8.3 Lane port budgets
+=====================
+
+The lane is signed off alone, so the top's budgets are divided at the lane
+pins. ``in_data`` gets the upconverter's 440 ps plus 60 ps for the wiring
+through the strip to the lane's north pins, and ``out_data`` the DAC tile's
+400 ps plus 60 ps from the south pins through the port buffer band. The
+spine-driven inputs (``tbl_wr_*``, ``rst_n``) and the observed outputs
+(``obs_code``, ``obs_index``) get about half the cycle, because each crosses
+half the strip between a spine register and the lane. ``clk_en`` gets 100 ps
+less, because it meets the root gate at the lane's clock pin, ahead of the
+lane's own tree of about 140 ps. At rate B every budget is the rate A value
+scaled by the period ratio of 1.5, so each side keeps the same share of the
+cycle. The budgets are given below.
+
+========================  ===========  ===========  ===========
+Port                      Rate A (ps)  Rate B (ps)  Hold (ps)
+========================  ===========  ===========  ===========
+in_data (input delay)     500          750          0
+out_data (output delay)   460          690          -20
+tbl_wr_*, rst_n           450          675          0
+clk_en                    350          525          0
+obs_code, obs_index       450          675          -20
+========================  ===========  ===========  ===========
+
+The output hold of -20 ps comes from the 20 ps hold of the DAC tiles.
+
+---------------------------------------------------------------------------
+9 Cell mix
+---------------------------------------------------------------------------
+
+SLVT cells are limited to 35% of all cells, the specification's limit. Every
+clock-path cell is LVT or SLVT, but clock cells are under 2% of the cells.
+Logic is mapped to RVT and LVT first, and SLVT is used only where a binding
+path fails without it. The project's own script counts the SLVT share over the
+placed cells of both levels.
+
+---------------------------------------------------------------------------
+10 Sizing
+---------------------------------------------------------------------------
+
+``ENTRIES`` is 128. The table index needs a power of two (32 current bins
+times 2 to the number of previous-bin bits), and the four banks hold at most
+128 entries a table, so 64 is the only other value. 64 would use one
+previous-bin bit and a 6-bit entry. It is chosen only if the first synthesis
+puts the lane far over its estimate of 24,000 cells. If the lane is still off
+its estimate, the planned size is corrected and recorded, and the design is not
+padded. The first synthesis figures are entered in the following table.
+
+=====================  ============  ======================
+Figure                 Estimate      First synthesis
+=====================  ============  ======================
+Lane cells             24,000        (entered after run)
+Lane cell area         3,300 um2     (entered after run)
+Spine cells            16,000        (entered after run)
+ENTRIES                128           (entered after run)
+=====================  ============  ======================
+
+---------------------------------------------------------------------------
+11 Protocol models
+---------------------------------------------------------------------------
+
+The commit path and the engine pipeline are checked in Murphi before their RTL
+is written, at the smallest size at which requests collide. ``make model`` runs
+both with Rumur outside CI. The two models are described below.
+
+===================  ===========================================================================
+Model                Scope
+===================  ===========================================================================
+Commit protocol      Accumulator results, pending table and flags, picker, direct commits,
+                     group register, lane write register and four copies, with host writes,
+                     clears, drain, core reset and refresh. Two tables, two entries.
+Engine pipeline      Banks, conflict queues, last-write register and forwarding, cycle by
+                     cycle, with both halves of one word and host slots
+===================  ===========================================================================
+
+Each model checks ownership (a lane copy takes only values of its own table),
+data (when the engine is idle every copy holds the latest rounded accumulator),
+order (no older value replaces a newer one in a copy) and deadlock (every
+drain, clear and refresh ends). A model that runs past five minutes is cut
+down, and what it leaves out is stated here. The findings of the models, the
+decisions their writers had to take, and the tests made from their
+counterexamples are entered in the following table.
+
+===================  ===============================  ===============================
+Model                Finding or decision              Test
+===================  ===============================  ===============================
+Commit protocol      (entered after the model runs)
+Engine pipeline      (entered after the model runs)
+===================  ===============================  ===============================
