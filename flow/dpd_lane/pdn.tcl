@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl    dpd_lane power grid
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Rails and straps
+# ----------------------------------------------------------------------------
+
+# M6 straps run east-west and are the lane's supply pins. The top's M7
+# straps cross the lane and drop onto them.
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+pdngen

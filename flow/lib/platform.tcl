@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# platform.tcl    ASAP7 views, corners and wire models
+# ----------------------------------------------------------------------------
+
+set_thread_count 6
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir  $platform_dir/lib/NLDM
+
+source $platform_dir/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# SS alone unless the stage names more corners (SS first).
+proc read_timing_views {{corners SS}} {
+  global library_dir
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        foreach file [glob $library_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] {
+          read_liberty {*}$corner_args $file
+        }
+      }
+      read_liberty {*}$corner_args [glob $library_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell restrictions and wire models
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin. SDF* and ICG* are placed by scripts only.
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# Clock wires are estimated on M5, not the platform's 51 ohm/um average.
+proc set_wire_models {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# ----------------------------------------------------------------------------
+# Design loading
+# ----------------------------------------------------------------------------
+
+proc load_netlist {netlist top {corners SS}} {
+  read_physical_views
+  read_timing_views $corners
+  read_verilog $netlist
+  link_design $top
+  set_flow_dont_use
+  set_wire_models
+}
+
+proc load_database {odb {corners SS}} {
+  read_timing_views $corners
+  read_db $odb
+  set_flow_dont_use
+  set_wire_models
+}

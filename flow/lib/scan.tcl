@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# scan.tcl    Scan flop swap and chain stitching by odb
+# ----------------------------------------------------------------------------
+
+# OpenROAD's scan_replace crashes on ASAP7, so flops are swapped by hand here.
+#
+# SDFH has only a QN output and its next state is !D in capture and !SI in
+# shift. Every stage therefore inverts in shift. A bit that enters scan_in
+# arrives at scan_out inverted once per flop of the chain, so a chain of odd
+# length delivers the complement. The chain file lists each chain's flops in
+# shift order for the testbench that flushes them.
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+proc scan_swap_flops {scan_enable_port} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to SDFH"
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# Net on a port or an output pin, made if the pin has none.
+proc scan_net_of {block object name} {
+  set net [$object getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $object connect $net
+  }
+  return $net
+}
+
+# Tie cell whose last load was a scan output.
+proc scan_remove_idle_tie {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# Orders one group of flops north to south in serpentine rows.
+proc scan_order {flops} {
+  set rows {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    dict lappend rows $y [list $x $flop]
+  }
+  set order {}
+  set reverse 0
+  foreach y [lsort -integer -decreasing [dict keys $rows]] {
+    set row [lsort -integer -index 0 [dict get $rows $y]]
+    if {$reverse} {
+      set row [lreverse $row]
+    }
+    foreach entry $row {
+      lappend order [lindex $entry 1]
+    }
+    set reverse [expr {!$reverse}]
+  }
+  return $order
+}
+
+# Chains are cut from the flops sorted west to east, so chain c covers the
+# c-th vertical slice of the block. Within a slice the west half runs north
+# to south and the east half back north, so both scan ports sit on the
+# north edge.
+proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_last {}}} {
+  set block [ord::get_db_block]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $x $inst]
+    }
+  }
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+
+  set handle [open $chain_file w]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+    set slice [lrange $flops $first $last]
+    set half  [expr {[llength $slice] / 2}]
+    set west  [lmap entry [lrange $slice 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set east  [lmap entry [lrange $slice $half end] {lindex $entry 1}]
+    set order [concat [scan_order $west] [lreverse [scan_order $east]]]
+
+    # A chain must not end on a synchronizer's first stage.
+    set tail [lindex $order end]
+    foreach pattern $avoid_last {
+      if {[string match $pattern [$tail getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 $tail]
+        break
+      }
+    }
+
+    set input_bterm [$block findBTerm "${input_port}\[$chain\]"]
+    set previous [scan_net_of $block $input_bterm "${input_port}\[$chain\]"]
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [scan_net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
+    }
+
+    set output_bterm [$block findBTerm "${output_port}\[$chain\]"]
+    set tied_net [$output_bterm getNet]
+    $output_bterm disconnect
+    $output_bterm connect $previous
+    if {$tied_net ne "NULL"} {
+      scan_remove_idle_tie $tied_net
+    }
+
+    puts $handle "chain $chain length [llength $order] input ${input_port}\[$chain\] output ${output_port}\[$chain\]"
+    foreach flop $order {
+      puts $handle "  [$flop getName]"
+    }
+    puts "scan: chain $chain has [llength $order] flops"
+  }
+  close $handle
+}
