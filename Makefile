@@ -23,6 +23,7 @@ all: test
 -include flow/dpd_lane/block.mk
 -include flow/fulmar_dpd/block.mk
 -include scripts/scripts.mk
+-include tests/sim/sim.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working and in CI
