@@ -83,9 +83,12 @@ module reg_axi (
     end
   end
 
+  // Ready and valid are forced low by the asynchronously asserted reset,
+  // because ctl_clk stops while core and ctl reset are both asserted and
+  // the registers behind them are not cleared before the first edge.
   assign write_strobe  = write_ready;
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
+  assign s_axi_awready = write_ready & rst_n;
+  assign s_axi_wready  = write_ready & rst_n;
 
   // --------------------------------------------------------------------------
   // Write response
@@ -103,8 +106,8 @@ module reg_axi (
     end
   end
 
-  assign s_axi_bvalid = response_valid;
-  assign s_axi_bresp  = response;
+  assign s_axi_bvalid = response_valid & rst_n;
+  assign s_axi_bresp  = response & {2{rst_n}};
 
   // --------------------------------------------------------------------------
   // Read address
@@ -130,7 +133,7 @@ module reg_axi (
     end
   end
 
-  assign s_axi_arready = read_ready;
+  assign s_axi_arready = read_ready & rst_n;
 
   // --------------------------------------------------------------------------
   // Read data
@@ -150,7 +153,7 @@ module reg_axi (
     end
   end
 
-  assign s_axi_rvalid = read_valid;
-  assign s_axi_rresp  = read_response;
+  assign s_axi_rvalid = read_valid & rst_n;
+  assign s_axi_rresp  = read_response & {2{rst_n}};
 
 endmodule

@@ -155,10 +155,11 @@ module reg_core (
   end
 
   // The requested channel follows CTRL writes only. A ctl reset clears CTRL
-  // but must not start a drain to channel 0.
+  // but must not start a drain to channel 0. Core reset takes CTRL.channel,
+  // as the engine's own copy does, so the two agree without a drain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_channel <= 3'd0;
+      core_channel <= channel;
     end else if (event_pulse[EVENT_CTRL]) begin
       core_channel <= channel;
     end
