@@ -18,8 +18,10 @@ it exists and passes.
 ---------------------------------------------------------------------------
 
 The findings are listed below with their severity, the fix now in the
-specification, and the testbench run, model or script that covers each.
-Testbench runs are named as ``bench +test=NAME``.
+specification, and the testbench run, model or simulation that covers each.
+A testbench run is named by its bench and test (``fulmar_dpd_tb +test=engine``
+is the engine run of the top-level testbench), and the other runs by their
+make target. Where no run exists yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,10 @@ Testbench runs are named as ``bench +test=NAME``.
      - Host writes and clears of other tables, and the refresh, are direct
        commits that carry their lane. The spine holds a lane's clock enable
        high while a commit to it is in flight.
-     - ``fulmar_dpd_tb +test=dr1``, commit protocol model
+     - ``fulmar_dpd_tb +test=tables`` (host writes and a clear of other tables
+       while channel 2 adapts, writes to lane 7 with its root gate off, each
+       checked at the DAC outputs), ``make model`` and ``make model-faults``
+       (commit model, fault CLOCK_ENABLE_LATE caught)
    * - DR2
      - Tables 2 and 3 share every word. A clear write of (3, 17) at edge E+1 is
        followed by an update of (2, 17) that reads the word at E+1 and takes the
@@ -47,7 +52,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - High
      - The last-write register holds word, half and value, and forwards only on
        a match of word and half.
-     - Engine pipeline model, ``fulmar_dpd_tb +test=dr2``
+     - ``make model`` and ``make model-faults`` (engine model, fault
+       FORWARD_WORD_ONLY caught), ``fulmar_dpd_tb +test=engine`` (host writes
+       of the other half of the words being updated)
    * - DR3
      - Observed samples are 444.4 ps apart at rate A, and a FIFO word starts on
        phase 2 as often as on phase 0. For a loop of N cycles plus 444 ps no
@@ -56,7 +63,8 @@ Testbench runs are named as ``bench +test=NAME``.
      - High
      - The delay is counted in observed samples (0 to 1023), with a held sample
        and a 2:1 pairing select for odd delays.
-     - ``fulmar_dpd_tb +test=dr3`` with even and odd loop delays
+     - ``fulmar_dpd_tb +test=fifo`` (loop delays of both parities), and the
+       delay search at the start of every top-level run
    * - DR4
      - With a delay of 300 cycles the line still holds channel 2's references
        for 300 cycles after the select moves to channel 5, and the FIFO holds
@@ -66,7 +74,8 @@ Testbench runs are named as ``bench +test=NAME``.
      - Each half word of the delay line carries a valid bit and an epoch. The
        epoch advances on a change of channel, rate or delay and on a FIFO
        flush, and pairs of an old epoch are discarded and counted.
-     - ``fulmar_dpd_tb +test=channel``
+     - ``fulmar_dpd_tb +test=fifo`` (channel change with adaptation on, both
+       tables and ``CNT_DISCARD`` checked)
    * - DR5
      - With ``ENTRIES`` = 96, a sample of +16384 (current bin 24) indexes
        entries 96 to 99, which do not exist, and the top quarter of the code
@@ -74,7 +83,7 @@ Testbench runs are named as ``bench +test=NAME``.
      - High
      - ``ENTRIES`` is 32 x 2 to the number of previous-bin bits, so 128 or 64.
        128 stays unless the first synthesis calls for 64.
-     - ``dpd_lane_tb +test=indices`` at the chosen ``ENTRIES``
+     - ``dpd_lane_tb +test=indices`` at ``ENTRIES`` = 128
    * - DR6
      - An AXI master on its own clk_a / 2 comes up in the opposite phase half
        the time, which leaves 24 ps for the inputs and 62 ps for the outputs at
@@ -83,8 +92,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - High
      - The block drives ``ctl_clk_out`` on the west edge as a forwarded clock,
        and the AXI ports are timed against it.
-     - Sign-off timing of ``s_axi_*`` against ctl_clk_out in rate_a and
-       rate_b, ``fulmar_dpd_tb +test=switch`` with a register access in flight
+     - ``fulmar_dpd_tb +test=switch`` and ``make sim-switch`` (a register
+       write in flight while core_clk stops). Sign-off timing of ``s_axi_*``
+       against ctl_clk_out in rate_a and rate_b is not yet covered.
    * - DR7
      - With 32 words in the FIFO (write pointer 100, read pointer 68),
        obs_rst_n alone sets the write pointer to 0. The read side then sees a
@@ -95,8 +105,11 @@ Testbench runs are named as ``bench +test=NAME``.
        pointers and both synchronizer copies. Reads stay blocked until both
        sides are out of reset. Every reset lasts at least 8.0 ns, three
        obs_clk periods at rate B.
-     - ``fulmar_dpd_tb +test=resets`` (each reset alone at 8.0 ns, FIFO full
-       and mid-read, access in the first cycle after), ``+test=fifo``
+     - ``fulmar_dpd_tb +test=reset_min`` (each reset alone and all three at
+       8.0 ns, at points of a command and of an observation word crossing),
+       ``+test=obs_reset``, ``+test=core_reset``, and ``make sim-fourstate``
+       (8.0 ns reset from an unknown state). A reset with the FIFO full is not
+       yet covered.
    * - DR8
      - A commit in the group register or the lane write register when core
        reset arrives is lost and never resent, so a rarely hit bin keeps a
@@ -106,8 +119,10 @@ Testbench runs are named as ``bench +test=NAME``.
      - When core reset ends the engine refreshes all 1,024 lane entries from
        the accumulators. The engine's channel changes only after a drain, and
        ctl reset leaves it alone.
-     - ``fulmar_dpd_tb +test=resets`` (core and ctl reset alone in mid-traffic,
-       every lane table checked), commit protocol model
+     - ``fulmar_dpd_tb +test=core_reset`` and ``+test=ctl_reset`` (each reset
+       alone in mid-traffic, the adapted table checked against the
+       accumulators), ``make model`` (commit model with core reset and the
+       refresh)
    * - DR9
      - During a rate switch core_clk stops for about three clk_b cycles while
        obs_clk writes about two more words, and every observation then pairs
@@ -116,8 +131,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - High
      - A rate change flushes the FIFO and advances the epoch, updates stop
        until the line refills, and each rate has its own delay register.
-     - ``fulmar_dpd_tb +test=switch``, which compares every table and register
-       with its value before the switch
+     - ``fulmar_dpd_tb +test=switch`` and ``make sim-switch`` (A to B to A
+       under traffic, tables and registers compared with their values before
+       the switch)
    * - DR10
      - From SS Liberty an AND2x4 then OR2x4 mux leaves a low phase of
        444.4 - (1.4 + 13.6) = 429.4 ps in every rate-A cycle, and an AO22 scan
@@ -126,8 +142,10 @@ Testbench runs are named as ``bench +test=NAME``.
      - One clock select stage for clk_a, clk_b and scan_clk, built of NAND-NAND
        inverting pairs in LVT or SLVT, with 3 ps of distortion allowed from the
        pins to its output.
-     - Switch simulation on the SDF-annotated netlists at SS and FF, and its
-       run on a deliberately unbalanced mux netlist, which must fail
+     - ``make sim-switch`` and ``make sim-switch-bad`` on the RTL. The bad
+       run uses a select NAND whose rise and fall delays differ by 10 ps and must
+       fail. The runs on the SDF-annotated netlists at SS and FF are not yet
+       covered.
    * - DR11
      - Recomputed from SS Liberty with RVT clock cells, the path to the
        farthest lane register is about 595 ps, and 625 ps with the 5% late
@@ -137,8 +155,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - LVT or SLVT on every clock-path cell, the scan select merged into the
        clock select stage, and the register interface near the clock root. The
        budget, re-derived from SS Liberty with the derate, is 441 ps.
-     - Insertion and skew scripts on the first clock-tree run of each level,
-       and on flat timing at SS and FF in both rate modes
+     - Not yet covered. The insertion and skew scripts must run on the first
+       clock-tree run of each level and on flat timing at SS and FF in both
+       rate modes.
    * - DR12
      - A rate switch, or a flush by the level watch, restarts the FIFO at a
        level that can differ by a word. The loop delay through the FIFO moves,
@@ -148,7 +167,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - Every rate change flushes the FIFO. After a flush, a rate change or a
        reset of the FIFO, updates are blocked until the DELAY register of the
        current rate is written again.
-     - ``fulmar_dpd_tb +test=fifo``, ``+test=switch``
+     - ``fulmar_dpd_tb +test=fifo`` (flushes by underflow and overflow),
+       ``+test=switch`` and ``+test=obs_reset`` (realign block set, and no
+       update retired before the DELAY write)
    * - DR13
      - The host clears the selected table while an older value of entry e is
        still flagged in the pending table. The clear reaches the lane as a
@@ -157,8 +178,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - High
      - Clears and host writes of the selected table go through the bank slots
        and the pending table, so they replace any older pending value.
-     - Commit protocol model with the direct clear as a fault, ``fulmar_dpd_tb
-       +test=host``
+     - ``make model-faults`` (commit model, fault CLEAR_SELECTED_DIRECT
+       caught), ``fulmar_dpd_tb +test=engine`` (clear of the selected table
+       with entry 37 pending)
    * - DR14
      - After core reset the epoch returns to 0, and the delay line, which has
        no reset, still holds words written before the reset with a valid bit
@@ -167,8 +189,9 @@ Testbench runs are named as ``bench +test=NAME``.
      - A fill counter outside the SRAM, cleared by core reset, marks how far
        back the line has been written since, and older words are stale. The
        counter is also cleared at every epoch advance.
-     - ``fulmar_dpd_tb +test=resets`` (core reset alone in mid-traffic with
-       adaptation on)
+     - ``fulmar_dpd_tb +test=core_reset`` (core reset with adaptation on and
+       a long loop delay, after the epoch has come round to the value that
+       follows the reset)
 
 ---------------------------------------------------------------------------
 2 Checked and found sound

@@ -57,11 +57,11 @@ scan_in                        in      36     Bits [4n+3:4n] lane n chains, bits
 scan_out                       out     36     Same layout as scan_in
 =============================  ======  =====  ================================================================
 
-Channel n uses bits [64n+63:64n] of ``up_data`` and ``dac_data``, and phase p of
-channel n is at [64n+16p+15:64n+16p]. ``dac_data`` is driven straight from the
-lanes' output registers. In ``obs_data`` sample j is at [12j+11:12j], and sample
-0 is the earliest. Every AXI signal is synchronous to ``ctl_clk_out``. The reset
-inputs and ``rate_sel`` are asynchronous.
+Channel n uses bits [64n+63:64n] of ``up_data`` and ``dac_data``, and phase p
+of channel n is at [64n+16p+15:64n+16p]. ``dac_data`` is driven straight from
+the lanes' output registers. In ``obs_data`` sample j is at [12j+11:12j], and
+sample 0 is the earliest. Every AXI signal is synchronous to ``ctl_clk_out``.
+The reset inputs and ``rate_sel`` are asynchronous.
 
 1.2 Lane
 ========
@@ -112,13 +112,35 @@ every second core_clk edge is a ctl_clk edge. Control values cross between
 ctl_clk and core_clk as synchronous paths. obs_clk reaches only the capture
 registers and the write side of the observation FIFO.
 
+ctl_clk is a toggle of core_clk, so ``ctl_clk_out`` has a duty cycle of 50%.
+It is held high while core_rst_n and ctl_rst_n are both asserted and restarts
+with a full low phase, so the first reset after power-up starts it from a
+known phase (section 7.1). A reset of one domain alone leaves it running.
+
 The clock select stage follows ``rate_sel`` after synchronizing it. A change of
-rate stops core_clk, ctl_clk and ctl_clk_out for a few cycles and restarts them
-on the other clock. No high or low phase of core_clk is shorter than 440 ps
-during the change, and no register, table or accumulator is reset by it.
-``rate_sel`` is a level and should be held until ``STATUS.rate`` shows the new
-rate. ``scan_mode`` = 1 selects scan_clk. ``scan_mode`` and ``scan_en`` are held
-at 0 in the rate modes.
+rate stops core_clk for a few cycles and restarts it on the other clock, and
+ctl_clk and ctl_clk_out hold their level meanwhile. No high or low phase of
+core_clk is shorter than 440 ps during the change, and no register, table or
+accumulator is reset by it. ``STATUS.rate`` shows the new rate once the change
+has reached the core domain. The inputs of the clock select stage must obey the
+rules below.
+
+===========  ==================================================================
+Input        Rule
+===========  ==================================================================
+rate_sel     Each value is held for at least 6.0 ns.
+rate_sel     No change while core_rst_n is asserted.
+scan_mode    Static during test. A 1 selects scan_clk and clears the clk_a and
+             clk_b enables at once, so it is not changed while core_clk is in
+             use.
+scan_en      0 in the rate modes, as is scan_mode.
+===========  ==================================================================
+
+The minimum of 6.0 ns covers the enable handshake of the clock select stage,
+which is derived in the Fulmar-DPD specification, section 4.2. A faster change
+can enable clk_a and clk_b together. During core reset the stage clears the
+enable of the clock that ``rate_sel`` does not name, so a change then can cut a
+core_clk pulse.
 
 ---------------------------------------------------------------------------
 3 Sample path
@@ -179,8 +201,9 @@ A sample captured at edge w therefore uses the old entry, and a sample captured
 at edge w+1 or later uses the new one. Two writes of one entry at edges w and
 w+1 are applied in order, so the sample captured at w+1 uses the first value
 and the sample captured at w+2 the second. While ``rst_n`` is low,
-``tbl_wr_en`` is ignored. Table entries have no reset. They keep their values
-through every reset and every rate change.
+``tbl_wr_en`` is ignored, but a write captured at edge w is still written at
+w+1 if ``rst_n`` falls in between. Table entries have no reset. They keep their
+values through every reset and every rate change.
 
 3.4 Lane enable
 ===============
@@ -230,7 +253,6 @@ table.
 Condition                                  Action                                       Counted in
 =========================================  ===========================================  ==============
 Level below 2 or above 14 while running    Flush, epoch advances, restart               CNT_FLUSH
-FIFO empty at a read                       Flush, epoch advances, restart               CNT_FLUSH
 Write to a full FIFO                       Word lost, the level watch then flushes      CNT_FLUSH
 Rate change                                Flush, epoch advances, restart               not counted
 Core reset or observation reset            Both pointers cleared, restart after reset   not counted
@@ -238,8 +260,9 @@ Core reset or observation reset            Both pointers cleared, restart after 
 
 A flush makes both pointers equal and empties the FIFO. A read never addresses
 the word being written, because the read side reads only words that its
-synchronized level shows as written. The delay through the FIFO is fixed while
-it runs, but it can differ by up to one word from one restart to the next.
+synchronized level shows as written, and it reads only at a level of 2 or more,
+so it never reads an empty FIFO. The delay through the FIFO is fixed while it
+runs, but it can differ by up to one word from one restart to the next.
 
 4.2 Sample streams
 ==================
@@ -258,6 +281,11 @@ the half-cycle boundary. The zero point of D includes the spine's pipeline and
 the FIFO delay, which changes at every restart, so software finds D by
 measurement (section 4.5) after every restart rather than by calculation.
 
+Inside the spine the pairing has a fixed offset. An observed sample that
+reaches the error stage is paired with the code that entered the delay line
+D + 10 samples before it. The delay found by the measurement is therefore the
+loop delay plus this offset, which software need not know.
+
 4.3 Reference validity and epoch
 ================================
 
@@ -267,14 +295,16 @@ epoch last advanced. The age limit is kept by a fill counter outside the SRAM,
 which core reset and every epoch advance clear, because the SRAM itself has no
 reset. The epoch advances on these events:
 
-* the end of a drain (a change of channel or of rate, section 5.7),
+* the end of a drain that changes the engine's channel (section 5.7),
 * a rate change,
 * a write of the DELAY register of the current rate,
 * a change of the delay in use without a write (ctl reset),
 * a FIFO flush.
 
-The epoch is 4 bits wide and wraps, but the fill counter keeps a reference
-from an earlier epoch out even when the epoch value matches again.
+The advance takes effect one core cycle after the event, and pairs still in
+the error pipeline at that edge are discarded. The epoch is 4 bits wide and
+wraps, but the fill counter is cleared at every advance, so it keeps a
+reference from an earlier epoch out even when the epoch value matches again.
 
 4.4 Gain, error and offer
 =========================
@@ -289,17 +319,20 @@ the spine computes:
 The pair then becomes an update of table ``STATUS.channel`` at the reference's
 index by delta, or it is discarded, as given below.
 
-=====================================================  ====================  ==============
-Case                                                   Outcome               Counted in
-=====================================================  ====================  ==============
-adapt_en = 1, no realign block, drain or refresh       Update offered        none
-adapt_en = 1, reference stale (section 4.3)            Discarded             CNT_DISCARD
-adapt_en = 1, realign block, drain or refresh active   Discarded             CNT_DISCARD
-adapt_en = 0                                           Discarded             none
-=====================================================  ====================  ==============
+=========================================================  ==================  ==============
+Case                                                       Outcome             Counted in
+=========================================================  ==================  ==============
+adapt_en = 1, no realign block, drain or refresh           Update offered      none
+adapt_en = 1, reference stale (section 4.3)                Discarded           CNT_DISCARD
+adapt_en = 1, realign block, drain or refresh active       Discarded           CNT_DISCARD
+adapt_en = 1, cycle in which the engine's channel changes  Discarded           CNT_DISCARD
+adapt_en = 0                                               Discarded           none
+=========================================================  ==================  ==============
 
 Two updates can be offered in one core cycle. Slot 0 carries the earlier
-sample and slot 1 the later one.
+sample and slot 1 the later one. No update is offered in the cycle in which the
+engine's channel changes, because the epoch advance follows one cycle later,
+and a pair of the old channel would otherwise reach the new table.
 
 4.5 Realign block and delay measurement
 =======================================
@@ -311,10 +344,12 @@ unchanged. A write of the other rate's DELAY register does not clear the block,
 does not advance the epoch and does not clear the sums.
 
 ``ERR_SUM`` adds \|err\| and ``PAIR_COUNT`` adds 1 for every valid pair,
-whether updates are enabled, blocked or not. Both are cleared by a write of the
-current rate's DELAY register, and each is also cleared by a write to itself. Software finds
-the loop delay by writing candidate values of D with ``adapt_en`` = 0 and
-comparing ``ERR_SUM`` / ``PAIR_COUNT``. The smallest ratio marks the delay.
+whether updates are enabled, blocked or not. A write of the current rate's
+DELAY register clears both one core cycle after the core side takes the
+write, at the edge where the epoch advances, so that no pair of the old delay
+is counted. Each is also cleared by a write to itself. Software finds the loop
+delay by writing candidate values of D with ``adapt_en`` = 0 and comparing
+``ERR_SUM`` / ``PAIR_COUNT``. The smallest ratio marks the delay.
 
 ---------------------------------------------------------------------------
 5 Update engine
@@ -351,8 +386,11 @@ priority:
 3. the arrivals, slot 0 before slot 1.
 
 Every arrival that is not taken joins the tail of the queue in arrival order.
-The queue is counted after its head has left in the same cycle. An arrival
-that still finds 4 entries is dropped and counted in ``CNT_DROP``. Updates to
+The queue is counted after its head has left in the same cycle, so an arrival
+can take the place that the head frees. An arrival that still finds 4 entries
+is dropped and counted in ``CNT_DROP``, so when only one place is free, slot 0
+takes it and slot 1 is dropped. A clear visits the entries in order, so each
+bank takes a clear access in every fourth cycle. Updates to
 one bank are therefore retired in arrival order, and a host access can be
 retired ahead of older queued updates. An update retired is counted in
 ``CNT_RETIRE``. On random codes at least 1.8 of the 2 updates offered per cycle
@@ -381,7 +419,8 @@ A round-robin picker sends one flagged entry per cycle on the commit bus, to
 the lane of the selected table, and clears its flag. If the same cycle sets the
 flag again, the flag stays set and the newer value is sent later. The order in
 which flagged entries are sent is free. The picker sends nothing in a cycle
-that carries a direct commit.
+that carries a direct commit, and it is held for the whole of a clear of
+another table and of the refresh.
 
 5.5 Direct commits
 ==================
@@ -399,7 +438,8 @@ of the picker. At most one direct commit is ready in a cycle.
 =================
 
 A write to ``ACC_CMD`` with a nonzero op starts a command on table ``table``
-and entry ``entry`` (section 6.4). The commands are given in the following table.
+and entry ``entry`` (section 6.4). The commands are given in the following
+table.
 
 ====  ===========  ===========================================================================
 Op    Command      Effect
@@ -410,7 +450,10 @@ Op    Command      Effect
 ====  ===========  ===========================================================================
 
 ``STATUS.acc_busy`` is 1 from the start of a command until its last slot has
-retired and, for a read, ``ACC_RDATA`` holds the result. A read returns the
+retired and, for a read, ``ACC_RDATA`` holds the result. It is also 1 while a
+drain or the refresh runs. Whether a write or clear is of the selected table
+is decided against ``STATUS.channel`` when the command starts, and the channel
+cannot change while the command runs. A read returns the
 accumulator as written at the edge before its slot, so updates still queued are
 not included. A write or clear of the selected table goes through the bank
 slots and the pending table, so its value replaces any older pending value of
@@ -424,12 +467,15 @@ only when ``adapt_en`` is 0 and the error pipeline has emptied.
 
 A drain starts on a ``CTRL`` write that changes the channel field, and on a
 rate change. It stops accepting updates (they are discarded and counted),
-empties the queues and pipelines and then sends every flagged entry of the
-pending table. The engine's channel (``STATUS.channel``) then takes the value
-of ``CTRL.channel`` at that time, and the epoch advances. ``STATUS.drain`` is 1
-throughout. A further ``CTRL`` write during a drain only changes the channel
-taken at its end. A rate change and a channel change that overlap are served
-by one drain.
+waits for a running host command, empties the queues and bank pipelines, and
+then sends every flagged entry of the pending table. The engine's channel
+(``STATUS.channel``) then takes the value of ``CTRL.channel`` at that time. If
+the channel changes, the epoch advances one core cycle later. The epoch
+advance of a rate change comes at the change itself (section 4.3).
+``STATUS.drain`` and ``STATUS.acc_busy`` are 1 throughout, so an ``ACC_CMD``
+write during a drain is refused (section 6.4). A further ``CTRL`` write during
+a drain only changes the channel taken at its end. A rate change and a
+channel change that overlap are served by one drain.
 
 The observation select follows the engine's channel, so references of the new
 channel are written to the delay line from the end of the drain. Pairs with
@@ -442,8 +488,9 @@ realign block.
 When core reset ends, the engine reads every accumulator and sends its rounded
 value to its lane as a direct commit, 1,024 commits in the order table 0 entry
 0, table 0 entry 1, and so on to table 7 entry 127. ``STATUS.refresh`` is 1
-until the last commit has been sent. Updates are discarded and counted until
-the refresh ends, and ``ACC_CMD`` writes are refused (section 6.4). A core
+until the last refresh access has left the bank result register and its commit
+is sent. Updates are discarded and counted until the refresh ends, and
+``ACC_CMD`` writes are refused (section 6.4). A core
 reset during the refresh starts it again from table 0 entry 0 when the reset
 ends.
 
@@ -464,18 +511,36 @@ accumulators at these points.
 =============
 
 The slave runs on ctl_clk and handles one transaction at a time in each
-direction. A write is taken only while ``s_axi_awvalid`` and ``s_axi_wvalid``
-are both high, and ``s_axi_awready`` and ``s_axi_wready`` are then raised
-together for one cycle. ``s_axi_bvalid`` follows in the next cycle and is held
-until ``s_axi_bready``, and no other write is taken before then. A read is
-taken while ``s_axi_arvalid`` is high, with ``s_axi_arready`` raised for one
-cycle. ``s_axi_rvalid`` follows in the next cycle with the data and is held
-until ``s_axi_rready``. The master holds its valid signals until the ready, as
-the slave can raise a ready one or more cycles after the valid.
+direction. A write direction is idle when it has no ready and no response
+pending, and a read direction likewise. The handshakes are given below, with e
+the ctl_clk edge at which the slave, while idle, first sees the valid signals
+high.
+
+=====  ====================================  ====================================
+Edge   Write                                 Read
+=====  ====================================  ====================================
+e      ``s_axi_awvalid`` and                 ``s_axi_arvalid`` seen high, address
+       ``s_axi_wvalid`` both seen high,      registered
+       address, data and strobes registered
+e+1    ``s_axi_awready`` and                 ``s_axi_arready`` high in the cycle
+       ``s_axi_wready`` high in the cycle    before this edge, transfer complete,
+       before this edge, transfer complete,  ``s_axi_rvalid`` and ``s_axi_rdata``
+       ``s_axi_bvalid`` high after it        valid after it
+later  ``s_axi_bvalid`` held until an edge   ``s_axi_rvalid`` held until an edge
+       with ``s_axi_bready`` high, and the   with ``s_axi_rready`` high, and the
+       direction is idle after that edge     direction is idle after that edge
+=====  ====================================  ====================================
+
+A write waits until both of its valid signals are high. The master holds its
+valid signals and their address and data until the ready, as AXI4-Lite
+requires.
 
 A write and a read can be accepted in the same cycle. If they address the same
 register, the read returns either the old or the new value, and the order is
-free. No ready is given while ctl reset is active.
+free. The ready and valid outputs (``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``) and both response
+fields are forced low as soon as ctl_rst_n is asserted, without waiting for a
+ctl_clk edge, and stay low until the slave is out of reset.
 
 6.2 Address map
 ===============
@@ -509,10 +574,10 @@ Offset   Name         Access              Reset            Fields
 =======  ===========  ==================  ===============  ==================================
 
 The reset values of ``CTRL``, ``LANE_EN``, ``GAIN``, ``DELAY_A``, ``DELAY_B``,
-``ACC_CMD``, ``ACC_WDATA`` and ``ACC_RDATA`` are set by ctl reset. The counters,
-``ERR_SUM``, ``PAIR_COUNT`` and ``FIFO_LEVEL`` are kept in the core domain and
-return to 0 on core reset only. ``ACC_CMD`` and ``ACC_WDATA`` read back the last value
-written.
+``ACC_CMD``, ``ACC_WDATA`` and ``ACC_RDATA`` are set by ctl reset. The
+counters, ``ERR_SUM``, ``PAIR_COUNT`` and ``FIFO_LEVEL`` are kept in the core
+domain and return to 0 on core reset only. ``ACC_CMD`` and ``ACC_WDATA`` read
+back the last value written.
 
 6.3 STATUS
 ==========
@@ -527,7 +592,7 @@ Bits     Field            Meaning when 1, or value
 [4]      rate             Rate B is in use
 [5]      drain            A drain is running
 [6]      refresh          The refresh after core reset is running
-[7]      acc_busy         A host command is running
+[7]      acc_busy         A host command, a drain or the refresh is running
 [8]      realign          Updates are blocked until DELAY is written
 [9]      fifo_running     The FIFO read side is reading
 [10]     core_in_reset    Core reset is active
@@ -535,6 +600,8 @@ Bits     Field            Meaning when 1, or value
 
 ``CTRL.channel`` is the channel requested, and ``STATUS.channel`` the channel
 in use. They differ during a drain and after ctl reset alone (section 7.1).
+While core reset is asserted, ``STATUS`` reads ``core_in_reset`` and
+``realign`` as 1, ``rate`` as the rate in use and every other field as 0.
 
 6.4 ACC_CMD rules
 =================
@@ -542,28 +609,29 @@ in use. They differ during a drain and after ctl reset alone (section 7.1).
 The op field that counts is the one that results from the write, after
 ``s_axi_wstrb`` has been applied. A write to ``ACC_CMD`` that results in a
 nonzero op is refused with SLVERR, and changes no register, when
-``STATUS.acc_busy`` is 1, when core reset is active, or when the refresh is
-running. Otherwise it is taken and starts the command. A write that results in
-op 0 is always taken and starts nothing. ``ACC_RDATA`` is loaded when a read
-command finishes, so a read of it while ``acc_busy`` is 1 returns the previous
-result.
+``STATUS.acc_busy`` is 1 (a command, a drain or the refresh), or when core
+reset is active. Otherwise it is taken and starts the command. A write that
+results in op 0 is always taken and starts nothing. ``ACC_RDATA`` is loaded
+when ``acc_busy`` falls after a read command, so a read of it while
+``acc_busy`` is 1 returns the previous result.
 
 6.5 Counters
 ============
 
 The counters are listed below. Each one saturates at 2\ :sup:`32` - 1 and is
-cleared by any write to it, whatever the data and strobes. A clear takes effect at one core edge, and the
-events of that core cycle are not counted.
+cleared by any write to it, whatever the data and strobes. A clear takes effect
+at one core edge, and the events of that core cycle are not counted. A read
+returns the count as it stood one core cycle before the read was sampled.
 
 ============  ============================================================================
 Counter       Counts
 ============  ============================================================================
 CNT_RETIRE    Updates retired by the banks (host and clear accesses are not counted)
 CNT_DROP      Updates dropped on a full queue
-CNT_DISCARD   Pairs discarded with adapt_en = 1 (stale, realign block, drain, refresh)
-CNT_FLUSH     FIFO flushes by the level watch, after an empty read or an overflow
-ERR_SUM       \|err\| of every valid pair
-PAIR_COUNT    Every valid pair
+CNT_DISCARD   Pairs discarded with adapt_en = 1 (section 4.4)
+CNT_FLUSH     FIFO flushes by the level watch (section 4.1), including those after an overflow
+ERR_SUM       \|err\| of every valid pair, cleared also by a DELAY write (section 4.5)
+PAIR_COUNT    Every valid pair, cleared also by a DELAY write (section 4.5)
 ============  ============================================================================
 
 ---------------------------------------------------------------------------
@@ -574,8 +642,10 @@ PAIR_COUNT    Every valid pair
 =================
 
 Each reset input is asserted asynchronously and acts through a synchronizer in
-every clock that it serves. Functional registers use synchronous reset. The
-effect of each reset is given below.
+every clock that it serves. Functional registers use synchronous reset. At
+power-up core_rst_n and ctl_rst_n must be asserted together, so that ctl_clk
+starts from a known phase (section 2). The effect of each reset is given
+below.
 
 ==========  ==========================================  ==============================================
 Reset       Clears                                      Keeps
@@ -594,7 +664,10 @@ obs_rst_n   Capture registers, FIFO read and write      Everything else
 Core reset sets the engine's channel to ``CTRL.channel``. This takes the place
 of a drain, because the same reset clears the pending flags and the refresh
 then rewrites every lane. A drain cut short by core reset is therefore
-complete when the reset ends.
+complete when the reset ends. Core reset leaves the accumulators as they are.
+An update in the bank write stage at the edge where core reset is first seen
+is still written, updates waiting in the queues are lost without being
+counted, and the refresh then makes every lane equal to the accumulators.
 
 Register writes made while core reset is active change the registers, but the
 core side takes no event from them. A DELAY write during core reset therefore
@@ -614,9 +687,10 @@ before it sets ``adapt_en`` again.
 
 A command running when core reset is asserted is abandoned, and a clear may be
 left part done. The refresh then brings every lane back to the accumulators.
-A command running when ctl reset is asserted completes in the engine, and
-whether a read result reaches ``ACC_RDATA`` is free. A write response pending
-when ctl reset is asserted is lost.
+A command running when ctl reset is asserted completes in the engine, but a
+read result is not loaded, and ``ACC_RDATA`` reads 0 after the reset. A write
+response pending when ctl reset is asserted is lost. ctl_clk keeps running
+through a ctl reset alone.
 
 7.2 Minimum length
 ==================
@@ -625,8 +699,9 @@ Every reset input must be held low for at least 8.0 ns, which is three obs_clk
 periods at rate B. obs_clk at rate B is the slowest clock that a reset must
 clear, because both FIFO resets reach the obs_clk side. Two edges clear both
 stages of every pointer synchronizer, and the third clears the registers that
-read them. The testbench uses exactly 8.0 ns as the minimum. The length counts only while the clocks run, so a reset that
-overlaps a rate change is held for 8.0 ns after core_clk restarts.
+read them. The testbench uses exactly 8.0 ns as the minimum. The length counts
+only while the clocks run, so a reset that overlaps a rate change is held for
+8.0 ns after core_clk restarts.
 
 7.3 First cycle after a reset
 =============================
@@ -638,17 +713,17 @@ is given below.
 ==========  =============================================================================
 Reset       First transfer after release
 ==========  =============================================================================
-core_rst_n  The lanes leave reset at the first edge r at which their rst_n is high. The
-            sample set on up_data at edge r is the first taken, with predecessor 0.
-            out_data is 0 up to edge r+2, holds entry 66 sign-extended in every phase
-            after edge r+3 (the cleared input register acts as a set of code 0), and
-            the first corrected set after edge r+4. The refresh starts, and ACC_CMD writes
-            are refused until it ends.
+core_rst_n  The lanes leave reset one core cycle after the spine, at the first edge r at
+            which their rst_n is high. The sample set on up_data at edge r is the first
+            taken, with predecessor 0. out_data is 0 up to edge r+2, holds entry 66
+            sign-extended in every phase after edge r+3 (the cleared input register acts
+            as a set of code 0), and the first corrected set after edge r+4. The refresh
+            starts, and ACC_CMD writes are refused until it ends.
 ctl_rst_n   A transaction presented in the first ctl_clk cycle after release is held by
             the master and accepted once the slave is out of reset.
-obs_rst_n   A word on obs_data is written from the first obs_clk edge at which the
-            write side is out of reset. The read side restarts at 8 words, and the
-            realign block is set.
+obs_rst_n   A word on obs_data is written from the first obs_clk edge at which the write
+            side is out of reset. The read side restarts at 8 words, and the realign
+            block is set.
 ==========  =============================================================================
 
 No port accepts a transfer while the logic behind it is in reset. During core
@@ -668,32 +743,37 @@ Case                                      Outcome
 ========================================  ==================================================================
 Table write and sample on one entry       A sample captured at the write register's edge w uses the old
                                           value, from w+1 the new (section 3.3)
-Table write when rst_n falls              A write captured at w is written at w+1 or not, the order is
-                                          free, and the refresh restores the entry
-Host access and update on one bank        The host access is taken, the queue head waits, arrivals queue
-                                          or are dropped (section 5.2)
+Table write when rst_n falls              A write captured at w is still written at w+1, a write offered
+                                          while rst_n is low is ignored, and the refresh restores the entry
+Host access and update on one bank        The host access is taken, the queue head waits, arrivals queue or
+                                          are dropped (section 5.2)
 Host write and queued update, one entry   The host value is written first and the update adds to it
 Host read and queued update, one entry    The read returns the value before the update
-Update read at the edge of a write        Old data from the bank, replaced by the last-write register on
-                                          a match of word and half
+Update read at the edge of a write        Old data from the bank, replaced by the last-write register on a
+                                          match of word and half
 Two updates of one accumulator            Applied in arrival order, slot 0 first, saturating after each
 Direct commit and picker                  The direct commit is sent, the picker waits one cycle
 Picker clears a flag set in that cycle    The flag stays set and the newer value is sent later
 Clear of the selected table and updates   Updates continue and add to the cleared entries
-Host command during a drain               Carried out on the table it names, and its value reaches that
-                                          table's lane
+ACC_CMD start during a drain              SLVERR, nothing changes (section 6.4)
 ACC_CMD start while busy or in refresh    SLVERR, nothing changes (also during core reset)
 AXI read and write of one register        The read returns the old or the new value, the order is free
 Counter clear and counter event           The events of the cycle in which the clear acts are not counted
+DELAY write and a valid pair              ERR_SUM and PAIR_COUNT are cleared at the epoch advance one core
+                                          cycle after the write, and count only pairs of the new delay after it
+DELAY write during core reset             Lost, so the realign block stays set
 FIFO write when full                      The word is lost and the level watch flushes
-FIFO read when empty                      Flush, epoch advance, restart, CNT_FLUSH
-Rate change                               Clocks stop for a few cycles and restart, pipelines keep their
+FIFO level below 2 while running          Flush before any read of an empty FIFO, epoch advance, restart,
+                                          CNT_FLUSH
+Rate change                               core_clk stops for a few cycles and restarts, pipelines keep their
                                           contents, drain, FIFO flush, epoch advance, realign block
-Channel change                            Drain, then engine's channel and observation select change and
-                                          the epoch advances
+Channel change                            Drain, then engine's channel and observation select change, no
+                                          update is offered in that cycle, and the epoch advances one cycle
+                                          later
 core_rst_n alone                          Section 7.1, engine's channel set to CTRL.channel, then the
                                           refresh and the realign block
-ctl_rst_n alone                           Section 7.1, the engine's channel is kept
+ctl_rst_n alone                           Section 7.1, the engine's channel is kept, DELAY_A and DELAY_B
+                                          read 0 and are written again by software
 obs_rst_n alone                           Section 7.1, then a restart and the realign block
 ========================================  ==================================================================
 

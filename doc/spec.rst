@@ -53,13 +53,14 @@ bus. The units of the spine are listed below in the order of this flow.
 =====================  ===========================================================  ==================
 Unit                   Contents                                                     Clock
 =====================  ===========================================================  ==================
-Clock generation       Clock select stage, ctl_clk divider, reset synchronizers     clk_a, clk_b
+Clock generation       Clock select stage, ctl_clk divider, scan clock muxes,       clk_a, clk_b
+                       reset synchronizers
 Observation capture    Capture registers, FIFO write side, fakeregfile_64x64        obs_clk, core_clk
 Observation select     8:1 select of obs_code and obs_index, in two stages          core_clk
 Delay alignment        fakeram_256x128 delay line, epoch, fill counter, realign     core_clk
 Gain and error         Two 12 x 16 multiplies, error, step shift                    core_clk
 Update engine          Four fakeregfile_128x64 banks, queues, pending table         core_clk
-Commit distribution    Group registers, lane clock enables                          core_clk
+Commit distribution    Group registers, lane clock enables and lane resets          core_clk
 Register interface     AXI4-Lite slave, registers, counters                         ctl_clk
 =====================  ===========================================================  ==================
 
@@ -116,9 +117,26 @@ its reset and every table write.
 2.4 Size
 ========
 
-The lane is planned at 24,000 cells. The table copies take 5,120 flip-flops
-(4 x 128 x 10), and the partial selects about 1,300 select inputs per column.
-These two groups set the lane area, and they scale with ``ENTRIES``.
+The lane was planned at 24,000 cells. The first synthesis of this
+repository's flow maps it as given below.
+
+==============================  ============
+Figure                          Lane
+==============================  ============
+Cells                           17,047
+Cells without buffers and ties  15,638
+Flip-flops                      5,840
+Clock gates                     513
+Cell area                       2,790 um2
+Cell area with scan flip-flops  3,216 um2
+==============================  ============
+
+The table copies take 5,120 of the flip-flops (4 x 128 x 10), and the write
+register and the pipeline the other 720. Synthesis gates the clock of each
+table entry with its write enable, which gives 512 clock gates (four copies of
+128 entries), and the root gate is the 513th. The table flip-flops and the
+partial selects set the lane area, and both scale with ``ENTRIES``. The sizing
+that follows from these figures is in section 10.
 
 ---------------------------------------------------------------------------
 3 Spine
@@ -137,12 +155,13 @@ so obs_clk equals core_clk / 2 in frequency and the two rates match exactly.
 The read side restarts at a synchronized level of 8 words and then watches the
 level within 2 to 14 words. With equal rates, the level moves only with the
 synchronizer delay, about one word either way, so the window leaves a margin of
-five words on each side. A level outside the window means that the rates
-differ or that a clock stopped, and the FIFO is flushed. A flush moves the read
-pointer up one word per cycle until it meets the write pointer, so that the
-Gray code seen by the write side changes by one bit at a time. The 64-word
-depth is that of the smallest register file macro. Only about 16 words are
-used.
+five words on each side. A level outside the window means that the rates differ
+or that a clock stopped, and the FIFO is flushed. Reads are made only at a
+level of 2 or more, so the read side never reads an empty FIFO. A flush moves
+the read pointer up one word per cycle until it meets the write pointer, so
+that the Gray code seen by the write side changes by one bit at a time. The
+64-word depth is that of the smallest register file macro. Only about 16 words
+are used.
 
 Each FIFO reset (obs_rst_n and core_rst_n) is synchronized into both clocks,
 and each clears both pointers and both synchronizer copies. Reads stay blocked
@@ -186,12 +205,21 @@ previous half. The line holds 512 cycles, so D covers 0 to 1023 samples. One
 delay register per rate is kept, because the loop delay in cycles differs
 between the rates.
 
+At D = 0 a half word leaves the line four cycles after it entered, and the
+reference register adds one more cycle. An observed sample that reaches the
+error stage is therefore paired with the code that entered the delay line
+D + 10 samples before it. The delay found by the sweep is the loop delay plus
+this fixed offset, which software need not know.
+
 The SRAM has no reset, so a reference is trusted only if it is younger than a
-fill counter outside the SRAM. Core reset and every epoch advance clear the
-counter. The 4-bit epoch is written with every half word and compared when it
-is read, and it advances on a change of channel, of rate or of delay, and on a
-FIFO flush. A reference older than the counter, without its valid bit, or of
-another epoch is stale, and its pair is discarded.
+fill counter outside the SRAM. The 4-bit epoch is written with every half word
+and compared when it is read, and it advances on a change of channel, of rate
+or of delay, and on a FIFO flush. The advance is registered, so it takes
+effect one cycle after its cause, and references and pairs in flight at that
+edge are marked stale. Core reset and every epoch advance clear the fill
+counter, so the epoch cannot wrap onto old data. A reference older than the
+counter, without its valid bit, or of another epoch is stale, and its pair is
+discarded.
 
 3.4 Realign block
 =================
@@ -207,11 +235,17 @@ after a new delay search with ``ERR_SUM`` and ``PAIR_COUNT``.
 ==================
 
 Each of the two observed samples of a cycle has its own multiply, 12-bit signed
-by 16-bit unsigned, in two register stages. The first stage forms the partial
-products of the two gain bytes, and the second adds them, scales by 2\ :sup:`-10`
-and saturates to 16 bits. The reference pipeline is matched to the multiply.
-The error against the reference code and the step shift follow in one more
-stage, and the pair is then offered to the engine or discarded.
+by 16-bit unsigned, in two register stages. The first stage forms four
+partial products, one for each 4-bit digit of the gain, and the second adds
+them, scales by 2\ :sup:`-10` and saturates to 16 bits. The reference pipeline
+is matched to the multiply. The error against the reference code and the step
+shift follow in one more stage, and the pair is then offered to the engine or
+discarded. The magnitude for ``ERR_SUM`` is taken from the opposite difference
+rather than by negating the error, to keep one carry chain in the cycle.
+
+The epoch advance that follows a change of channel comes one cycle after the
+engine's channel changes. No update is offered in the cycle of the change
+itself, so that no pair of the old channel reaches the new table.
 
 3.6 Update engine
 =================
@@ -221,15 +255,36 @@ four 128 x 64 banks. Two accumulators share a word, and the bank bit mask
 writes one half without touching the other. Because only the selected table is
 adapted, the two halves of a word are never written by the same update.
 
+The engine pipeline is given below for one update that finds its bank free,
+with E the edge of the bank read.
+
+======  ================================================================
+Edge    Register loaded
+======  ================================================================
+E-1     Arrival register, the two updates of the error stage
+E       Bank stage register after slot arbitration, SRAM read issued
+E+1     Bank write, last-write register and result register
+E+2     Pending table value and flag after rounding, or commit register
+        for a direct commit
+E+3     Picker output register
+E+4     Commit register for a picked entry
+======  ================================================================
+
 Each bank has a conflict queue of depth 4 and retires one read-modify-write per
 cycle. The two updates of a cycle go to different banks three times in four on
 random codes. At depth 4 the banks retire about 2.0 updates per cycle on random
-codes, against the specification's limit of 1.8. The read starts at edge E,
+codes, against the specification's limit of 1.8, and the sustained workload of
+the top-level testbench measures 2.000. The read starts at edge E,
 the data arrives 218 ps after E, and the forwarding mux and the 24-bit
 saturating add complete before the write at edge E+1. A last-write register
 holds the word, the half and the value written at the previous edge. It feeds
 the add only when word and half both match, because a read at the edge of a
-write returns the old word and the other half belongs to another table.
+write returns the old word and the other half belongs to another table. The
+match is compared one cycle early and registered, so the cycle after the SRAM
+read holds only an AND-OR select ahead of the adder. The adder is a 24-bit
+Kogge-Stone structure whose nets are kept through synthesis, because the
+mapper does not see the 218 ps read delay at its inputs and otherwise builds a
+slower carry chain.
 
 Every result of the selected table writes the pending table, 128 entries of
 the rounded accumulator (bits 23:14, rounded and saturated) with a flag each. A
@@ -240,21 +295,30 @@ writes and clears of other tables and the refresh after core reset are direct
 commits, which carry their own lane and take the commit bus ahead of the
 picker.
 
-A drain empties the queues and the pipeline, then the pending flags, before the
-engine's channel changes. It runs on a change of channel and on a change of
-rate. When core reset ends, the engine reads all 1,024 accumulators in turn and
-sends each as a direct commit, which restores any commit lost in flight when
-the reset arrived.
+A drain waits for a running host command, then empties the queues and the
+bank pipelines, then the pending flags and the picker's output register, before
+the engine's channel changes. It runs on a change of channel and on a change
+of rate. When core reset ends, the engine reads all 1,024 accumulators in turn
+and sends each as a direct commit, which restores any commit lost in flight
+when the reset arrived. Core reset does not touch the accumulators. An update
+in the write stage at the edge where core reset is first seen is still
+written, because the SRAM write enable comes from the stage register, and
+updates still queued are lost without being counted.
 
 3.7 Commit distribution
 =======================
 
-The commit bus ({valid, lane, entry, value}, 21 bits) is registered once in
-the strip near each group of four lanes and again in each lane's write
-register. The lane clock enables are registered next to the group registers.
-An enable is high for a lane whose ``LANE_EN`` bit is set, for every lane
-during core reset, and for the target lane of a commit in the group register
-or the lane write register.
+The commit bus ({valid, lane, entry, value}, 21 bits) is registered once in the
+strip near each group of four lanes and again in each lane's write register.
+The lane clock enables are registered next to the group registers. An enable is
+high for a lane whose ``LANE_EN`` bit is set, for every lane during core reset,
+and for the target lane of a commit in the group register or the lane write
+register. The registered enable is computed one stage ahead, from the engine's
+commit register and the group register, because an enable computed from the
+group register and the lane write register would still be low in the cycle in
+which the lane write register must take the commit. Each group also holds one
+register for the ``rst_n`` of its four lanes, so the lanes leave core reset one
+cycle after the spine.
 
 3.8 Register interface
 ======================
@@ -263,8 +327,19 @@ The AXI4-Lite slave and the registers run on ctl_clk and are placed at the top
 of the column near the clock root. Control values and write events cross to
 core_clk, and status and counters cross back, as synchronous paths within one
 core period. A write event lasts one ctl_clk cycle, which is two core cycles,
-and the core side takes its rising edge as a one-cycle pulse. The counters are
-core-domain registers, so ctl reset does not clear them.
+and the core side takes its rising edge as a one-cycle pulse. The slave
+registers the address and data when it sees the valid signals, and raises its
+ready one cycle later, so the register file decodes from flip-flops. The
+ready and valid outputs are gated by the ctl reset, which is asserted
+asynchronously, because ctl_clk stops while core and ctl reset are both
+asserted and the flip-flops behind these outputs are not cleared before the
+first edge.
+
+The counters are core-domain registers, so ctl reset does not clear them. Each
+counter is split into a low part and a high part whose carry is registered, so
+its register view is the count of the previous core cycle. On the ctl side,
+the busy flag of ``ACC_CMD`` counts the start event itself as busy, because the
+flag from the core side arrives one ctl_clk cycle after the start.
 
 ---------------------------------------------------------------------------
 4 Clocking
@@ -277,11 +352,23 @@ A single clock select stage chooses among clk_a, clk_b and scan_clk, and its
 output is the source of core_clk. Each input is gated by a two-input NAND with
 its own enable, and a three-input NAND combines the three. Every path through
 the stage has two inverting levels, so the rise and fall delays match, which an
-AND-OR mux cannot achieve. The enable of each input is requested through a
-two-flop synchronizer on that input's clock and changes only on its falling
-edge, while that clock is low. An input is requested only after the enables of
-the other inputs are seen low, which makes the switch glitch-free. The stage,
-the pin buffers before it and the divider use LVT or SLVT cells.
+AND-OR mux cannot achieve. The stage, the pin buffers before it and the
+divider use LVT or SLVT cells.
+
+The enables of clk_a and clk_b form a handshake. Each is requested through a
+two-flop synchronizer on its own clock, and the enable flop after it is
+clocked on the falling edge, so the enable changes only while its clock is
+low. clk_a is requested only while rate_sel is 0 and the clk_b enable is low,
+and clk_b only while rate_sel is 1 and the clk_a enable is low, which makes the
+switch glitch-free. The synchronized rate (``rate_b`` in the core domain) is
+the clk_b enable sampled by one flop on core_clk, which is safe because that
+enable changes only while core_clk is stopped or on a falling edge of clk_b.
+
+The synchronizer and enable flops have an asynchronous clear. During core
+reset only the input that ``rate_sel`` does not name is cleared, so core_clk
+keeps running for the synchronous resets. ``scan_mode`` enables scan_clk
+directly, without a handshake, because it is static during test, and it clears
+the clk_a and clk_b enables at once.
 
 A rate A high phase is 444.4 ps, and the specification's limit is no pulse
 under 440 ps. The stage and the pin buffers are allowed 3 ps of duty-cycle
@@ -294,29 +381,47 @@ the SDF-annotated netlist.
 
 A rate switch runs in these steps:
 
-1. ``rate_sel`` changes at any time.
+1. ``rate_sel`` changes, within the rules of the Fulmar-DPD interface,
+   section 2.
 2. The running clock's synchronizer sees the change, and its enable falls at
    its next falling edge, so core_clk stays low after a complete high phase.
 3. The other clock's synchronizer sees that enable low, and its enable rises at
    its own falling edge, so the first high phase is complete.
-4. core_clk, ctl_clk and ctl_clk_out are low between steps 2 and 3, for a few
-   cycles of each clock.
+4. core_clk is low between steps 2 and 3, for a few cycles of each clock, and
+   ctl_clk and ctl_clk_out hold their level.
 5. In the core domain the synchronized rate changes, which starts a drain,
    flushes the FIFO, advances the epoch and sets the realign block.
 
 Nothing is reset by the switch. Tables, accumulators, registers and counters
 keep their values, and the ctl_clk divider keeps its phase.
 
+The handshake limits how often ``rate_sel`` can change. Step 2 ends within two
+and a half periods of the old clock (two rising edges through the synchronizer
+and one falling edge), and step 3 within two and a half periods of the new
+one. Both ways this comes to 2.5 x (888.9 + 1333.3) ps = 5.56 ns. If
+``rate_sel`` changes again before step 3 ends, a request can still be moving
+through one synchronizer while the other input is requested, and both enables
+can then be high together. The interface therefore sets a minimum of 6.0 ns
+between changes, which covers the 5.56 ns and the delays of the flops and
+gates in the stage. It also forbids a change while core_rst_n is low, because
+core reset then clears the enable of the input that ``rate_sel`` does not
+name, and a change would clear the running input's enable at once and cut a
+core_clk pulse.
+
 4.3 ctl_clk and ctl_clk_out
 ===========================
 
-ctl_clk is core_clk divided by 2 in a divider flop at the foot of the column,
-so each of its rising edges falls on a core_clk rising edge. Paths between
-ctl_clk and core_clk are timed in both directions at one core period, with no
-exception. ctl_clk is also forwarded to the ``ctl_clk_out`` port on the west
-edge for the AXI master, and the AXI ports are timed against that port. The
-master therefore sees the block's own ctl_clk phase, and it stops with the
-block during a rate switch.
+ctl_clk is core_clk divided by 2 in a toggle flop at the foot of the column, so
+its duty cycle is 50% and each of its rising edges falls on a core_clk rising
+edge. The toggle flop is held at 1 while core reset and ctl reset are both
+asserted, as seen through two-flop synchronizers on core_clk, so ctl_clk and
+ctl_clk_out then stop high. A reset of one domain alone leaves ctl_clk running.
+The hold ends with a full low phase, and the first reset after power-up starts
+the divider from a known phase. Paths between ctl_clk and core_clk are timed in
+both directions at one core period, with no exception. ctl_clk is also
+forwarded to the ``ctl_clk_out`` port on the west edge for the AXI master, and
+the AXI ports are timed against that port. The master therefore sees the
+block's own ctl_clk phase, and it stops with the block during a rate switch.
 
 4.4 obs_clk and scan_clk
 ========================
@@ -326,7 +431,9 @@ the capture registers and the FIFO write side, through a short tree next to
 the FIFO macro. The observation inputs are timed against the obs_clk pin, so
 a short obs_clk insertion keeps the hold fix small. In ``shift``, scan_clk
 reaches core registers through the clock select stage, obs_clk registers
-through a scan clock mux and ctl_clk registers with the divider bypassed.
+through a scan clock mux and ctl_clk registers with the divider bypassed by a
+second scan clock mux. Both muxes are two-input NAND-NAND structures selected
+by ``scan_mode``, like the clock select stage.
 
 4.5 Insertion budget
 ====================
@@ -347,7 +454,7 @@ Pin to the clock select stage               30           31.5
 Clock select stage, two NAND levels         45           47.3
 Column trunk and strip H-tree, 300 um       170          178.5
 Lane root gate                              35           36.8
-Lane tree, 5,900 sinks over 143 um          140          147.0
+Lane tree, 5,840 sinks over 141 um          140          147.0
 Total                                       420          441
 ==========================================  ===========  ===============
 
@@ -373,10 +480,18 @@ listed below.
 ============  ====================================================================
 Reset         Synchronized into
 ============  ====================================================================
-core_rst_n    core_clk (core logic and FIFO read side), obs_clk (FIFO write side)
-ctl_rst_n     ctl_clk
+core_rst_n    core_clk (core logic and FIFO read side), obs_clk (FIFO write side),
+              core_clk again for the ctl_clk divider hold
+ctl_rst_n     ctl_clk (register interface), core_clk for the ctl_clk divider hold
 obs_rst_n     obs_clk (capture and FIFO write side), core_clk (FIFO read side)
 ============  ====================================================================
+
+The two synchronizers of the divider hold have no reset of their own and
+assert and release on core_clk, so the divider flop never sees an asynchronous
+change. The lanes take their ``rst_n`` from one more register in each commit
+group, so they leave core reset one core cycle after the spine. Core reset
+also loads the engine's channel from ``CTRL.channel``, because the pending
+table is empty after the reset and no drain is needed.
 
 The minimum length of every reset is 8.0 ns, three obs_clk periods at rate B,
 as derived in Fulmar-DPD interface, section 7.2. In ``shift`` the reset
@@ -392,8 +507,8 @@ Each lane has four scan chains and the spine four more, 36 in all, on
 SDFH scan flip-flop, which has only the inverting output QN. Each cell in a
 chain therefore inverts the shifted data, and a chain of odd length delivers
 its pattern inverted. The scan shift simulation accounts for the inversion
-per chain. With about 5,900 flip-flops, a lane chain holds about 1,500 cells,
-which is 15 us per load at 10 ns. The chains are cut from the placed flip-flops
+per chain. With 5,840 flip-flops, a lane chain holds about 1,460 cells, which
+is 14.6 us per load at 10 ns. The chains are cut from the placed flip-flops
 in vertical slices, so each lane chain covers about one phase column, and both
 ends of every chain are at the north edge. The flow writes the shift order of
 each chain to a chain file for the scan shift simulation.
@@ -482,21 +597,27 @@ e      Edge margin, east and west, at least                         2 um
 
 Without the ring and the band (r = 0, m = 2 um, e = 2.5 um), the equations
 give a lane of about 41 x 143 um and a die of about 433 x 180 um. With the
-ring and the band they give a lane core of 40.6 x 145.0 um (height to width
-3.57) and a die of 446 x 186 um. A lane core at a height to width of 3.49 makes
-the lane row the wider constraint and gives a die of 450 x 184 um, a ratio of
-2.44. The outline is frozen from the measured lane area at RTL freeze, and the
-measured figures are entered in the following table.
+ring and the band they give a lane core of 40.6 x 145.0 um and a die of
+446 x 186 um. The flow keeps the lane core at a height to width of 3.49, the
+shape of the planned lane, and sizes it from the cell area after scan
+insertion. The lane row is then the wider constraint, and the die is as wide
+as the lanes, channels and keep-out make it.
 
-==========================  ============  ====================
-Figure                      Estimate      Measured
-==========================  ============  ====================
-Lane cell area              3,300 um2     (entered at freeze)
-Lane core                   40.6 x 145.0  (entered at freeze)
-Lane outline                42.8 x 147.2  (entered at freeze)
-Die                         446 x 186     (entered at freeze)
-Aspect ratio                2.40          (entered at freeze)
-==========================  ============  ====================
+The measured figures below come from the first placement of the lane and the
+first floorplan of the top in this repository's flow. The die of 2.44:1 is
+within the specification's ratio of about 2.4:1. The outline is frozen from
+these figures at RTL freeze unless the lane area changes before then.
+
+==========================  ==================  ====================
+Figure                      Estimate            Measured
+==========================  ==================  ====================
+Lane cell area              3,300 um2           3,216 um2
+Lane utilization            0.56                0.56
+Lane core                   40.6 x 145.0 um     40.61 x 141.48 um
+Lane outline                42.8 x 147.2 um     42.77 x 143.64 um
+Die                         446 x 186 um        446.15 x 182.52 um
+Aspect ratio                2.40                2.44
+==========================  ==================  ====================
 
 7.4 Power grid and IR drop
 ==========================
@@ -603,50 +724,189 @@ placed cells of both levels.
 
 ``ENTRIES`` is 128. The table index needs a power of two (32 current bins
 times 2 to the number of previous-bin bits), and the four banks hold at most
-128 entries a table, so 64 is the only other value. 64 would use one
-previous-bin bit and a 6-bit entry. It is chosen only if the first synthesis
-puts the lane far over its estimate of 24,000 cells. If the lane is still off
-its estimate, the planned size is corrected and recorded, and the design is not
-padded. The first synthesis figures are entered in the following table.
+128 entries a table, so 64 is the only other value, with one previous-bin bit
+and a 6-bit index. 64 was to be chosen only if the first synthesis put the lane
+far over its estimate. The figures of the first synthesis and placement runs
+of this repository's flow are given below.
 
-=====================  ============  ======================
+=====================  ============  ==========================================
 Figure                 Estimate      First synthesis
-=====================  ============  ======================
-Lane cells             24,000        (entered after run)
-Lane cell area         3,300 um2     (entered after run)
-Spine cells            16,000        (entered after run)
-ENTRIES                128           (entered after run)
-=====================  ============  ======================
+=====================  ============  ==========================================
+Lane cells             24,000        17,047
+Lane cell area         3,300 um2     2,790 um2, 3,216 um2 with scan flip-flops
+Spine cells            16,000        about 24,800
+ENTRIES                128           128
+=====================  ============  ==========================================
+
+The lane is about 29% below its estimate, so ``ENTRIES`` stays 128. 64 would
+halve the table and take the lane further from its estimate. The planned lane
+size is corrected to about 17,000 cells, and the lane is not padded. The
+spine maps to about 24,800 cells, and the update engine synthesized by itself
+takes about 13,700 of them, most of which are the pending table with its
+decode, its 128:1 read and the picker. The spine is above its plan of 16,000
+cells and within the specification's cell limit of 32,000 for the top.
 
 ---------------------------------------------------------------------------
 11 Protocol models
 ---------------------------------------------------------------------------
 
-The commit path and the engine pipeline are checked in Murphi before their RTL
-is written, at the smallest size at which requests collide. ``make model`` runs
-both with Rumur outside CI. The two models are described below.
+11.1 Scope and results
+======================
 
-===================  ===========================================================================
-Model                Scope
-===================  ===========================================================================
-Commit protocol      Accumulator results, pending table and flags, picker, direct commits,
-                     group register, lane write register and four copies, with host writes,
-                     clears, drain, core reset and refresh. Two tables, two entries.
-Engine pipeline      Banks, conflict queues, last-write register and forwarding, cycle by
-                     cycle, with both halves of one word and host slots
-===================  ===========================================================================
+The commit path and the engine pipeline were checked in Murphi before their
+RTL was written, at the smallest size at which requests collide. ``make model``
+runs both with Rumur outside CI, compiles the generated C with -O2 -mcx16, and
+fails on an error report or a run longer than five minutes. The models and
+their results are given below.
 
-Each model checks ownership (a lane copy takes only values of its own table),
-data (when the engine is idle every copy holds the latest rounded accumulator),
-order (no older value replaces a newer one in a copy) and deadlock (every
-drain, clear and refresh ends). A model that runs past five minutes is cut
-down, and what it leaves out is stated here. The findings of the models, the
-decisions their writers had to take, and the tests made from their
-counterexamples are entered in the following table.
+================  ====================================================  =========  ===========
+Model             Size                                                  States     Time
+================  ====================================================  =========  ===========
+commit.m          2 tables and lanes, 2 entries, 4 copies, value age    959,968    about 2 min
+                  0 to 2
+engine.m          1 bank, 2 words of 2 halves, queue depth 4,           474,175    about 2.5 min
+                  accumulators modulo 3
+================  ====================================================  =========  ===========
 
-===================  ===============================  ===============================
-Model                Finding or decision              Test
-===================  ===============================  ===============================
-Commit protocol      (entered after the model runs)
-Engine pipeline      (entered after the model runs)
-===================  ===============================  ===============================
+Both models report no error. The commit model covers the accumulator results
+of the selected table, the pending table and flags, the picker, direct
+commits, the group register, the lane write register and the four copies, with
+host writes, clears, a drain, core reset and the refresh. The engine model
+covers one bank cycle by cycle, with its conflict queue, the host slot, both
+update slots, the last-write register and forwarding on both halves of a word.
+The properties checked are given below.
+
+==========  ========================================================  ========================================================
+Property    commit.m                                                  engine.m
+==========  ========================================================  ========================================================
+Ownership   A commit carries the lane of its table, and pending       The other half of a word is never disturbed, and the
+            entries belong to the selected table                      pending table follows the selected half
+Data        The four copies of a lane table are always equal, and     Every written accumulator equals the reference taken
+            when quiet every lane holds the rounded accumulators      in bank service order
+Order       An older value never replaces a newer one at a lane       Every accepted update is retired exactly once
+Clocking    A commit never meets a gated lane clock                   None
+Deadlock    Quiet within 16 edges after the inputs stop               Queue and stages empty within 6 edges after the
+                                                                      arrivals stop
+==========  ========================================================  ========================================================
+
+Deadlock freedom is checked in bounded form, as an invariant on the number of
+edges since the inputs stopped. Rumur's liveness check gave the same result on
+the commit model but took about 10 minutes, over the five-minute limit.
+
+``make model-faults`` builds each model again with one planted fault and fails
+unless the checker reports an error. Each fault is caught, as given below.
+
+=====================  ========  ===========================================  ==============================================
+Fault switch           Model     Fault                                        Error reported
+=====================  ========  ===========================================  ==============================================
+CLEAR_SELECTED_DIRECT  commit.m  Clear of the selected table sent as direct   An older value replaced a newer one in a lane
+                                 commits                                      table
+CLOCK_ENABLE_LATE      commit.m  Lane clock enable computed from the group    A commit reached a lane with its clock gated
+                                 and lane write registers only
+FORWARD_WORD_ONLY      engine.m  Forwarding on a match of the word only       A bank result differs from the sum of the
+                                                                              retired updates
+FORWARD_NEVER          engine.m  No forwarding                                A bank result differs from the sum of the
+                                                                              retired updates
+=====================  ========  ===========================================  ==============================================
+
+11.2 What the models leave out
+==============================
+
+The commit model represents a value by its age, the number of accumulator
+writes to its entry since it was produced, saturating at 2. Rounding and
+saturation are therefore not modelled. The engine is reduced to results of the
+selected table at any edge while updates are queued, and its bank pipeline is
+left to the engine model. The drain of a rate change is the drain of a channel
+change without the change, and is not modelled apart. A ``CTRL`` write, of the
+channel or of ``LANE_EN``, is taken only at an edge without a host command
+start, and only the last lane has a ``LANE_EN`` bit that can change, to keep
+the state count down. The group register has no reset in the model, which is
+the worse case.
+
+The engine model has one bank for all four, because the banks share nothing
+but the arrivals of a cycle, and the model offers that bank every pattern of
+host access, slot 0 and slot 1. Updates go to the selected half only, while
+the host reads and writes either half. Accumulators are counted modulo 3 with
+a delta of 1, so a lost, repeated or stale update changes the value.
+Saturation is not modelled. The top-level testbench covers rounding and
+saturation instead, because it checks every lane against the rounded
+accumulators and drives entries into saturation at both ends
+(``fulmar_dpd_tb +test=engine``).
+
+11.3 Counterexamples and tests
+==============================
+
+Each planted fault gives a counterexample, and each counterexample became a
+case of the top-level testbench. They are given below.
+
+====  ====================================================  ==============================================
+Case  Failing sequence                                      Test
+====  ====================================================  ==============================================
+C1    Table 2 is selected and entry 37 is pending with 40.  ``fulmar_dpd_tb +test=engine``, which clears
+      The host clears table 2. Sent as direct commits, the  the selected table while most entries are
+      zero for entry 37 reaches lane 2 first, and the       pending and checks entry 37 and the
+      picker then sends the stale 40, so lane 2 ends at 40  accumulators
+      with the accumulator at 0.
+C2    ``LANE_EN[1]`` is 0 and a commit to lane 1 is in the  ``fulmar_dpd_tb +test=tables``, which writes
+      group register. An enable computed from the group     and clears tables of a lane whose root gate is
+      register or the lane write register is still low in   off and checks the lane afterwards. A core
+      that cycle, so the lane write register misses the     reset with a lane disabled, checked after the
+      commit.                                               refresh, is not yet covered.
+C3    An update of word w, half 0, is written at edge E,    ``fulmar_dpd_tb +test=engine``, with host
+      and a request for word w, half 1, reads at E. With a  writes of the other half of the words being
+      match on the word only it takes the half-0 value.     updated and a host read while the bank queue
+      This is seen with a host read and with an update.     is full
+C4    Two updates of one entry on consecutive cycles. The   ``fulmar_dpd_tb +test=engine``, with every
+      second reads at the first one's write edge, gets the  update in one bank and then in two bins, each
+      old word, and one update is lost.                     accumulator checked against the reference sum
+====  ====================================================  ==============================================
+
+11.4 Decisions
+==============
+
+The architecture left the points below open, and they were settled while the
+models and the engine were written. Those that are visible at the ports and
+registers are also stated in the Fulmar-DPD interface.
+
+====  ==============================================================================
+ID    Decision
+====  ==============================================================================
+D1    Queue room is counted after the head leaves, so an arrival can take the place
+      that the head frees in the same cycle. Arrivals join in order, slot 0 first, so
+      when only one place is free, slot 1 is dropped.
+D2    The host or sequencer access always takes its bank's slot, and the queue
+      waits. A table clear visits entries 0 to ENTRIES - 1 in order, so each bank
+      gets an access every fourth cycle.
+D3    ``STATUS.acc_busy`` is high while a command runs, while a drain runs and while
+      the refresh runs. An ``ACC_CMD`` write during a drain therefore returns SLVERR
+      and does nothing, as one during the refresh does.
+D4    A drain waits for a running command (a clear takes ENTRIES + 3 cycles), then
+      for the queues and bank pipelines, then for the pending flags and the picker
+      output register. The channel copy then takes ``CTRL.channel``, and the
+      channel change pulse is given only if the value differs. A second ``CTRL``
+      write during a drain is taken at its end.
+D5    Whether a host write or clear is of the selected table is decided against the
+      channel copy when the command starts. The channel cannot change while the
+      command runs, because of D4.
+D6    The pending value is written one cycle after the bank write, in the rounding
+      stage. The picker has two stages. Its search picks from the flags, and the
+      entry in its output register is sent in the next free cycle, with the pending
+      value read at that time. The entry in the output register is left out of the
+      search. Direct commits hold the picker.
+D7    Direct commits come at most one per cycle, because the sequencer makes one
+      access per cycle, so they need no queue. The picker is held during a clear of
+      another table (128 cycles) and during the refresh (1,024 cycles).
+D8    A host read does not write, so the last-write register is invalid for the
+      next read. A host read returns the forwarded value.
+D9    Core reset does not change the accumulators. An update in the write stage at
+      the edge where core reset is first sampled is still written, because the SRAM
+      write enable comes from the stage register. Queued updates are lost without a
+      drop count, and the refresh afterwards makes every lane equal to the
+      accumulators.
+D10   Core reset loads the channel copy from ``CTRL.channel``, because the pending
+      table is empty after the reset and no drain is needed. ctl_rst_n does not
+      reach the channel copy.
+D11   The refresh flag is high from core reset until the last refresh commit has
+      left the bank result register, so updates are discarded and counted during
+      the refresh.
+====  ==============================================================================
