@@ -4,3 +4,118 @@
 
 include = "signoff/fulmar_dpd.limits.toml"
 design  = "designs/fulmar_dpd.json"
+
+[files]
+synth = "build/fulmar_dpd/1_synth.v"
+odb   = "build/fulmar_dpd/3_3_place.odb"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "rate_a"
+sdc  = ["flow/fulmar_dpd/rate_a.sdc"]
+
+[[mode]]
+name = "rate_b"
+sdc  = ["flow/fulmar_dpd/rate_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/fulmar_dpd/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Lanes and SRAMs
+# ----------------------------------------------------------------------------
+
+# The lane's rate A views serve every mode. They are its hand-off views once
+# it is routed, and before that models of its latest database, written one
+# corner a session from its constraints without the port driver.
+[[macro]]
+name = "dpd_lane"
+lef  = "build/fulmar_dpd/views/dpd_lane.lef"
+lib  = { slow = "build/fulmar_dpd/views/dpd_lane_rate_a_SS.lib", typical = "build/fulmar_dpd/views/dpd_lane_rate_a_TT.lib", fast = "build/fulmar_dpd/views/dpd_lane_rate_a_FF.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_obs_fifo.u_capture.write_pointer_gray*", "u_spine.u_obs_fifo.u_read.read_pointer_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rate_sel"]
+reason = "band-plan controller pin, synchronized into clk_a and clk_b by the select stage"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rate_sel"]
+to     = ["u_clock.u_select.u_enable_a.*", "u_clock.u_select.u_enable_b.*"]
+reason = "while core_rst_n is low, rate_sel clears the enable synchronizer of the clock that it does not name"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock.u_resets.u_obs_sync.stage*", "u_clock.u_resets.u_core_obs_sync.stage*"]
+reason = "the write side's reset level blocks FIFO reads until both sides are out of reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctl_rst_n", "obs_rst_n"]
+modes  = ["rate_a", "rate_b"]
+reason = "asserted asynchronously and released through a synchronizer in each clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ctl_rst_n", "obs_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode passes each reset straight to its registers, so that the tester controls it"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "spine flops are swapped to SDFH at the floorplan and stitched into four chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Scan port budgets
+# ----------------------------------------------------------------------------
+
+# In the rate modes the scan ports carry the budgets of the data ports.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["rate_a"]
+input_ns  = [0.0, 0.44]
+output_ns = [-0.02, 0.40]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["rate_b"]
+input_ns  = [0.0, 0.66]
+output_ns = [-0.02, 0.60]
+
+# In shift every port is timed against scan_clk with 40% of its period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [-0.02, 4.0]

@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# block.mk    fulmar_dpd views, synthesis, floorplan and placement
+# ----------------------------------------------------------------------------
+
+TOP_BUILD  := build/fulmar_dpd
+TOP_FLOW   := flow/fulmar_dpd
+TOP_DESIGN := designs/fulmar_dpd.json
+TOP_VIEWS  := $(TOP_BUILD)/views
+
+# The lanes and SRAMs are black boxes in the top's synthesis: their port
+# declarations are read as library modules and their RTL is left out.
+TOP_BLACKBOX = rtl/lane/dpd_lane.sv $(wildcard rtl/macros/*.sv)
+TOP_RTL      = $(filter-out rtl/lane/%,$(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')))
+
+# A routed lane brings its own hand-off views. Before that the top's views
+# follow the most advanced lane database, and a lane without its tree gets a
+# trial tree first, for its timing models only.
+TOP_LANE_FINAL  = $(wildcard build/dpd_lane/6_final.odb)
+TOP_LANE_STAGES = $(wildcard build/dpd_lane/5_route.odb build/dpd_lane/4_cts.odb build/dpd_lane/3_place.odb)
+TOP_LANE_ODB    = $(firstword $(TOP_LANE_STAGES))
+TOP_LANE_TIMED  = $(if $(filter build/dpd_lane/3_place.odb,$(TOP_LANE_ODB)),$(TOP_VIEWS)/lane_tree.odb,$(TOP_LANE_ODB))
+TOP_MODES   := rate_a rate_b shift
+TOP_CORNERS := SS TT FF
+TOP_LIBS    := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/dpd_lane_$(mode)_$(corner).lib))
+
+TOP_SYNTH_ENV = TOP=fulmar_dpd \
+                RTL_FILES="$(TOP_RTL)" \
+                BLACKBOX_FILES="$(TOP_BLACKBOX)" \
+                SYNTH_CLOCK_PERIOD_PS=888.9 \
+                SCAN_ENABLE_PORT=scan_en \
+                REPORT_DIR=$(TOP_BUILD)/reports \
+                NETLIST=$(TOP_BUILD)/1_synth.v
+
+TOP_OPENROAD = openroad -threads 6 -no_init -no_splash -exit
+
+TOP_LIBRARY  := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/scan.tcl
+TOP_SETTINGS := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/rate_a.sdc
+
+.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-early top-clean
+
+top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
+top-synth:     $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-macros:    $(TOP_BUILD)/2_2_macros.odb
+top-pins:      $(TOP_BUILD)/2_3_pins.odb
+top-grid:      $(TOP_BUILD)/2_4_grid.odb
+top-place:     $(TOP_BUILD)/3_3_place.odb
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# As in the lane's fragment, a stage reruns when the hash of its inputs
+# changes, and a stamp is rewritten only then.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+.PHONY: top-force
+top-force:
+
+$(TOP_VIEWS)/lane.stamp: top-force
+	$(call top_stamp,$(TOP_LANE_FINAL) $(TOP_LANE_ODB) $(TOP_FLOW)/views.tcl $(wildcard flow/dpd_lane/*.sdc),$(TOP_LANE_FINAL) $(TOP_LANE_ODB))
+
+$(TOP_BUILD)/synth.stamp: top-force
+	$(call top_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_BLACKBOX) flow/lib/synth.tcl flow/lib/cell_map.v,$(TOP_SYNTH_ENV))
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS) top-force
+	$(call top_stamp,$^ $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.tcl,)
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+
+ifneq ($(TOP_LANE_FINAL),)
+
+$(TOP_VIEWS)/dpd_lane.lef: build/dpd_lane/views/dpd_lane.lef $(TOP_VIEWS)/lane.stamp
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/dpd_lane_%.lib: build/dpd_lane/views/dpd_lane_%.lib $(TOP_VIEWS)/lane.stamp
+	@mkdir -p $(@D)
+	cp $< $@
+
+else
+
+$(TOP_VIEWS)/dpd_lane.lef: $(TOP_VIEWS)/lane.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	STEP=lef LANE_ODB=$(TOP_LANE_ODB) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_lef.log $(TOP_FLOW)/views.tcl
+
+$(TOP_VIEWS)/lane_tree.odb: $(TOP_VIEWS)/lane.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	STEP=tree LANE_ODB=$(TOP_LANE_ODB) TREE_ODB=$@ $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_tree.log $(TOP_FLOW)/views.tcl
+
+$(TOP_VIEWS)/dpd_lane_%.lib: $(TOP_VIEWS)/lane.stamp $(if $(filter $(TOP_VIEWS)/lane_tree.odb,$(TOP_LANE_TIMED)),$(TOP_VIEWS)/lane_tree.odb)
+	@mkdir -p $(TOP_BUILD)/logs
+	STEP=model LANE_ODB=$(TOP_LANE_TIMED) MODE=$(subst _$(lastword $(subst _, ,$*)),,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log $(TOP_FLOW)/views.tcl
+
+endif
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_SYNTH_ENV) yosys -q -l $(TOP_BUILD)/logs/1_synth.log -c flow/lib/synth.tcl
+	@grep -E "cells$$|Chip area" $(TOP_BUILD)/reports/synth_stat.txt
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_FLOW)/floorplan.tcl
+
+$(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/macros.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_macros.log $(TOP_FLOW)/macros.tcl
+
+$(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/2_2_macros.odb $(TOP_FLOW)/pins.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_3_pins.log $(TOP_FLOW)/pins.tcl
+
+$(TOP_BUILD)/2_4_grid.odb: $(TOP_BUILD)/2_3_pins.odb $(TOP_FLOW)/pdn.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_4_grid.log $(TOP_FLOW)/pdn.tcl
+
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_LIBRARY)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_FLOW)/place.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+top-early: $(TOP_BUILD)/3_3_place.odb
+	signoff run signoff/fulmar_dpd.toml --early $<
+
+top-clean:
+	rm -rf $(TOP_BUILD)
