@@ -179,6 +179,8 @@ module engine_bank #(
   logic        select_low;
   logic        select_high;
   logic        select_last;
+  logic        write_low;
+  logic        write_high;
 
   // The request in the stage writes on the edge that issues this read, and a
   // read on the edge of a write returns the old word. Its word and half are
@@ -212,6 +214,8 @@ module engine_bank #(
     stage_table <= take_table;
     stage_word <= take_word;
     stage_step <= take_step;
+    write_low <= !take_table[0];
+    write_high <= take_table[0];
   end
 
   // --------------------------------------------------------------------------
@@ -227,7 +231,9 @@ module engine_bank #(
   logic [63:0] write_mask;
 
   assign write_data = {8'h00, new_value, 8'h00, new_value};
-  assign write_mask = stage_table[0] ? {8'h00, 24'hFFFFFF, 32'h0} : {40'h0, 24'hFFFFFF};
+  // The half flags are registers of their own, so that the 48 mask pins do
+  // not load the table number that the forwarding compare reads.
+  assign write_mask = {8'h00, {24{write_high}}, 8'h00, {24{write_low}}};
 
   sram_rf128x64 u_bank (
     .clk        (clk),
@@ -245,17 +251,18 @@ module engine_bank #(
   // --------------------------------------------------------------------------
 
   logic [23:0] last_value;
-  logic [23:0] operand;
 
-  assign operand = ({24{select_low}} & read_data[23:0])
-                 | ({24{select_high}} & read_data[55:32])
-                 | ({24{select_last}} & last_value);
-
-  // Reads carry a zero step, so one adder serves updates, writes and reads.
+  // Reads carry a zero step and writes select no operand, so one adder
+  // serves updates, writes and reads.
   engine_adder u_adder (
-    .operand (operand),
-    .step    (stage_step),
-    .result  (new_value)
+    .select_low  (select_low),
+    .select_high (select_high),
+    .select_last (select_last),
+    .read_low    (read_data[23:0]),
+    .read_high   (read_data[55:32]),
+    .last_value  (last_value),
+    .step        (stage_step),
+    .result      (new_value)
   );
 
   // Last-write register, loaded on every edge. It holds only the value,
