@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test ci lock bench bench-lane bench-top mutants mutants-lane mutants-top \
+.PHONY: all test ci ci-lane-check ci-lane-early ci-top-early lock bench bench-lane bench-top mutants mutants-lane mutants-top \
         early early-lane early-top signoff clean
 
 all: test
@@ -52,7 +52,25 @@ mutants: mutants-lane mutants-top
 # Test command of the README (run by CI)
 # ----------------------------------------------------------------------------
 
+CI_STEPS := lock bench-lane bench-top mutants-lane mutants-top \
+            lane-gpl ci-lane-check ci-lane-early lane-check-bad \
+            ci-top-early sim-fourstate
+
 test: ci
+
+ci:
+	tests/run_steps.sh $(CI_STEPS)
+
+# The lane is held to the floorplan rules and to the early sign-off run at
+# global placement, and the top on its synthesized netlist.
+ci-lane-check: lane-gpl
+	$(MAKE) --no-print-directory lane-check LANE_LAYOUT=build/dpd_lane/3_place_global.odb
+
+ci-lane-early: lane-gpl
+	$(MAKE) --no-print-directory lane-early LANE_LAYOUT=build/dpd_lane/3_place_global.odb
+
+ci-top-early: top-synth
+	signoff run signoff/fulmar_dpd.toml --early build/fulmar_dpd/1_synth.v
 
 clean:
 	rm -rf $(BUILD)/check $(BUILD)/signoff
