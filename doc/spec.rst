@@ -235,9 +235,11 @@ after a new delay search with ``ERR_SUM`` and ``PAIR_COUNT``.
 ==================
 
 Each of the two observed samples of a cycle has its own multiply, 12-bit signed
-by 16-bit unsigned, in two register stages. The first stage forms four
-partial products, one for each 4-bit digit of the gain, and the second adds
-them, scales by 2\ :sup:`-10` and saturates to 16 bits. The reference pipeline
+by 16-bit unsigned, in two register stages. The first stage forms the twelve
+partial products and reduces them, with a constant row for the sign, to a
+carry-save pair in five levels of 3:2 compression. The second adds the pair in
+a 28-bit parallel prefix adder, scales by 2\ :sup:`-10` and saturates to 16
+bits. The reference pipeline
 is matched to the multiply. The error against the reference code and the step
 shift follow in one more stage, and the pair is then offered to the engine or
 discarded. The magnitude for ``ERR_SUM`` is taken from the opposite difference
@@ -281,10 +283,12 @@ holds the word, the half and the value written at the previous edge. It feeds
 the add only when word and half both match, because a read at the edge of a
 write returns the old word and the other half belongs to another table. The
 match is compared one cycle early and registered, so the cycle after the SRAM
-read holds only an AND-OR select ahead of the adder. The adder is a 24-bit
-Kogge-Stone structure whose nets are kept through synthesis, because the
-mapper does not see the 218 ps read delay at its inputs and otherwise builds a
-slower carry chain.
+read holds only an AND-OR select ahead of the adder. The operand select is
+folded into the bit generate and propagate terms, so one AND-OR level follows
+the read. Each of the five Kogge-Stone levels is a module kept through logic
+mapping, because the mapper does not see the 218 ps read delay at its inputs
+and otherwise builds a slower carry chain. Saturation is decided by the carry
+into bit 23.
 
 Every result of the selected table writes the pending table, 128 entries of
 the rounded accumulator (bits 23:14, rounded and saturated) with a flag each. A
@@ -663,22 +667,22 @@ ctl_clk to core_clk, both ways          One core period, no exception
 
 The engine add must fit in the cycle between the bank read at edge E and the
 write at E+1. The SRAM model has a single typical view, so its read time
-carries a 10% derate for SS on top of the 5% late derate. The budget is derived
-below.
+carries a 10% derate for SS in place of the 5% late derate. The budget is
+derived below.
 
 ==================================================  ===========
 Item                                                ps
 ==================================================  ===========
 Core cycle, rate A                                  888.9
 Setup uncertainty                                   -27.0
-SRAM read, 218 ps x 1.10 x 1.05                     -251.8
+SRAM read, 218 ps x 1.10                            -239.8
 SRAM write setup, estimate                          -50.0
-Left for forwarding mux, 24-bit add and wiring      560.1
+Left for forwarding mux, 24-bit add and wiring      572.1
 ==================================================  ===========
 
 The forwarding mux is a 2:1 select whose control comes from registers, and the
 24-bit add with saturation is about ten gate levels. Both are estimated well
-under 560 ps in LVT at SS. These figures rest on the typical-only SRAM model
+under 572 ps in LVT at SS. These figures rest on the typical-only SRAM model
 and are estimates until the routed timing replaces them.
 
 8.3 Lane port budgets
