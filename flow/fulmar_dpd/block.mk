@@ -12,13 +12,18 @@ TOP_VIEWS  := $(TOP_BUILD)/views
 TOP_BLACKBOX = rtl/lane/dpd_lane.sv $(wildcard rtl/macros/*.sv)
 TOP_RTL      = $(filter-out rtl/lane/%,$(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')))
 
-# A routed lane brings its own hand-off views. Before that the top's views
-# follow the most advanced lane database, and a lane without its tree gets a
-# trial tree first, for its timing models only.
-TOP_LANE_FINAL  = $(wildcard build/dpd_lane/6_final.odb)
-TOP_LANE_STAGES = $(wildcard build/dpd_lane/5_route.odb build/dpd_lane/4_cts.odb build/dpd_lane/3_place.odb)
-TOP_LANE_ODB    = $(firstword $(TOP_LANE_STAGES))
-TOP_LANE_TIMED  = $(if $(filter build/dpd_lane/3_place.odb,$(TOP_LANE_ODB)),$(TOP_VIEWS)/lane_tree.odb,$(TOP_LANE_ODB))
+# The top copies the lane's hand-off views once the lane flow has written
+# them. Before that it models the most advanced lane database, with that
+# database's extracted parasitics where they exist, and a lane without its
+# tree gets a trial tree first, for its timing models only. The top only
+# reads the lane's files and never rebuilds them, because build/dpd_lane
+# belongs to the lane flow.
+TOP_LANE_VIEW_DIR = build/dpd_lane/views
+TOP_LANE_HANDOFF  = $(wildcard $(TOP_LANE_VIEW_DIR)/dpd_lane.lef)
+TOP_LANE_STAGES   = $(wildcard $(foreach stage,6_final 5_2_eco 5_route 4_cts 3_place,build/dpd_lane/$(stage).odb))
+TOP_LANE_ODB      = $(firstword $(TOP_LANE_STAGES))
+TOP_LANE_SPEF     = $(wildcard $(TOP_LANE_ODB:.odb=.spef))
+TOP_LANE_TIMED    = $(if $(filter build/dpd_lane/3_place.odb,$(TOP_LANE_ODB)),$(TOP_VIEWS)/lane_tree.odb,$(TOP_LANE_ODB))
 TOP_MODES   := rate_a rate_b shift
 TOP_CORNERS := SS TT FF
 TOP_LIBS    := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/dpd_lane_$(mode)_$(corner).lib))
@@ -36,7 +41,7 @@ TOP_OPENROAD = openroad -threads 6 -no_init -no_splash -exit
 TOP_LIBRARY  := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/scan.tcl
 TOP_SETTINGS := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/rate_a.sdc
 
-.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-early top-clean
+.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-early top-check-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -62,27 +67,22 @@ endef
 top-force:
 
 $(TOP_VIEWS)/lane.stamp: top-force
-	$(call top_stamp,$(TOP_LANE_FINAL) $(TOP_LANE_ODB) $(TOP_FLOW)/views.tcl $(wildcard flow/dpd_lane/*.sdc),$(TOP_LANE_FINAL) $(TOP_LANE_ODB))
+	$(call top_stamp,$(if $(TOP_LANE_HANDOFF),$(wildcard $(TOP_LANE_VIEW_DIR)/dpd_lane*),$(TOP_LANE_ODB) $(TOP_LANE_SPEF) $(TOP_FLOW)/views.tcl $(wildcard flow/dpd_lane/*.sdc)),$(TOP_LANE_HANDOFF) $(TOP_LANE_ODB))
 
 $(TOP_BUILD)/synth.stamp: top-force
 	$(call top_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_BLACKBOX) flow/lib/synth.tcl flow/lib/cell_map.v,$(TOP_SYNTH_ENV))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS) top-force
-	$(call top_stamp,$^ $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.tcl,)
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.tcl,)
 
 # ----------------------------------------------------------------------------
 # Lane views
 # ----------------------------------------------------------------------------
 
-ifneq ($(TOP_LANE_FINAL),)
+ifneq ($(TOP_LANE_HANDOFF),)
 
-$(TOP_VIEWS)/dpd_lane.lef: build/dpd_lane/views/dpd_lane.lef $(TOP_VIEWS)/lane.stamp
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_VIEWS)/dpd_lane_%.lib: build/dpd_lane/views/dpd_lane_%.lib $(TOP_VIEWS)/lane.stamp
-	@mkdir -p $(@D)
-	cp $< $@
+$(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS): $(TOP_VIEWS)/%: $(TOP_VIEWS)/lane.stamp
+	cp $(TOP_LANE_VIEW_DIR)/$* $@
 
 else
 
@@ -96,7 +96,7 @@ $(TOP_VIEWS)/lane_tree.odb: $(TOP_VIEWS)/lane.stamp
 
 $(TOP_VIEWS)/dpd_lane_%.lib: $(TOP_VIEWS)/lane.stamp $(if $(filter $(TOP_VIEWS)/lane_tree.odb,$(TOP_LANE_TIMED)),$(TOP_VIEWS)/lane_tree.odb)
 	@mkdir -p $(TOP_BUILD)/logs
-	STEP=model LANE_ODB=$(TOP_LANE_TIMED) MODE=$(subst _$(lastword $(subst _, ,$*)),,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	STEP=model LANE_ODB=$(TOP_LANE_TIMED) LANE_SPEF=$(TOP_LANE_SPEF) MODE=$(subst _$(lastword $(subst _, ,$*)),,$*) CORNER=$(lastword $(subst _, ,$*)) \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log $(TOP_FLOW)/views.tcl
 
 endif
@@ -131,6 +131,16 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/place.tcl $(TO
 
 top-early: $(TOP_BUILD)/3_3_place.odb
 	signoff run signoff/fulmar_dpd.toml --early $<
+
+# The flow's constraint check must refuse the placed top once one
+# upconverter bit loses its input delay.
+top-check-bad: $(TOP_BUILD)/3_3_place.odb
+	@if LAYOUT=$< EXTRA_SDC=tests/cases/top_missing_input_delay.sdc $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl \
+	    > $(TOP_BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "check_constrained passed a missing input delay"; exit 1; \
+	else \
+	  grep -A1 "^check_setup" $(TOP_BUILD)/logs/check_bad.log; echo "check_constrained refused the missing input delay as expected"; \
+	fi
 
 top-clean:
 	rm -rf $(TOP_BUILD)

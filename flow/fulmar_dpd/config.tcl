@@ -42,6 +42,10 @@ set place_density    0.55
 set min_layer        M2
 set max_layer        M7
 
+# Clock generation cells held at the foot of the column, in rows this wide
+set clock_cluster    {u_clock.u_select.* u_clock.u_divider.*}
+set cluster_width    20.0
+
 # Reports before the tree take the planned insertion at SS as ideal latency.
 set latency_estimate 420
 

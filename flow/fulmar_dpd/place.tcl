@@ -24,10 +24,67 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
 
 # ----------------------------------------------------------------------------
+# Clock generation cluster
+# ----------------------------------------------------------------------------
+
+# The placer sees no clock wires and would pull the select stage and the
+# divider to the reset pins at the west end of the strip. They are fixed at
+# the foot of the column, midway between the clk_a and clk_b pins, during
+# global placement, so that their glue logic is placed next to them. The
+# detailed placer legalizes them afterwards.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set half  [expr {$lane_count / 2}]
+set west_edge [[[$block findInst u_lane_[expr {$half - 1}]] getBBox] xMax]
+set east_edge [[[$block findInst u_lane_$half] getBBox] xMin]
+set foot_x    [expr {($west_edge + $east_edge) / 2}]
+
+set column_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $foot_x && [$box xMax] > $foot_x && [$box yMin] > $keepout_depth * $dbu} {
+    lappend column_rows [$box yMin]
+  }
+}
+set foot_y [tcl::mathfunc::min {*}$column_rows]
+
+set cluster {}
+foreach inst [$block getInsts] {
+  foreach pattern $clock_cluster {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cluster $inst
+      break
+    }
+  }
+}
+if {[llength $cluster] == 0} {
+  error "no instance matches $clock_cluster"
+}
+
+set row_start [expr {$foot_x - round($cluster_width * $dbu / 2)}]
+set row_end   [expr {$row_start + round($cluster_width * $dbu)}]
+set x $row_start
+set y $foot_y
+foreach inst $cluster {
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  if {$x > $row_end} {
+    set x $row_start
+    set y [expr {$y + [[$inst getMaster] getHeight]}]
+  }
+}
+puts "place: [llength $cluster] clock generation cells at the column foot"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach inst $cluster {
+  $inst setPlacementStatus PLACED
+}
 
 # Chains are stitched by location, so this waits for global placement.
 scan_stitch_chains $scan_chains $scan_input $scan_output $build_dir/scan_chains.txt $scan_avoid_last $scan_first_bit

@@ -68,6 +68,10 @@ close $output
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
-estimate_parasitics -placement
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+  read_spef $::env(LANE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name dpd_lane_${mode}_$corner -cell_name dpd_lane $view_dir/dpd_lane_${mode}_$corner.lib

@@ -35,10 +35,44 @@ proc read_sdc_strict {file} {
   }
 }
 
-# check_setup prints what it finds and returns true only when it finds nothing.
+# Every finding of check_setup fails, except an output port that carries a
+# generated clock (ctl_clk_out). Such a port has no output delay, and
+# sign-off accepts it as the reference of its port budgets.
 proc check_constrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
-         -multiple_clock -no_clock -loops -generated_clocks]} {
+  set outputs [lmap port [all_outputs] {get_full_name $port}]
+  set forwarded {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] in $outputs} {
+        lappend forwarded [get_full_name $source]
+      }
+    }
+  }
+
+  set findings 0
+  foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects {}
+    foreach object [lrange $finding 1 end] {
+      if {$object ni $forwarded} {
+        lappend objects $object
+      }
+    }
+    if {[llength $finding] > 1 && [llength $objects] == 0} {
+      continue
+    }
+    puts "check_setup: [lindex $finding 0]"
+    foreach object $objects {
+      puts "  $object"
+    }
+    incr findings
+  }
+  if {[llength $forwarded] > 0} {
+    puts "check_setup: forwarded clocks on [join $forwarded {, }] need no output delay"
+  }
+  if {$findings > 0} {
     error "check_setup found unconstrained, unclocked or looped objects"
   }
 }

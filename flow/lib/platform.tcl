@@ -25,19 +25,21 @@ proc read_physical_views {} {
 # Timing views
 # ----------------------------------------------------------------------------
 
+# Files are named by release, because the kit's SIMPLE_RVT_FF 211120 file is
+# a link to its 250407 release, and a glob reads that library twice.
+set library_release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
 # SS alone unless the stage names more corners (SS first).
 proc read_timing_views {{corners SS}} {
-  global library_dir
+  global library_dir library_release
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
   foreach corner $corners {
     set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt {L R SL} {
-      foreach group {AO INVBUF OA SIMPLE} {
-        foreach file [glob $library_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] {
-          read_liberty {*}$corner_args $file
-        }
+      dict for {group release} $library_release {
+        read_liberty {*}$corner_args $library_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release.lib.gz
       }
       read_liberty {*}$corner_args [glob $library_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
     }

@@ -100,8 +100,8 @@ proc scan_order {flops} {
 # Chains are cut from the flops sorted west to east, so chain c covers the
 # c-th vertical slice of the block. Within a slice the west half runs north
 # to south and the east half back north, so both scan ports sit on the
-# north edge.
-proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_last {}}} {
+# north edge. Chain c uses bit first_bit + c of the scan ports.
+proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_last {}} {first_bit 0}} {
   set block [ord::get_db_block]
 
   set flops {}
@@ -133,8 +133,9 @@ proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_la
       }
     }
 
-    set input_bterm [$block findBTerm "${input_port}\[$chain\]"]
-    set previous [scan_net_of $block $input_bterm "${input_port}\[$chain\]"]
+    set bit [expr {$first_bit + $chain}]
+    set input_bterm [$block findBTerm "${input_port}\[$bit\]"]
+    set previous [scan_net_of $block $input_bterm "${input_port}\[$bit\]"]
     foreach flop $order {
       set si [$flop findITerm SI]
       $si disconnect
@@ -142,7 +143,7 @@ proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_la
       set previous [scan_net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
     }
 
-    set output_bterm [$block findBTerm "${output_port}\[$chain\]"]
+    set output_bterm [$block findBTerm "${output_port}\[$bit\]"]
     set tied_net [$output_bterm getNet]
     $output_bterm disconnect
     $output_bterm connect $previous
@@ -150,7 +151,7 @@ proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_la
       scan_remove_idle_tie $tied_net
     }
 
-    puts $handle "chain $chain length [llength $order] input ${input_port}\[$chain\] output ${output_port}\[$chain\]"
+    puts $handle "chain $chain length [llength $order] input ${input_port}\[$bit\] output ${output_port}\[$bit\]"
     foreach flop $order {
       puts $handle "  [$flop getName]"
     }

@@ -57,6 +57,11 @@ set slang_args [list -D SYNTHESIS --top $top --ignore-assertions --keep-hierarch
 foreach name $wrapper_modules {
   lappend slang_args --blackboxed-module $name
 }
+# A partition or macro read by --blackboxed-module stays an empty module,
+# which flatten deletes. Its ports are read as a library cell instead.
+if {[info exists ::env(BLACKBOX_FILES)]} {
+  read_verilog -sv -lib {*}$::env(BLACKBOX_FILES)
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top

@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# check.tcl    Constraint check of a placed top
+# ----------------------------------------------------------------------------
+
+source flow/fulmar_dpd/session.tcl
+
+load_top_database $::env(LAYOUT)
+read_sdc_strict $constraints
+
+# Test cases add their own constraints after the mode's
+if {[info exists ::env(EXTRA_SDC)]} {
+  read_sdc_strict $::env(EXTRA_SDC)
+}
+
+check_constrained
