@@ -12,7 +12,7 @@
     {"port": "clk_a",    "period_ns": 0.8889, "target_ns": 0.8889},
     {"port": "clk_b",    "period_ns": 1.3333, "target_ns": 1.3333},
     {"port": "obs_clk",  "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "scan_clk", "period_ns": null,   "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0,   "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -36,7 +36,8 @@
       "+test=reset_min",
       "+test=engine",
       "+test=tables",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=race"
     ]
   },
   "spec": "doc/spec.rst",

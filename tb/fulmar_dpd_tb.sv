@@ -61,6 +61,11 @@ module fulmar_dpd_tb;
   localparam int  COMMIT_LATENCY  = 160;
   localparam int  COMMIT_SLACK    = 16;
 
+  // ACC_CMD writes against a rate change, then against a channel change
+  localparam int  RACE_READ_STEPS    = 48;
+  localparam int  RACE_WRITE_STEPS   = 16;
+  localparam int  RACE_CHANNEL_STEPS = 16;
+
   // Mean |err| of a pair below this marks the loop delay. With GAIN within
   // 12.5% of 1.0 an aligned pair stays under about 5,000, and a misaligned
   // pair of random codes averages about 21,800.
@@ -72,6 +77,7 @@ module fulmar_dpd_tb;
   localparam int MODE_ALTERNATE = 2;
   localparam int MODE_BANK      = 3;
   localparam int MODE_FOCUS     = 4;
+  localparam int MODE_WRAP      = 5;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -215,6 +221,8 @@ module fulmar_dpd_tb;
   longint      samples_checked   [8];
   bit          reset_window       = 1'b0;
   longint      reset_window_until = 0;
+  bit          refresh_expected   = 1'b0;
+  longint      core_release_edge  = 0;
   longint      check_window_edges = 0;
   bit          check_window_on    = 1'b0;
 
@@ -558,6 +566,26 @@ module fulmar_dpd_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // ctl_clk_out in scan mode
+  // --------------------------------------------------------------------------
+  // Run before the functional clocks start, with every reset asserted. In
+  // scan mode core_clk carries scan_clk and the divide is bypassed.
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  task automatic scan_clock_check();
+    scan_mode = 1'b1;
+    #(SCAN_PERIOD_NS / 2.0);
+    for (int half = 0; half < 16; half++) begin
+      scan_clk = ~scan_clk;
+      #0.5;
+      if (ctl_clk_out !== scan_clk)
+        bench.fail($sformatf("ctl_clk_out %b with scan_clk %b in scan mode", ctl_clk_out, scan_clk));
+      #(SCAN_PERIOD_NS / 2.0 - 0.5);
+    end
+    scan_mode = 1'b0;
+  endtask
+
   // no ready or response in ctl reset, after its synchronizer
   always @(posedge ctl_clk_out) begin
     if (!ctl_rst_n)
@@ -678,6 +706,12 @@ module fulmar_dpd_tb;
           word[47:32] = sample_of_bin(focus_bins[random_range(0, focus_count - 1)]);
           word[31:16] = sample_of_previous(low_bank);
           word[63:48] = sample_of_previous(high_bank);
+        end
+        MODE_WRAP: begin
+          word[15:0]  = sample_of_bin({4'b1111, 1'(random32())});
+          word[31:16] = sample_of_previous(2'b01);
+          word[47:32] = sample_of_bin(random_range(0, 7) == 0 ? 5'd1 : 5'd30);
+          word[63:48] = sample_of_previous({1'b1, 1'(random32())});
         end
         default: ;
       endcase
@@ -1681,11 +1715,22 @@ module fulmar_dpd_tb;
       drive_core_rst_n(1'b0);
       #(length);
       drive_core_rst_n(1'b1);
+      core_released();
       reset_window_until = edge_count + 16;
     endtask
 
+    function automatic void core_released();
+      refresh_expected  = 1'b1;
+      core_release_edge = edge_count;
+    endfunction
+
     // Called once the refresh has been seen to end
     function automatic void refresh_done();
+      // one direct commit per cycle for each of the 1,024 entries
+      if (refresh_expected && edge_count - core_release_edge < 1024)
+        fail($sformatf("refresh ended %0d core cycles after core reset, under one per entry",
+                       edge_count - core_release_edge));
+      refresh_expected = 1'b0;
       for (int lane = 0; lane < 8; lane++)
         for (int entry = 0; entry < 128; entry++)
           if (table_settle[lane][entry] > edge_count + 64)
@@ -1719,15 +1764,25 @@ module fulmar_dpd_tb;
         end
       end
       receiver_on = 1'b1;
-      #20.0;
+
+      // ctl_clk_out held high under both resets
+      #10.0;
+      repeat (40) begin
+        if (ctl_clk_out !== 1'b1)
+          fail("ctl_clk_out not held high while core and ctl resets are asserted");
+        #0.25;
+      end
+
       drive_ctl_rst_n(1'b1);
       #(random_range(0, 40) * 0.1);
       drive_obs_rst_n(1'b1);
       #(random_range(0, 40) * 0.1);
       drive_core_rst_n(1'b1);
+      core_released();
       wait_core(4);
       reg_expect(ADDR_ID, ID_VALUE);
       wait_engine_ready();
+      refresh_done();
 
       // known tables
       for (int table_number = 0; table_number < 8; table_number++)
@@ -2280,8 +2335,10 @@ module fulmar_dpd_tb;
             drive_core_rst_n(1'b1);
             drive_ctl_rst_n(1'b1);
             drive_obs_rst_n(1'b1);
-            if (kind == 0 || kind == 3)
+            if (kind == 0 || kind == 3) begin
               reset_window_until = edge_count + 16;
+              core_released();
+            end
           end
         join
 
@@ -2499,6 +2556,23 @@ module fulmar_dpd_tb;
                          $signed(value), $signed(host_value[0])));
       end
       adopt_prediction(channel, 64);
+
+      // Round-robin fairness. With GAIN = 0 every update moves its entry and
+      // sets its flag faster than the picker clears them, first on random
+      // codes. Then entry 121 is updated in seven cycles of eight and entries
+      // 122, 123, 126 and 127 in every cycle, so entry 5 is reached only when
+      // the search wraps past entry 127. Entries left at the limits are
+      // brought back first, because the search does not model saturation.
+      for (int index = 8; index < 16; index++)
+        acc_write(channel, host_entry[index], 24'(random_range(-100, 100) * 16384));
+      set_gain(16'h0000);
+      adapt_window(1200, 128, 360);
+      lane_mode[channel] = MODE_WRAP;
+      step_model = 3;
+      wait_core(20);
+      adapt_window(1600, 128, 360);
+      step_model = 0;
+      lane_mode[channel] = MODE_ALTERNATE;
 
       // Clear of the selected table while entry 37 and most others are
       // pending. GAIN = 0 makes every delta the code itself, so each update
@@ -2754,6 +2828,213 @@ module fulmar_dpd_tb;
       adapt_window(300, 32, 360);
     endtask
 
+    // --------------------------------------------------------------------------
+    // Host commands next to a rate change or a channel change
+    // --------------------------------------------------------------------------
+    // A rate_sel toggle is swept over an ACC_CMD read or write in steps of a
+    // quarter core cycle, and CTRL writes that change the channel are placed
+    // just after or just before it. A command that is taken must run once,
+    // after the drain if it meets one, and acc_busy must stay high until it
+    // has finished.
+    task automatic test_race();
+      int          channel;
+      int          kind;
+      int          gap;
+      int          step;
+      int          adapted;
+      int          op;
+      int          target_table;
+      int          target_entry;
+      int          taken;
+      int          refused;
+      int          overlapped;
+      real         offset;
+      bit          next_rate;
+      bit          answered;
+      bit          drain_seen;
+      logic [1:0]  response;
+      logic [1:0]  ctrl_response;
+      logic [23:0] written;
+      logic [23:0] expected;
+      logic [31:0] command;
+      logic [31:0] ctrl_word;
+      logic [31:0] result;
+      logic [31:0] previous_result;
+      logic [31:0] status;
+      start_dut(1'b0);
+      choose_nonlinearity(150);
+      scatter_tables(2, 200);
+      channel = random_range(0, 7);
+      set_control(1'b0, channel, 0);
+      reg_read(ADDR_ACC_RDATA, previous_result);
+      taken      = 0;
+      refused    = 0;
+      overlapped = 0;
+
+      // The rate changes come with adaptation on, so that each drain has a
+      // different number of flagged entries to send and a waiting command
+      // starts in either phase of ctl_clk. Commands go to the other tables.
+      adapted = channel;
+      for (int entry = 0; entry < 128; entry++)
+        acc_known[adapted][entry] = 1'b0;
+      set_control(1'b1, adapted, 0);
+
+      for (int attempt = 0; attempt < RACE_READ_STEPS + RACE_WRITE_STEPS + RACE_CHANNEL_STEPS; attempt++) begin
+        if (attempt < RACE_READ_STEPS) begin
+          kind = 0;
+          op   = OP_READ;
+          step = attempt / 2;
+        end
+        else if (attempt < RACE_READ_STEPS + RACE_WRITE_STEPS) begin
+          kind = 0;
+          op   = OP_WRITE;
+          step = 3 * ((attempt - RACE_READ_STEPS) / 2);
+        end
+        else begin
+          step = attempt - RACE_READ_STEPS - RACE_WRITE_STEPS;
+          kind = 1 + step % 2;
+          op   = (step / 2) % 2 == 0 ? OP_WRITE : OP_READ;
+          gap  = (step / 4) % 4;
+        end
+        target_table = (adapted + random_range(1, 7)) % 8;
+        target_entry = random_range(0, 127);
+        written      = 24'(random_range(-400, 400) * 16384 + random_range(-8192, 8191));
+
+        // updates flowing again after the last change
+        if (kind == 0) begin
+          wait_status(32'h0000_0200, 32'h0000_0200, 200, "FIFO running");
+          write_delay(4);
+          wait_core(random_range(10, 100));
+        end
+
+        // a read must find a value other than the last result
+        if (op == OP_READ) begin
+          if (written == previous_result[23:0])
+            written = ~written;
+          acc_write(target_table, target_entry, written);
+        end
+        else begin
+          reg_write(ADDR_ACC_WDATA, {8'd0, written});
+          table_expect(target_table, target_entry, round_entry(written), 600);
+        end
+        command   = {17'd0, 7'(target_entry), 1'b0, 3'(target_table), 2'd0, 2'(op)};
+        expected  = acc_model[target_table][target_entry];
+        channel   = (core_channel + random_range(1, 7)) % 8;
+        ctrl_word = {25'd0, 3'(channel), 4'd0};
+        next_rate = !rate_model;
+        offset    = real'(step) * (rate_model ? period_b : period_a) / 4.0;
+        answered  = 1'b0;
+
+        fork
+          begin
+            if (kind == 2) begin
+              axi_write(ADDR_CTRL, ctrl_word, 4'hf, ctrl_response);
+              wait_ctl(gap);
+            end
+            axi_write(ADDR_ACC_CMD, command, 4'hf, response);
+            answered = 1'b1;
+            if (kind == 1)
+              axi_write(ADDR_CTRL, ctrl_word, 4'hf, ctrl_response);
+            if (kind != 0 && ctrl_response != RESP_OKAY)
+              fail($sformatf("CTRL write next to ACC_CMD answered %0b", ctrl_response));
+          end
+          begin
+            if (kind == 0) begin
+              @(posedge ctl_clk_out);
+              #(offset);
+              drive_rate_sel(next_rate);
+            end
+          end
+
+          // acc_busy from the response until the command has finished
+          begin
+            wait (answered);
+            drain_seen = 1'b0;
+            if (response == RESP_OKAY)
+              for (int poll = 0; poll < 200; poll++) begin
+                read_status(status);
+                if (status[STATUS_DRAIN])
+                  drain_seen = 1'b1;
+                if (!status[STATUS_BUSY])
+                  break;
+              end
+            reg_read(ADDR_ACC_RDATA, result);
+          end
+        join
+
+        // bookkeeping of the change
+        if (kind == 0) begin
+          observe_rate_b = next_rate;
+          rate_model     = next_rate;
+          epoch_advances += 2;
+          wait_status(32'h0000_00b0, {24'd0, 1'b0, 2'b0, next_rate, 4'd0}, 400, "rate change after ACC_CMD");
+        end
+        else begin
+          model_write(ADDR_CTRL, ctrl_word, 4'hf);
+          adapt_model      = 1'b0;
+          core_channel     = channel;
+          receiver_channel = channel;
+          epoch_advances++;
+          wait_status(32'h0000_00a7, {24'd0, 1'b0, 2'b0, 2'b0, 3'(channel)}, 400, "channel change after ACC_CMD");
+        end
+
+        // outcome
+        if (response == RESP_OKAY) begin
+          taken++;
+          if (drain_seen)
+            overlapped++;
+          model_write(ADDR_ACC_CMD, command, 4'hf);
+          if (status[STATUS_BUSY])
+            fail($sformatf("acc_busy still high after an ACC_CMD next to kind %0d change", kind));
+          if (op == OP_WRITE) begin
+            acc_model[target_table][target_entry] = written;
+          end
+          else if (result != {{8{expected[23]}}, expected}) begin
+            fail($sformatf("ACC_RDATA %08h once acc_busy fell, acc %0d/%0d holds %0d (kind %0d, offset %0.3f ns)",
+                           result, target_table, target_entry, $signed(expected), kind, offset));
+          end
+          previous_result = result;
+        end
+        else if (response == RESP_SLVERR) begin
+          refused++;
+          if (op == OP_WRITE)
+            table_expect(target_table, target_entry, round_entry(expected), 600);
+          if (result != previous_result)
+            fail($sformatf("ACC_RDATA changed from %08h to %08h by a refused ACC_CMD", previous_result, result));
+        end
+        else begin
+          fail($sformatf("ACC_CMD next to kind %0d change answered %0b", kind, response));
+        end
+        reg_expect(ADDR_ACC_CMD, model_acc_cmd);
+
+        // a write taken lands, a write refused changes nothing
+        if (op == OP_WRITE) begin
+          acc_read(target_table, target_entry, result[23:0]);
+          if (response == RESP_OKAY && result[23:0] != written)
+            fail($sformatf("ACC_CMD write of %0d to %0d/%0d taken but acc holds %0d (kind %0d, offset %0.3f ns)",
+                           $signed(written), target_table, target_entry, $signed(result[23:0]), kind, offset));
+          if (response != RESP_OKAY && result[23:0] != expected)
+            fail($sformatf("refused ACC_CMD write changed acc %0d/%0d to %0d", target_table, target_entry,
+                           $signed(result[23:0])));
+          previous_result = {{8{result[23]}}, result[23:0]};
+        end
+      end
+      note($sformatf("%0d commands taken, %0d refused, %0d seen waiting on a drain", taken, refused, overlapped));
+
+      // the adapted table read back once the engine is idle
+      wait_core(300);
+      readback_table(adapted, 128);
+      window_matches = 0;
+      adopt_prediction(adapted, 64);
+
+      // every entry written still holds its value
+      for (int table_number = 0; table_number < 8; table_number++)
+        for (int index = 0; index < 4; index++)
+          acc_check(table_number, random_range(0, 127));
+      find_delay();
+      adapt_window(300, 32, 360);
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -2786,6 +3067,8 @@ module fulmar_dpd_tb;
     observe_phase = 0.1 + 0.8 * real'(bench.random_range(0, 1000)) / 1000.0;
     obs_clk       = 1'(bench.random32());
     receiver_delay = 4 + 2 * bench.random_range(0, 3);
+    if (test_name == "race")
+      scan_clock_check();
     clocks_started = 1'b1;
     bench.note($sformatf("test %s seed %0d obs phase %0.3f", test_name, seed, observe_phase));
 
@@ -2803,6 +3086,7 @@ module fulmar_dpd_tb;
       "engine":      bench.test_engine();
       "tables":      bench.test_tables();
       "fifo":        bench.test_fifo();
+      "race":        bench.test_race();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -144,6 +144,7 @@ module dpd_spine #(
   logic [6:0]  engine_command_entry;
   logic [23:0] engine_command_data;
   logic        engine_command_busy;
+  logic        engine_command_taken;
   logic [23:0] engine_command_result;
   logic [2:0]  retire_count;
   logic [1:0]  drop_count;
@@ -280,6 +281,7 @@ module dpd_spine #(
     .engine_command_entry  (engine_command_entry),
     .engine_command_data   (engine_command_data),
     .engine_command_busy   (engine_command_busy),
+    .engine_command_taken  (engine_command_taken),
     .engine_command_result (engine_command_result),
     .engine_refresh_busy   (refresh_busy),
     .command_busy          (command_busy),
@@ -431,6 +433,7 @@ module dpd_spine #(
     .cmd_entry       (engine_command_entry),
     .cmd_wdata       (engine_command_data),
     .cmd_busy        (engine_command_busy),
+    .cmd_taken       (engine_command_taken),
     .cmd_rdata       (engine_command_result),
     .commit_valid    (commit_valid),
     .commit_lane     (commit_lane),

@@ -17,6 +17,7 @@ module engine_sequencer #(
   input  logic [6:0]  cmd_entry,
   input  logic [23:0] cmd_wdata,
   output logic        cmd_busy,
+  output logic        cmd_taken,
   output logic [23:0] cmd_rdata,
   output logic        refresh_busy,
   output logic        active,
@@ -54,6 +55,7 @@ module engine_sequencer #(
   assign cmd_busy = mode != MODE_IDLE || in_flight != 2'b00 || drain_busy || refresh_busy;
   assign active = mode != MODE_IDLE || in_flight != 2'b00;
   assign start = cmd_valid && !cmd_busy && cmd_op != 2'b00;
+  assign cmd_taken = start;
 
   // --------------------------------------------------------------------------
   // Mode and position

@@ -28,6 +28,7 @@ module engine_top #(
   input  logic [6:0]  cmd_entry,
   input  logic [23:0] cmd_wdata,
   output logic        cmd_busy,
+  output logic        cmd_taken,
   output logic [23:0] cmd_rdata,
 
   // Commit bus
@@ -99,6 +100,7 @@ module engine_top #(
     .cmd_entry      (cmd_entry),
     .cmd_wdata      (cmd_wdata),
     .cmd_busy       (cmd_busy),
+    .cmd_taken      (cmd_taken),
     .cmd_rdata      (cmd_rdata),
     .refresh_busy   (refresh_busy),
     .active         (sequencer_active),

@@ -49,6 +49,7 @@ module reg_core (
   output logic [6:0]  engine_command_entry,
   output logic [23:0] engine_command_data,
   input  logic        engine_command_busy,
+  input  logic        engine_command_taken,
   input  logic [23:0] engine_command_result,
   input  logic        engine_refresh_busy,
   output logic        command_busy,
@@ -171,23 +172,8 @@ module reg_core (
   // Engine command
   // --------------------------------------------------------------------------
 
-  // An accepted command waits while the engine is busy with a drain or an
-  // earlier command, so that a rate change just after the write cannot lose it.
-  logic command_waiting;
-  logic command_issue;
-
-  assign command_issue = (command_pulse || command_waiting) && !engine_command_valid && !engine_command_busy && !command_blocked;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_waiting <= 1'b0;
-    end else if (command_issue) begin
-      command_waiting <= 1'b0;
-    end else if (command_pulse) begin
-      command_waiting <= 1'b1;
-    end
-  end
-
+  // An accepted command is offered until the engine takes it. A drain that
+  // starts on the edge of the offer then delays the command and cannot lose it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_command_valid <= 1'b0;
@@ -196,7 +182,11 @@ module reg_core (
       engine_command_entry <= 7'd0;
       engine_command_data  <= 24'd0;
     end else begin
-      engine_command_valid <= command_issue;
+      if (command_pulse) begin
+        engine_command_valid <= 1'b1;
+      end else if (engine_command_taken) begin
+        engine_command_valid <= 1'b0;
+      end
       if (command_pulse) begin
         engine_command_op    <= command_op;
         engine_command_table <= command_table;
@@ -206,15 +196,15 @@ module reg_core (
     end
   end
 
-  // Busy covers the wait and the cycle of the valid pulse, before the engine
-  // raises its own flag. The result is registered on the same edge as busy,
-  // so that the ctl side never sees busy low with an old result.
+  // Busy covers the offer, before the engine raises its own flag. The result
+  // is registered on the same edge as busy, so that the ctl side never sees
+  // busy low with an old result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_busy   <= 1'b0;
       command_result <= 24'd0;
     end else begin
-      command_busy   <= command_pulse || command_waiting || engine_command_valid || engine_command_busy;
+      command_busy   <= command_pulse || engine_command_valid || engine_command_busy;
       command_result <= engine_command_result;
     end
   end
