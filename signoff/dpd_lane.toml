@@ -7,7 +7,8 @@ design  = "designs/dpd_lane.json"
 
 [files]
 synth = "build/dpd_lane/1_synth.v"
-odb   = "build/dpd_lane/3_place.odb"
+odb   = "build/dpd_lane/6_final.odb"
+gds   = "build/dpd_lane/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -39,3 +39,71 @@ set scan_input       scan_in
 set scan_output      scan_out
 set scan_chains      4
 set scan_avoid_last  {}
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+set threads          8
+set repair_corners   {SS FF}
+set view_dir         build/dpd_lane/views
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Scan enable released for repair, read after the mode's own constraints
+set repair_constraints flow/dpd_lane/repair.sdc
+
+set port_buffer      BUFx4_ASAP7_75t_R
+
+set root_gate        u_root_gate
+set root_gate_master ICGx4_ASAP7_75t_SL
+
+# Each table row gate drives its ten flops with no buffer of its own
+set row_gate_master  ICGx5_ASAP7_75t_SL
+
+set cts_root_buffer  BUFx16f_ASAP7_75t_SL
+set cts_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_gate_cluster_size     16
+set cts_gate_cluster_diameter 25
+set clock_layers     M4-M6
+
+# Slew and load are repaired 20% inside the Liberty limits, because the
+# extracted decode nets of some 60 loads read 10% slower than their global
+# route.
+set slew_margin      20
+set cap_margin       20
+
+# Setup is repaired 30 ps past zero, because the extracted lane read 34 ps
+# worse than its global route on the reset fan-out. Hold is repaired 10 ps
+# past zero, because hold inside the lane reads 4 to 6 ps worse on flat
+# timing at the top than alone.
+set setup_margin     30
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment 0.25
+
+# Detailed routing starts only from a global route this close to met
+set route_slack_floor -15
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+
+set eco_setup_margin 5
+set eco_hold_margin  2
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fillers of every flavour, since a gap takes the implant of its neighbours
+set filler_masters   {}
+foreach vt {L R SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

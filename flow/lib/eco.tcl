@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Timing and slew repair on the routed block
+# ----------------------------------------------------------------------------
+
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/report_tree.tcl
+source $::env(BLOCK_CONFIG)
+set_thread_count $threads
+
+load_database $build_dir/5_route.odb $repair_corners
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc_strict $constraints
+read_sdc_strict $repair_constraints
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+
+# ----------------------------------------------------------------------------
+# Misses to repair
+# ----------------------------------------------------------------------------
+
+set misses 0
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    incr misses
+  }
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $misses corners with a timing miss, $electrical slew or load misses"
+if {$misses == 0 && $electrical == 0} {
+  puts "eco: no miss, the routed block is kept"
+  file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Connections before repair
+# ----------------------------------------------------------------------------
+
+# Each net's pins and their cells' places, to find the nets that repair
+# touches.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Cells that repair left alone are locked while the new and resized ones are
+# legalized, so that no routed clock or signal net moves with them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps the old wires of a changed net unless they are removed.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+detailed_route \
+  -output_drc $build_dir/reports/5_2_eco_drc.rpt \
+  -verbose 1
+
+if {[check_antennas -report_file $build_dir/reports/5_2_eco_antennas.rpt] > 0} {
+  error "antenna violations after the repair"
+}
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+global_connect
+check_supplies
+report_design_area
+
+write_db $build_dir/5_2_eco.odb
