@@ -462,7 +462,12 @@ Lane tree, 5,840 sinks over 141 um          140          147.0
 Total                                       420          441
 ==========================================  ===========  ===============
 
-This leaves 159 ps against the specification's limit of 600 ps. With RVT
+This leaves 159 ps against the specification's limit of 600 ps. The routed
+lane (run lane_route_1) measures 178.5 to 205.1 ps from its ``clk`` pin to its
+registers at SS, root gate included, against the 184 ps of the two lane rows
+above. With that figure the path comes to about 462 ps with the derate, still
+138 ps inside the limit, and the lane's own share stays listed as missed until
+flat timing judges the whole path. With RVT
 clock cells the same path came to 595 ps, and 625 ps with the derate, which is
 why no RVT cell is used on a clock path. ctl_clk adds the divider, about 70 ps.
 Its registers are balanced to the core registers that they exchange data with,

@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. README.rst    Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+===============
+Fulmar-DPD runs
+===============
+
+Each run that decided something has a record in this folder. Timing is at SS
+in ``rate_a`` (888.9 ps) with 5% derates and 27 ps uncertainty, and hold at
+FF. Placement figures use an ideal clock and are marked (ideal). Figures that
+rest on the typical-only SRAM models are estimates. The table lists the runs.
+
+============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
+Run           Level       Commit   Stage reached  WNS (ps)        TNS (ps)  Hold (ps)  Overflow  DRC / router  Area
+============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
+lane_place_1  dpd_lane    772a166  detail place   +19.6 (ideal)   0         -7.5       n/a       n/a           3,235 um2 cells
+top_place_1   fulmar_dpd  6fa4815  detail place   -165.9 (ideal)  -35,587   -11.5      n/a       n/a           55,575 um2 design
+top_place_2   fulmar_dpd  f0ef48c  detail place   +3.0 (ideal)    0         -11.9      n/a       n/a           55,495 um2 design
+lane_route_1  dpd_lane    4f2c96f  GDS, sign-off  +11.7           0         +6.7       0         0 / 0         3,510 um2 cells
+============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
+
+The records are ``lane_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``
+and ``lane_route_1.rst``. ``signoff.csv`` holds the figures of the last
+recorded full sign-off run of each level.
