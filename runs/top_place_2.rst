@@ -26,6 +26,7 @@ Run                                        GPL WNS   WNS       TNS       Hold WN
 top_place_1, before the RTL fixes          -310.5    -165.9    -35,587   -11.5
 top_place_2, RTL fixes                     -206.1    +1.6      0         -12.3
 top_place_2, clock cluster at column foot  -52.6     +3.0      0         -11.9
+top_place_2, rebuilt at 6a89b26            n/a       -1.6      -1.9      -11.9
 =========================================  ========  ========  ========  ==========
 
 All figures are in ps. The die is 446.148 x 182.520 um, the core 81,190 um2,
@@ -56,7 +57,10 @@ Bank    Before     After
 
 The worst remaining paths are the pending-table picker (+3.0 and +4.8 ps,
 about 17 levels) and the first multiply stage (+13.6 ps). Only 8 endpoints
-have less than 10 ps.
+have less than 10 ps. The rebuild after the command handshake of commit
+6a89b26 placed the picker at -1.6 ps (TNS -1.9 ps), inside the placement
+target of -45 ps but with no margin for the tree. ``top_place_2_paths.txt``
+holds the worst paths of that rebuild.
 
 3 Open
 ======

@@ -29,7 +29,7 @@ and the locked uncertainties.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (27 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | lane_route_1 |
-| core_clk, rate A, top | 888.9 ps, slack >= 0 | +3.0 ps at placement, ideal clock; hold -11.9 ps before repair | top_place_2 |
+| core_clk, rate A, top | 888.9 ps, slack >= 0 | -1.6 ps at placement (6a89b26), ideal clock; hold -11.9 ps before repair | top_place_2 |
 | Samples per cycle, each channel | at least 4 | 4 | fulmar_dpd_tb +test=workload |
 | Updates retired per cycle, two offered | at least 1.8 | 2.000 | fulmar_dpd_tb +test=workload |
 | Lane latency | at most 5 cycles | 5 | dpd_lane_tb, fulmar_dpd_tb |
