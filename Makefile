@@ -24,6 +24,7 @@ all: test
 -include flow/fulmar_dpd/block.mk
 -include scripts/scripts.mk
 -include tests/sim/sim.mk
+-include tests/scan/scan.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working and in CI

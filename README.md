@@ -37,9 +37,10 @@ and the locked uncertainties.
 | Top logic cells | planned 16,000 (limit 32,000) | 21,860 after synthesis | top_place_1 |
 | Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | lane share 205.1 ps at SS (budget 184 ps); top tree not built | lane_route_1 |
 | Skew over lanes and top / DAC output registers | 100 ps / 80 ps | inside the lane 26.6 ps / 8.9 ps; over the chip not measured | lane_route_1 |
-| SLVT share | at most 35% | lane 0.8% (134 of 16,421) at placement; routed lane not counted yet | lane_place_1 |
+| SLVT share | at most 35% | 4.13% over both levels (7,415 of 179,580 cells; lane 4.15%) | make slvt-share |
 | Static IR drop | lane 1%, top 2% | lane 0.50%; top not run | lane_route_1 |
 | A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; netlist runs not done | make sim-switch |
+| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches (placed top, routed lanes) | make scan-shift-top |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 29/30, 19/20 | make mutants |
 
 ## Closed and open
@@ -58,7 +59,8 @@ Open (with their figures in `signoff/pending` and `tb/pending`):
   insertion budget; the chip limit is judged on flat timing, not run yet.
 - Insertion, skew, DAC spread and flat timing scripts on the final layouts.
 - The switch simulation on SDF-annotated netlists at SS and FF.
-- Scan shift simulation through every chain of the top.
+- The scan shift simulation on the top's final netlist (it passes on the
+  placed top with the routed lanes).
 - Coverage joins CI at RTL freeze, which is not declared yet.
 
 ## Building and testing
@@ -75,6 +77,8 @@ ends with a line `ci: N passed, N failed`.
 | `make model` | Both Murphi models (about 5 minutes, not in CI) |
 | `make lane-place`, `make top-place` | A level through detailed placement |
 | `make sim-switch`, `make sim-fourstate` | The switch and four-state simulations |
+| `make scan-shift-lane`, `make scan-shift-top` | Shift through every scan chain of a netlist |
+| `make slvt-share` | SLVT share over both levels |
 
 Work in `build/`, which should be a link to a folder under `/var/cache` so
 that results survive a new checkout. Every stage is redone when the content of
