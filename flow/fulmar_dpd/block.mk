@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# block.mk    fulmar_dpd views, synthesis, floorplan and placement
+# block.mk    fulmar_dpd views, synthesis, layout and reports
 # ----------------------------------------------------------------------------
 
 TOP_BUILD  := build/fulmar_dpd
@@ -41,7 +41,10 @@ TOP_OPENROAD = openroad -threads 6 -no_init -no_splash -exit
 TOP_LIBRARY  := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/scan.tcl
 TOP_SETTINGS := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/rate_a.sdc
 
-.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-early top-check-bad top-clean
+TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
+
+.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
+        top-cts-report top-grt-report top-picture top-early top-check-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -50,6 +53,8 @@ top-macros:    $(TOP_BUILD)/2_2_macros.odb
 top-pins:      $(TOP_BUILD)/2_3_pins.odb
 top-grid:      $(TOP_BUILD)/2_4_grid.odb
 top-place:     $(TOP_BUILD)/3_3_place.odb
+top-cts:       $(TOP_BUILD)/4_cts.odb
+top-grt:       $(TOP_BUILD)/5_1_grt.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -74,6 +79,12 @@ $(TOP_BUILD)/synth.stamp: top-force
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS) top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.tcl,)
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_3_place.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/cts.tcl,)
+
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/4_cts.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/route_global.tcl,)
 
 # ----------------------------------------------------------------------------
 # Lane views
@@ -124,6 +135,39 @@ $(TOP_BUILD)/2_4_grid.odb: $(TOP_BUILD)/2_3_pins.odb $(TOP_FLOW)/pdn.tcl
 
 $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_LIBRARY)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_FLOW)/place.tcl
+
+# The lanes get a hand-placed tree and the spine a built one, balanced to
+# the lane's insertion from its Liberty view.
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_FLOW)/cts.tcl
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/route_global.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Each corner is timed in a session of its own.
+top-cts-report: $(TOP_BUILD)/4_cts.odb
+	for corner in SS FF; do \
+	  STAGE=4_cts CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts_$$corner.log $(TOP_FLOW)/report_corner.tcl || exit 1; \
+	done
+	@grep -h "^4_cts" $(TOP_BUILD)/reports/4_cts_SS.rpt $(TOP_BUILD)/reports/4_cts_FF.rpt
+
+top-grt-report: $(TOP_BUILD)/5_1_grt.odb
+	for corner in SS FF; do \
+	  STAGE=5_1_grt CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt_$$corner.log $(TOP_FLOW)/report_corner.tcl || exit 1; \
+	done
+	@grep -h "^5_1_grt" $(TOP_BUILD)/reports/5_1_grt_SS.rpt $(TOP_BUILD)/reports/5_1_grt_FF.rpt
+
+# Picture of the most advanced stage
+TOP_PICTURE_STAGE = $(if $(wildcard $(TOP_BUILD)/5_1_grt.odb),5_1_grt,4_cts)
+
+top-picture:
+	STAGE=$(TOP_PICTURE_STAGE) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/def_$(TOP_PICTURE_STAGE).log $(TOP_FLOW)/def.tcl
+	klayout -zz -rd def=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def -rd out=$(TOP_BUILD)/reports/$(TOP_PICTURE_STAGE).png \
+	  -rd lef="$(TOP_VIEWS)/dpd_lane.lef" -r scripts/layout_picture.py
 
 # ----------------------------------------------------------------------------
 # Checks

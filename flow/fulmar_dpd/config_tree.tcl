@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# config_tree.tcl    fulmar_dpd settings from clock tree to routing
+# ----------------------------------------------------------------------------
+
+# Kept apart from config.tcl, whose hash the floorplan and placement stamps
+# carry, so that a change here reruns only the later stages.
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer     BUFx16f_ASAP7_75t_SL
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_layers        M4-M7
+
+# Clock generation pins and the cells of the divider's output stage
+set select_output_pin   u_clock.u_select.u_nand_out/Y
+set divider_register    u_clock.u_divider.divided*
+set divider_output_pin  u_clock.u_divider.u_scan_mux.merge/Y
+set divider_first_nand  u_clock.u_divider.u_scan_mux.pass0
+set divider_inverter    INVx2_ASAP7_75t_SL
+set divider_master      SDFHx4_ASAP7_75t_SL
+
+# Branches are padded one buffer at a time until their mean arrivals at SS
+# agree within the tolerance (ps).
+set pad_buffer          BUFx4_ASAP7_75t_L
+set pad_tolerance       13
+set max_pad_buffers     24
+
+# Hand-placed lane tree, with taps this far above the clk pins and the
+# upper levels at this height in the strip
+set lane_tree_buffer    BUFx16f_ASAP7_75t_SL
+set lane_tap_rise       3.0
+set lane_branch_y       158.0
+
+# Clock pins of the SRAMs, moved onto the register tree after the build
+set sram_clock_pins     {clk rclk wclk}
+
+# Hold is repaired 10 ps past zero, because flat timing across the lanes
+# reads 4 to 6 ps worse than the lane models. The SRAM inputs need a few
+# buffers each for their 50 ps hold at every corner.
+set setup_margin        10
+set hold_margin         10
+set slew_margin         20
+set cap_margin          20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment    0.25

@@ -1,0 +1,411 @@
+# ----------------------------------------------------------------------------
+# cts.tcl    Top clock tree and repair at both corners
+# ----------------------------------------------------------------------------
+
+source flow/fulmar_dpd/session.tcl
+source flow/lib/report_tree.tcl
+source flow/fulmar_dpd/config_tree.tcl
+
+load_top_database $build_dir/3_3_place.odb
+read_sdc_strict $constraints
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Pins held off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on the lanes' macro tree, which is
+# built short by the lanes' own insertion, and clock them well before the
+# flops that they exchange data with. Their clock pins are taken off the
+# tree here and joined to the register tree once it is built.
+proc ungated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} $master]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
+}
+
+set held_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $sram_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend held_pins $iterm
+    }
+  }
+}
+
+# The port buffer of ctl_clk_out sits on the divider's output net, and the
+# builder leaves a net that already has a buffer without a tree (CTS-0105).
+# The buffer is held off too, and then forwards the phase of a ctl_clk leaf.
+set forward_net [[$block findBTerm ctl_clk_out] getNet]
+foreach iterm [$forward_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set forward_buffer [$iterm getInst]
+  }
+}
+lappend held_pins [$forward_buffer findITerm A]
+
+# The lanes get a hand-placed tree below, and the divider register is
+# clocked straight from the select stage so that ctl_clk starts early
+# enough to meet core_clk at the registers.
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dpd_lane"} {
+    lappend lane_pins [$inst findITerm clk]
+  }
+}
+set select_net [[$block findITerm $select_output_pin] getNet]
+foreach inst [$block getInsts] {
+  if {[string match $divider_register [$inst getName]]} {
+    set divider_pin [$inst findITerm CLK]
+  }
+}
+foreach iterm [concat $lane_pins [list $divider_pin]] {
+  if {[$iterm getNet] ne $select_net} {
+    error "[[$iterm getInst] getName] is not on [$select_net getName]"
+  }
+  $iterm disconnect
+}
+
+set held {}
+foreach iterm $held_pins {
+  set net [$iterm getNet]
+  set registers [ungated_registers $net]
+  if {[llength $registers] == 0} {
+    error "no ungated register is on [$net getName] beside [[$iterm getInst] getName]"
+  }
+  lappend held [list $iterm $registers]
+  $iterm disconnect
+}
+puts "cts: [llength $held] clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The lanes, SRAMs, divider and ctl_clk_out buffer are off the net here, so
+# the builder sees the spine registers and clock gates alone.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# The builder's latency balancing finds no path to most register clock pins
+# behind the generated core_clk (CTS-0179) and pads the register tree by up
+# to 300 ps. Its delay buffers are removed, together with the trees that
+# it put on the clk_a and clk_b pin nets ahead of the select stage, and the
+# branches are balanced by hand below.
+set padding {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match delaybuf_* $name] || [regexp {^clkbuf_.*clk_[ab](_regs)?$} $name]} {
+    lappend padding $name
+  }
+}
+puts "cts: removing [llength $padding] padding and pin-net buffers"
+if {[llength $padding] > 0} {
+  remove_buffers {*}$padding
+}
+
+# ----------------------------------------------------------------------------
+# Divider output stage
+# ----------------------------------------------------------------------------
+
+# The tree builder moves the divider's output NAND into the strip, 150 um
+# from the divider. It is put back beside the first NAND. The divider
+# register and its feedback inverter are swapped to strong SLVT cells,
+# because ctl_clk starts at their outputs and would otherwise reach its
+# registers 120 ps after core_clk.
+set first_nand [$block findInst $divider_first_nand]
+set output_nand [$block findInst [lindex [split $divider_output_pin /] 0]]
+lassign [$first_nand getLocation] x y
+$output_nand setLocation [expr {$x + [[$first_nand getMaster] getWidth]}] $y
+set inverter [[[$first_nand findITerm A] getNet] getFirstOutput]
+[$inverter getInst] swapMaster [[ord::get_db] findMaster $divider_inverter]
+[$divider_pin getInst] swapMaster [[ord::get_db] findMaster $divider_master]
+
+# ----------------------------------------------------------------------------
+# Held pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each held pin joins the leaf net of the nearest register that was on its
+# clock net before the build, so that it is clocked with the flops.
+foreach entry $held {
+  lassign $entry iterm registers
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best_distance ""
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set nearest $register
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts [format "cts: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$nearest getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Lane tree
+# ----------------------------------------------------------------------------
+
+# A tap above each lane's clk pin, then pairs, halves and a trunk top in the
+# strip, and a root at the column foot. Each level sits at the midpoint of
+# the two below it, so the branches are equal by construction.
+proc location_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc midpoint {first second y} {
+  lassign [location_of $first] first_x
+  lassign [location_of $second] second_x
+  return [list [expr {($first_x + $second_x) / 2}] $y]
+}
+
+foreach iterm $lane_pins {
+  $iterm connect $select_net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+foreach iterm $lane_pins {
+  set lane [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + $lane_tap_rise}]
+  set index [string range $lane [string length u_lane_] end]
+  set tap [insert_buffer -buffer_cell $lane_tree_buffer -load_pins [get_pins $lane/clk] -location [list $x $y] \
+    -buffer_name lane_tap_$index -net_name lane_clock_$index]
+  lappend taps [get_full_name $tap]
+}
+set taps [lsort -command {apply {{a b} {expr {[lindex [location_of $a] 0] < [lindex [location_of $b] 0] ? -1 : 1}}}} $taps]
+
+set level $taps
+set depth 0
+while {[llength $level] > 1} {
+  set next {}
+  foreach {first second} $level {
+    set name lane_branch_${depth}_[llength $next]
+    set branch [insert_buffer -buffer_cell $lane_tree_buffer -load_pins [get_pins [list $first/A $second/A]] \
+      -location [midpoint $first $second $lane_branch_y] -buffer_name $name -net_name ${name}_clock]
+    lappend next [get_full_name $branch]
+  }
+  set level $next
+  incr depth
+}
+
+lassign [location_of [lindex [split $select_output_pin /] 0]] root_x root_y
+insert_buffer -buffer_cell $lane_tree_buffer -load_pins [get_pins [lindex $level 0]/A] \
+  -location [list $root_x [expr {$root_y + 2}]] -buffer_name lane_root -net_name lane_root_clock
+$divider_pin connect $select_net
+
+# ----------------------------------------------------------------------------
+# Root buffers
+# ----------------------------------------------------------------------------
+
+# The select stage's NAND3 and the divider's output NAND would otherwise
+# drive the spread roots of every tree over long wires. Each gets one strong
+# buffer beside it.
+set divider_output_net [[$block findITerm $divider_output_pin] getNet]
+foreach {net name} [list $select_net core_clk_root $divider_output_net ctl_clk_root] {
+  lassign [location_of [[[$net getFirstOutput] getInst] getName]] x y
+  set buffer [insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -location [list $x [expr {$y + 1}]] \
+    -buffer_name $name -net_name ${name}_net]
+  set root($name) [get_full_name $buffer]
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Latest rising clock arrival at a pin, in ps
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [sta::time_sta_ui [[$paths next] arrival]]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# The path iterator needs arrivals, which a slack query computes.
+proc mean_arrival {pins {offset 0}} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival + $offset}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Delays the branch whose input is load_pin by one buffer placed beside it,
+# and returns the new buffer's input pin.
+proc pad_branch {load_pin cell name} {
+  set instance [string range $load_pin 0 [expr {[string last / $load_pin] - 1}]]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
+    -location [location_of $instance] -buffer_name $name -net_name ${name}_net]
+  return [get_full_name $buffer]/A
+}
+
+set register_pins {}
+set control_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH|DFF)} $master]} {
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {"core_clk" in $clocks && $inst ne [$divider_pin getInst]} {
+      lappend register_pins $pin
+    } elseif {"ctl_clk" in $clocks} {
+      lappend control_pins $pin
+    }
+  }
+}
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == dpd_lane" *] -filter "name == clk"]
+
+set ::clock_tree_built 1
+read_sdc $constraints
+estimate_parasitics -placement
+
+# The lane's own insertion is taken at the middle of its earliest and latest
+# register, so that the lanes' spread sits around the spine registers.
+set lane_view [open $view_dir/dpd_lane_${lane_mode}_SS.lib]
+set lane_text [read $lane_view]
+close $lane_view
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lane_text -> lane_early
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lane_text -> lane_late
+set lane_insertion [expr {($lane_early + $lane_late) / 2}]
+
+set register_root [[[$block findInst $root(core_clk_root)] findITerm Y] getNet]
+set spine_loads {}
+foreach iterm [$register_root getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[$iterm isInputSignal] && ![string match lane_root* $name] && $iterm ne $divider_pin} {
+    lappend spine_loads $name/[[$iterm getMTerm] getName]
+  }
+}
+
+set lane_pad  [get_full_name [get_pins -of_objects [get_cells lane_root*] -filter "direction == input"]]
+set spine_pad ""
+set spine [mean_arrival $register_pins]
+set lanes [mean_arrival $lane_clock_pins $lane_insertion]
+set spine_first [expr {$spine < $lanes}]
+for {set step 0} {$step < $max_pad_buffers} {incr step} {
+  puts [format "cts: balance step %d, spine registers %.1f ps, lane registers %.1f ps" $step $spine $lanes]
+  set gap [expr {$spine_first ? $lanes - $spine : $spine - $lanes}]
+  if {$gap < $pad_tolerance} {
+    break
+  }
+  if {$spine_first} {
+    if {$spine_pad eq ""} {
+      set spine_pad [get_full_name [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $spine_loads] \
+        -location [location_of $root(core_clk_root)] -buffer_name spine_pad -net_name spine_pad_net]]/A
+    } else {
+      set spine_pad [pad_branch $spine_pad $pad_buffer spine_pad]
+    }
+  } else {
+    set lane_pad [pad_branch $lane_pad $pad_buffer lane_pad]
+  }
+  estimate_parasitics -placement
+  set spine [mean_arrival $register_pins]
+  set lanes [mean_arrival $lane_clock_pins $lane_insertion]
+}
+
+set control_pad $root(ctl_clk_root)/A
+for {set step 0} {$step < $max_pad_buffers} {incr step} {
+  set spine   [mean_arrival $register_pins]
+  set control [mean_arrival $control_pins]
+  puts [format "cts: balance step %d, spine registers %.1f ps, ctl_clk registers %.1f ps" $step $spine $control]
+  if {$control > $spine - $pad_tolerance} {
+    break
+  }
+  set control_pad [pad_branch $control_pad $pad_buffer control_pad]
+  estimate_parasitics -placement
+}
+
+# The divider's output is the source of ctl_clk, so timing repair leaves
+# its loads alone, and its scan successor, now clocked 300 ps later, would
+# keep its hold miss. That input gets a buffer of its own for repair to pad.
+set divider_output [[$divider_pin getInst] findITerm QN]
+foreach iterm [[$divider_output getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [[$iterm getInst] getName]/SI] \
+      -location [location_of [[$iterm getInst] getName]] -buffer_name divider_scan_buffer -net_name divider_scan
+  }
+}
+
+detailed_placement
+write_db $build_dir/4_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Constraints on the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets move to the mean register arrival once the tree exists.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc_strict $constraints
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  puts [format "4_cts before repair %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# scan_en is released for the electrical repair only, as in placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+global_connect
+estimate_parasitics -placement
+check_constrained
+check_supplies
+check_macros
+report_tree_stage 4_cts $build_dir/reports
+
+write_db $build_dir/4_cts.odb
