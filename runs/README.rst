@@ -18,9 +18,10 @@ lane_place_1  dpd_lane    772a166  detail place   +19.6 (ideal)   0         -7.5
 top_place_1   fulmar_dpd  6fa4815  detail place   -165.9 (ideal)  -35,587   -11.5      n/a       n/a           55,575 um2 design
 top_place_2   fulmar_dpd  f0ef48c  detail place   +3.0 (ideal)    0         -11.9      n/a       n/a           55,495 um2 design
 top_place_2   fulmar_dpd  6a89b26  detail place   -1.6 (ideal)    -1.9      -11.9      n/a       n/a           55,505 um2 design
+top_grt_1     fulmar_dpd  56d0f5d  global route   -10.1           -12.0     +2.3       0         n/a           56,494 um2 design
 lane_route_1  dpd_lane    4f2c96f  GDS, sign-off  +11.7           0         +6.7       0         0 / 0         3,510 um2 cells
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 The records are ``lane_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``
-and ``lane_route_1.rst``. ``signoff.csv`` holds the figures of the last
+``lane_route_1.rst`` and ``top_grt_1.rst``. ``signoff.csv`` holds the figures of the last
 recorded full sign-off run of each level.

@@ -15,9 +15,10 @@ lanes 3 and 4, the T-shaped spine with the macros in the column](runs/fulmar_dpd
 
 The design is **not signed off**. The lane (`dpd_lane`) is routed to GDS and
 its full sign-off run gives SIGNOFF PASS (run lane_route_1, commit 4f2c96f).
-The top level (`fulmar_dpd`) is placed at full size and meets setup at
-placement with an ideal clock, but has no clock tree, routing or GDS yet, so
-the block as a whole is not signed off.
+The top level (`fulmar_dpd`) is placed at full size and taken through its
+clock tree and global route (run top_grt_1): no overflow, SS setup -10.1 ps,
+FF hold +2.3 ps, but skew of 212.6 ps against 100 ps. It has no detailed
+routing or GDS yet, so the block as a whole is not signed off.
 
 ## Targets and results
 
@@ -29,14 +30,14 @@ and the locked uncertainties.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (27 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | lane_route_1 |
-| core_clk, rate A, top | 888.9 ps, slack >= 0 | -1.6 ps at placement (6a89b26), ideal clock; hold -11.9 ps before repair | top_place_2 |
+| core_clk, rate A, top | 888.9 ps, slack >= 0 | -10.1 ps setup at SS, +2.3 ps hold at FF, after global route (-1.6 ps at placement, ideal clock) | top_grt_1 |
 | Samples per cycle, each channel | at least 4 | 4 | fulmar_dpd_tb +test=workload |
 | Updates retired per cycle, two offered | at least 1.8 | 2.000 | fulmar_dpd_tb +test=workload |
 | Lane latency | at most 5 cycles | 5 | dpd_lane_tb, fulmar_dpd_tb |
 | Lane cells | planned 24,000 | 17,047 after synthesis | lane_place_1 |
 | Top logic cells | planned 16,000 (limit 32,000) | 21,860 after synthesis | top_place_1 |
-| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | lane share 205.1 ps at SS (budget 184 ps); top tree not built | lane_route_1 |
-| Skew over lanes and top / DAC output registers | 100 ps / 80 ps | inside the lane 26.6 ps / 8.9 ps; over the chip not measured | lane_route_1 |
+| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | SS after global route: lane registers 540.1 ps, spine 596.6 ps, ctl_clk 573.3 ps (lane's own share 205.1 ps against 184 ps) | top_grt_1, lane_route_1 |
+| Skew over lanes and top / DAC output registers | 100 ps / 80 ps | 212.6 ps at SS after global route (missed); DAC spread inside one lane 8.9 ps, over the chip not measured | top_grt_1 |
 | SLVT share | at most 35% | 4.13% over both levels (7,415 of 179,580 cells; lane 4.15%) | make slvt-share |
 | Static IR drop | lane 1%, top 2% | lane 0.50%; top not run | lane_route_1 |
 | A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; netlist runs not done | make sim-switch |
@@ -54,7 +55,8 @@ Closed in this state:
 - The four-state reset run and the RTL switch simulation pass.
 
 Open (with their figures in `signoff/pending` and `tb/pending`):
-- Top clock tree, hold repair, routing and GDS; the full sign-off of the top.
+- Top skew (212.6 ps against 100 ps) and setup at global route (-10.1 ps);
+  detailed routing, GDS and the full sign-off of the top.
 - The lane's insertion at SS (205.1 ps) is over its 184 ps share of the
   insertion budget; the chip limit is judged on flat timing, not run yet.
 - Insertion, skew, DAC spread and flat timing scripts on the final layouts.
