@@ -25,6 +25,8 @@ all: test
 -include scripts/scripts.mk
 -include tests/sim/sim.mk
 -include tests/scan/scan.mk
+-include tests/coverage.mk
+-include scripts/flat.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working and in CI
@@ -54,6 +56,7 @@ mutants: mutants-lane mutants-top
 # ----------------------------------------------------------------------------
 
 CI_STEPS := lock bench-lane bench-top mutants-lane mutants-top \
+            coverage-lane coverage-top \
             lane-gpl ci-lane-check ci-lane-early lane-check-bad \
             ci-top-early sim-fourstate
 

@@ -16,7 +16,8 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 450 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0   [get_ports scan_en]
 
 # scan_en changes only in shift, where it has 6 ns of the 10 ns scan_clk
-# period. Seven core_clk periods give the same 6.2 ns for its buffer tree,
-# and the hold check stays on the launch edge.
+# period. Seven core_clk periods less the 450 ps input delay leave 5,772 ps
+# for its buffer tree, inside those 6 ns, and the hold check stays on the
+# launch edge. The scan shift bench asserts both sides at the ports.
 set_multicycle_path -setup 7 -from [get_ports scan_en]
 set_multicycle_path -hold  6 -from [get_ports scan_en]

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# scan.mk    Scan shift simulation and SLVT share checks
+# scan.mk    Scan shift, scan enable and SLVT share checks
 # ----------------------------------------------------------------------------
 
-SCAN_BUILD   := build/scan
+SCAN_BUILD   ?= build/scan
 SCAN_JOBS    ?= 2
 SCAN_OPENROAD = openroad -threads $(SCAN_JOBS) -no_init -no_splash -exit
 
-.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top slvt-share slvt-share-bad
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-top scan-enable-bad slvt-share slvt-share-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -25,8 +25,11 @@ $(SCAN_BUILD)/cells/liberty_%.v:
 	  $(foreach group,$(SCAN_GROUPS),$(wildcard $(SCAN_LIBRARY_DIR)/asap7sc7p5t_$(group)_$*VT_TT_nldm_*.lib*)); \
 	  write_verilog -noattr $@"
 
-SCAN_VERILATOR = verilator --binary --timing -j $(SCAN_JOBS) --timescale 1ns/1ps \
+SCAN_VERILATOR = verilator --binary --timing --assert -j $(SCAN_JOBS) --timescale 1ns/1ps \
                  -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb
+
+# Scan enable line of a passing run
+SCAN_ENABLE_PASS = '^scan: scan_en  changes [1-9][0-9]*  setup violations 0  hold violations 0  mode violations 0$$'
 
 # Scan flip-flops in a netlist
 scan_flops = $$(grep -cE '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(1))
@@ -87,6 +90,7 @@ scan-shift-lane: $(SCAN_BUILD)/lane/obj/Vscan_shift_tb $(SCAN_LANE_CHAINS)
 	@echo "scan-shift-lane: $(if $(SCAN_LANE_USE_FINAL),$(SCAN_LANE_FINAL),$(SCAN_LANE_PLACE))"
 	$< +chains=$(SCAN_LANE_CHAINS) +flops=$(call scan_flops,$(SCAN_LANE_NETLIST)) | tee $(SCAN_BUILD)/lane/run.log
 	grep -q '^scan: 4 chains, [0-9]* flops, 0 mismatches' $(SCAN_BUILD)/lane/run.log
+	grep -q $(SCAN_ENABLE_PASS) $(SCAN_BUILD)/lane/run.log
 
 # ----------------------------------------------------------------------------
 # Lane with a broken chain
@@ -116,6 +120,29 @@ scan-shift-lane-bad: $(SCAN_BUILD)/lane_bad/obj/Vscan_shift_tb $(SCAN_LANE_CHAIN
 	  && [ $$(grep -c '^scan: scan_in\[[0-9]\]  length  *[0-9]*  mismatches 0$$' $(SCAN_BUILD)/lane_bad/run.log) -eq 3 ] \
 	  || { echo "scan-shift-lane-bad: FAIL, the bench did not fail on chain 2 alone"; tail -5 $(SCAN_BUILD)/lane_bad/run.log; exit 1; }
 	@echo "scan-shift-lane-bad: PASS, the bench rejected the broken chain as it must"
+
+# ----------------------------------------------------------------------------
+# Lane with scan_en out of its window
+# ----------------------------------------------------------------------------
+
+# Each tester timing moves scan_en out of one side of its window. The bench
+# must fail on that side alone while every chain still shifts.
+define scan_enable_case
+	@if $< +chains=$(SCAN_LANE_CHAINS) +flops=$(call scan_flops,$(SCAN_LANE_NETLIST)) \
+	    +tester=tests/cases/scan_enable_$(1).txt > $(SCAN_BUILD)/enable_bad/$(1).log 2>&1; then \
+	  echo "scan-enable-bad: FAIL, the bench passed scan_enable_$(1).txt"; exit 1; fi
+	@grep -E '^scan: scan_en ( changes|moves|(setup|hold) violation)' $(SCAN_BUILD)/enable_bad/$(1).log
+	@grep -q '^scan: 4 chains, [0-9]* flops, 0 mismatches' $(SCAN_BUILD)/enable_bad/$(1).log \
+	  && grep -q '^scan: scan_en  changes [1-9][0-9]*  $(2)$$' $(SCAN_BUILD)/enable_bad/$(1).log \
+	  || { echo "scan-enable-bad: FAIL, scan_enable_$(1).txt did not fail on its own side"; \
+	       tail -5 $(SCAN_BUILD)/enable_bad/$(1).log; exit 1; }
+endef
+
+scan-enable-bad: $(SCAN_BUILD)/lane/obj/Vscan_shift_tb $(SCAN_LANE_CHAINS)
+	@mkdir -p $(SCAN_BUILD)/enable_bad
+	$(call scan_enable_case,late,setup violations [1-9][0-9]*  hold violations 0  mode violations 0)
+	$(call scan_enable_case,early,setup violations 0  hold violations [1-9][0-9]*  mode violations 0)
+	@echo "scan-enable-bad: PASS, the bench rejected scan_en late and early as it must"
 
 # ----------------------------------------------------------------------------
 # Top
@@ -155,6 +182,7 @@ scan-shift-top: $(SCAN_BUILD)/top/obj/Vscan_shift_tb $(SCAN_TOP_CHAINS)
 	  +flops=$$(( $(call scan_flops,$(SCAN_TOP_NETLIST)) + 8 * $(call scan_flops,$(SCAN_LANE_NETLIST)) )) \
 	  | tee $(SCAN_BUILD)/top/run.log
 	grep -q '^scan: 36 chains, [0-9]* flops, 0 mismatches' $(SCAN_BUILD)/top/run.log
+	grep -q $(SCAN_ENABLE_PASS) $(SCAN_BUILD)/top/run.log
 
 # ----------------------------------------------------------------------------
 # SLVT share
