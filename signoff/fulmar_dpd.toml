@@ -7,7 +7,8 @@ design  = "designs/fulmar_dpd.json"
 
 [files]
 synth = "build/fulmar_dpd/1_synth.v"
-odb   = "build/fulmar_dpd/3_3_place.odb"
+odb   = "build/fulmar_dpd/6_final.odb"
+gds   = "build/fulmar_dpd/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,6 +35,7 @@ sdc  = ["flow/fulmar_dpd/shift.sdc"]
 # corner a session from its constraints without the port driver.
 [[macro]]
 name = "dpd_lane"
+gds  = "build/dpd_lane/6_final.gds"
 lef  = "build/fulmar_dpd/views/dpd_lane.lef"
 lib  = { slow = "build/fulmar_dpd/views/dpd_lane_rate_a_SS.lib", typical = "build/fulmar_dpd/views/dpd_lane_rate_a_TT.lib", fast = "build/fulmar_dpd/views/dpd_lane_rate_a_FF.lib" }
 
@@ -85,6 +87,25 @@ scheme = "other"
 from   = ["core_rst_n", "ctl_rst_n", "obs_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode passes each reset straight to its registers, so that the tester controls it"
+
+# ----------------------------------------------------------------------------
+# Unused register interface bits
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable field reaches bits 31 to 24, which ignore writes by the address map"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response stays low"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -44,6 +44,7 @@ TOP_SETTINGS := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/rate_
 TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
+        top-route top-eco top-final top-gds top-handoff top-report top-signoff \
         top-cts-report top-grt-report top-picture top-early top-check-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
@@ -55,6 +56,10 @@ top-grid:      $(TOP_BUILD)/2_4_grid.odb
 top-place:     $(TOP_BUILD)/3_3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
+top-route:     $(TOP_BUILD)/5_route.odb
+top-eco:       $(TOP_BUILD)/5_3_eco.odb
+top-final:     $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+top-gds:       $(TOP_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -145,6 +150,109 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/route_global.tcl
 
 # ----------------------------------------------------------------------------
+# Detailed route, ECO and final database
+# ----------------------------------------------------------------------------
+
+# These stages are the lane's scripts, run with the top's configuration.
+# Each session loads one corner, because with both loaded the generated
+# clocks mix their latencies. The ECO repairs setup at SS first and then
+# hold at FF, each timed with the last stage's extracted wires.
+TOP_BLOCK = BLOCK_CONFIG=$(TOP_FLOW)/block_config.tcl
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/block_config.tcl
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/route_detail.tcl,)
+
+$(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
+	$(call top_stamp,$^ $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
+
+$(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_eco.spef top-force
+	$(call top_stamp,$^ $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
+	CORNERS=SS $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
+
+# Extraction drops the router's patches, so it never writes the database.
+$(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/lib/extract.tcl
+	CORNERS=SS STAGE=$* $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$*_extract.log flow/lib/extract.tcl
+
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco_ss.stamp
+	CORNERS=SS ECO_INPUT=5_route ECO_OUTPUT=5_2_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_eco.log flow/lib/eco.tcl
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco_ff.stamp
+	CORNERS=FF ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/lib/eco.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
+	CORNERS=SS FINAL_INPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The lanes are merged from their own GDS. The SRAMs are abstracts with no
+# layout on this kit, so they stay empty cells.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach name,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(TOP_PLATFORM)/lef/$(name).lef) \
+                $(abspath $(TOP_VIEWS)/dpd_lane.lef)
+TOP_GDS_IN   := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/dpd_lane/6_final.gds
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/6_final.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/6_final.def build/dpd_lane/6_final.gds,$(TOP_LEFS))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt \
+	  --lef-files $(TOP_LEFS) \
+	  --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fulmar_dpd \
+	  -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the block
+# ----------------------------------------------------------------------------
+
+# LEF, Liberty for each mode and corner (one session each, from the mode's
+# SDC without its port driver), netlist, SPEF and SDC. The lanes inside are
+# timed by their own views.
+TOP_HANDOFF     := $(TOP_BUILD)/handoff
+TOP_HANDOFF_LIBS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/fulmar_dpd_$(mode)_$(corner).lib))
+
+top-handoff: $(TOP_HANDOFF)/fulmar_dpd.lef $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF)/fulmar_dpd.v $(TOP_HANDOFF)/fulmar_dpd.spef \
+             $(TOP_BUILD)/6_final.gds
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/fulmar_dpd.gds
+	cp $(foreach mode,$(TOP_MODES),$(TOP_FLOW)/$(mode).sdc) $(TOP_HANDOFF)/
+	ls -l $(TOP_HANDOFF)
+
+$(TOP_HANDOFF)/fulmar_dpd.lef: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	STEP=lef HANDOFF_DIR=$(TOP_HANDOFF) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_lef.log flow/lib/views.tcl
+
+$(TOP_HANDOFF)/fulmar_dpd_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	STEP=model MODE=$(subst _$(lastword $(subst _, ,$*)),,$*) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(TOP_HANDOFF) \
+	  $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_$*.log flow/lib/views.tcl
+
+$(TOP_HANDOFF)/fulmar_dpd.v: $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/6_final.v $@
+
+$(TOP_HANDOFF)/fulmar_dpd.spef: $(TOP_BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -161,8 +269,18 @@ top-grt-report: $(TOP_BUILD)/5_1_grt.odb
 	done
 	@grep -h "^5_1_grt" $(TOP_BUILD)/reports/5_1_grt_SS.rpt $(TOP_BUILD)/reports/5_1_grt_FF.rpt
 
+# Timing and clock figures of any stage, one corner a session
+TOP_REPORT_STAGE ?= 6_final
+
+top-report:
+	for corner in SS FF; do \
+	  STAGE=$(TOP_REPORT_STAGE) CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(TOP_REPORT_STAGE)_$$corner.log \
+	    $(TOP_FLOW)/report_corner.tcl || exit 1; \
+	done
+	@grep -h "^$(TOP_REPORT_STAGE)" $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE)_SS.rpt $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE)_FF.rpt
+
 # Picture of the most advanced stage
-TOP_PICTURE_STAGE = $(if $(wildcard $(TOP_BUILD)/5_1_grt.odb),5_1_grt,4_cts)
+TOP_PICTURE_STAGE = $(firstword $(foreach stage,6_final 5_1_grt 4_cts,$(if $(wildcard $(TOP_BUILD)/$(stage).odb),$(stage))))
 
 top-picture:
 	STAGE=$(TOP_PICTURE_STAGE) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/def_$(TOP_PICTURE_STAGE).log $(TOP_FLOW)/def.tcl

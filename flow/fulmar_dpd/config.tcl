@@ -59,3 +59,4 @@ set scan_output      scan_out
 set scan_chains      4
 set scan_first_bit   32
 set scan_avoid_last  {*_sync*stage\[0\]*}
+set scan_own_clocks {obs_clk}

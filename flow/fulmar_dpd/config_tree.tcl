@@ -20,12 +20,22 @@ set divider_output_pin  u_clock.u_divider.u_scan_mux.merge/Y
 set divider_first_nand  u_clock.u_divider.u_scan_mux.pass0
 set divider_inverter    INVx2_ASAP7_75t_SL
 set divider_master      SDFHx4_ASAP7_75t_SL
+set divider_bypass_pin  u_clock.u_divider.u_scan_mux.pass1/A
+
+# Clock loads this far (um) from their root get a relay buffer
+set relay_distance      100
 
 # Branches are padded one buffer at a time until their mean arrivals at SS
 # agree within the tolerance (ps).
 set pad_buffer          BUFx4_ASAP7_75t_L
 set pad_tolerance       13
 set max_pad_buffers     24
+
+# Earlier branches get a chain of pad buffers each, of about this delay at
+# SS (ps), in this many rounds. The figure is on the long side, so that a
+# branch is rather left short than padded past the others.
+set branch_pad_delay    28
+set branch_rounds       3
 
 # Hand-placed lane tree, with taps this far above the clk pins and the
 # upper levels at this height in the strip

@@ -69,7 +69,11 @@ foreach inst [$block getInsts] {
     set divider_pin [$inst findITerm CLK]
   }
 }
-foreach iterm [concat $lane_pins [list $divider_pin]] {
+# In shift the divider is bypassed, and its bypass input takes the same
+# early clock as the divider register, so that ctl_clk keeps its rate-mode
+# arrival in shift too.
+set bypass_pin [$block findITerm $divider_bypass_pin]
+foreach iterm [concat $lane_pins [list $divider_pin $bypass_pin]] {
   if {[$iterm getNet] ne $select_net} {
     error "[[$iterm getInst] getName] is not on [$select_net getName]"
   }
@@ -217,6 +221,7 @@ lassign [location_of [lindex [split $select_output_pin /] 0]] root_x root_y
 insert_buffer -buffer_cell $lane_tree_buffer -load_pins [get_pins [lindex $level 0]/A] \
   -location [list $root_x [expr {$root_y + 2}]] -buffer_name lane_root -net_name lane_root_clock
 $divider_pin connect $select_net
+$bypass_pin connect $select_net
 
 # ----------------------------------------------------------------------------
 # Root buffers
@@ -232,6 +237,43 @@ foreach {net name} [list $select_net core_clk_root $divider_output_net ctl_clk_r
     -buffer_name $name -net_name ${name}_net]
   set root($name) [get_full_name $buffer]
 }
+
+# ----------------------------------------------------------------------------
+# Relays on long clock nets
+# ----------------------------------------------------------------------------
+
+# The ctl_clk root drives the builder's tree root 250 um away in the west,
+# and scan_clk runs 150 um from its pin to the obs_clk scan mux. Each load
+# that far from its driver gets a buffer halfway, to keep the slew down.
+proc pin_centre {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc relay_far_loads {net cell distance} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver [lindex [$net getBTerms] 0]
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] load_x load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $distance} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]] \
+        -buffer_name clock_relay -net_name clock_relay_net
+      puts [format "cts: relay on %s to %s" [$net getName] [get_full_name $pin]]
+    }
+  }
+}
+
+relay_far_loads [[[$block findInst $root(ctl_clk_root)] findITerm Y] getNet] $cts_root_buffer $relay_distance
+relay_far_loads [[$block findBTerm scan_clk] getNet] $cts_root_buffer $relay_distance
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -276,21 +318,62 @@ proc pad_branch {load_pin cell name} {
   return [get_full_name $buffer]/A
 }
 
+# Spine registers of core_clk, grouped by the point where their branch can
+# be delayed. A register behind a clock gate is delayed at the gate's clock
+# pin, the others together at their leaf net.
 set register_pins {}
 set control_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(SDFH|DFF)} $master]} {
-    set pin [get_pins [$inst getName]/CLK]
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {"core_clk" in $clocks && $inst ne [$divider_pin getInst]} {
-      lappend register_pins $pin
-    } elseif {"ctl_clk" in $clocks} {
-      lappend control_pins $pin
+set gate_registers {}
+set leaf_registers {}
+set leaf_nets {}
+
+# Clock gate that drives a register through buffers only, or none
+proc clock_gate_above {pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|CLKBUF)} $master] || [string match *_root [$inst getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(SDFH|DFF)} $master] || [sta::sta_to_db_inst $cell] eq [$divider_pin getInst]} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {"ctl_clk" in $clocks} {
+    lappend control_pins $pin
+    continue
+  }
+  if {"core_clk" ni $clocks} {
+    continue
+  }
+  lappend register_pins $pin
+  set gate [clock_gate_above $pin]
+  if {$gate ne ""} {
+    dict lappend gate_registers $gate $pin
+  } else {
+    set leaf [get_nets -of_objects $pin]
+    dict lappend leaf_registers [get_full_name $leaf] $pin
+    dict set leaf_nets [get_full_name $leaf] $leaf
   }
 }
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == dpd_lane" *] -filter "name == clk"]
+puts "cts: [llength $register_pins] core_clk registers, [dict size $gate_registers] gates, [dict size $leaf_registers] ungated leaf nets"
 
 set ::clock_tree_built 1
 read_sdc $constraints
@@ -305,29 +388,47 @@ regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lane_text -> lane_late
 set lane_insertion [expr {($lane_early + $lane_late) / 2}]
 
-set register_root [[[$block findInst $root(core_clk_root)] findITerm Y] getNet]
+# Mean arrival of each group, gates and leaf nets alike
+proc group_arrivals {} {
+  global gate_registers leaf_registers
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach groups [list $gate_registers $leaf_registers] {
+    dict for {name pins} $groups {
+      dict set arrivals $name [mean_arrival $pins]
+    }
+  }
+  return $arrivals
+}
+
+proc latest_group {arrivals} {
+  return [tcl::mathfunc::max {*}[dict values $arrivals]]
+}
+
+# The root is padded until the latest group meets the lanes, or the lanes
+# until they meet the latest group.
 set spine_loads {}
-foreach iterm [$register_root getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[$iterm isInputSignal] && ![string match lane_root* $name] && $iterm ne $divider_pin} {
-    lappend spine_loads $name/[[$iterm getMTerm] getName]
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $root(core_clk_root)/Y]] -filter "direction == input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![string match lane_root* [$inst getName]] && $inst ne [$divider_pin getInst]} {
+    lappend spine_loads $pin
   }
 }
 
 set lane_pad  [get_full_name [get_pins -of_objects [get_cells lane_root*] -filter "direction == input"]]
 set spine_pad ""
-set spine [mean_arrival $register_pins]
 set lanes [mean_arrival $lane_clock_pins $lane_insertion]
+set spine [latest_group [group_arrivals]]
 set spine_first [expr {$spine < $lanes}]
 for {set step 0} {$step < $max_pad_buffers} {incr step} {
-  puts [format "cts: balance step %d, spine registers %.1f ps, lane registers %.1f ps" $step $spine $lanes]
+  puts [format "cts: balance step %d, latest spine group %.1f ps, lane registers %.1f ps" $step $spine $lanes]
   set gap [expr {$spine_first ? $lanes - $spine : $spine - $lanes}]
   if {$gap < $pad_tolerance} {
     break
   }
   if {$spine_first} {
     if {$spine_pad eq ""} {
-      set spine_pad [get_full_name [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $spine_loads] \
+      set spine_pad [get_full_name [insert_buffer -buffer_cell $pad_buffer -load_pins $spine_loads \
         -location [location_of $root(core_clk_root)] -buffer_name spine_pad -net_name spine_pad_net]]/A
     } else {
       set spine_pad [pad_branch $spine_pad $pad_buffer spine_pad]
@@ -336,9 +437,71 @@ for {set step 0} {$step < $max_pad_buffers} {incr step} {
     set lane_pad [pad_branch $lane_pad $pad_buffer lane_pad]
   }
   estimate_parasitics -placement
-  set spine [mean_arrival $register_pins]
   set lanes [mean_arrival $lane_clock_pins $lane_insertion]
+  set spine [latest_group [group_arrivals]]
 }
+
+# Every earlier group is then delayed on its own branch. The builder does
+# not balance gated against free branches once its own padding is removed,
+# and the gated registers would otherwise arrive 50 ps early.
+proc centre_of {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+set target [expr {$spine_first ? $spine : $lanes}]
+set padded 0
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  set arrivals [group_arrivals]
+  set late 0
+  dict for {name arrival} $arrivals {
+    set count [expr {int(($target - $arrival) / $branch_pad_delay + 0.5)}]
+    if {$target - $arrival < $pad_tolerance || $count < 1} {
+      continue
+    }
+    incr late
+    if {[dict exists $gate_registers $name]} {
+      set pins [get_pins $name/CLK]
+    } else {
+      set pins {}
+      foreach pin [get_pins -of_objects [dict get $leaf_nets $name] -filter "direction == input"] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend pins $pin
+        }
+      }
+    }
+    # The buffer next to a leaf's registers takes the leaf driver's cell, so
+    # that it drives the leaf as strongly as the tree did.
+    set first_cell $pad_buffer
+    if {![dict exists $gate_registers $name]} {
+      set driver [get_pins -of_objects [dict get $leaf_nets $name] -filter "direction == output"]
+      set first_cell [get_property [get_cells -of_objects $driver] ref_name]
+    }
+    set location [centre_of $pins]
+    set pad [get_full_name [insert_buffer -buffer_cell $first_cell -load_pins $pins -location $location \
+      -buffer_name branch_pad -net_name branch_pad_net]]/A
+    for {set index 1} {$index < $count} {incr index} {
+      set pad [pad_branch $pad $pad_buffer branch_pad]
+    }
+    incr padded $count
+  }
+  puts [format "cts: branch round %d, %d groups delayed, %d buffers so far" $round $late $padded]
+  if {$late == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set arrivals [group_arrivals]
+puts [format "cts: groups from %.1f to %.1f ps against %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [latest_group $arrivals] $target]
 
 set control_pad $root(ctl_clk_root)/A
 for {set step 0} {$step < $max_pad_buffers} {incr step} {

@@ -87,7 +87,8 @@ foreach inst $cluster {
 }
 
 # Chains are stitched by location, so this waits for global placement.
-scan_stitch_chains $scan_chains $scan_input $scan_output $build_dir/scan_chains.txt $scan_avoid_last $scan_first_bit
+scan_stitch_chains $scan_chains $scan_input $scan_output $build_dir/scan_chains.txt $scan_avoid_last $scan_first_bit \
+  $scan_own_clocks
 
 # The spine's scan inputs had no load when the ports were buffered.
 for {set bit $scan_first_bit} {$bit < $scan_first_bit + $scan_chains} {incr bit} {

@@ -121,11 +121,26 @@ set_output_delay -clock ctl_clk_out -min 0   $axi_outputs
 # ----------------------------------------------------------------------------
 
 # Shift is off, but the chains are stitched through functional registers, so
-# the scan ports get the core budget of the data ports.
-set_input_delay  {*}$outside -max 440 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min -20 [get_ports scan_out*]
+# the scan ports get the budget of the data ports. Chain 32 holds the obs_clk
+# registers alone and is timed on obs_clk, the others on core_clk.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 36} {incr bit} {
+  if {$bit != 32} {
+    lappend core_scan_inputs  "scan_in\[$bit\]"
+    lappend core_scan_outputs "scan_out\[$bit\]"
+  }
+}
+set_input_delay  {*}$outside -max 440 [get_ports $core_scan_inputs]
+set_input_delay  {*}$outside -min 0   [get_ports $core_scan_inputs]
+set_output_delay {*}$outside -max 400 [get_ports $core_scan_outputs]
+set_output_delay {*}$outside -min -20 [get_ports $core_scan_outputs]
+
+set observation_clock [at_mean_arrival obs_clk]
+set_input_delay  {*}$observation_clock -max 440 [get_ports {scan_in[32]}]
+set_input_delay  {*}$observation_clock -min 0   [get_ports {scan_in[32]}]
+set_output_delay {*}$observation_clock -max 400 [get_ports {scan_out[32]}]
+set_output_delay {*}$observation_clock -min -20 [get_ports {scan_out[32]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

@@ -12,7 +12,9 @@ set corners $::env(CORNER)
 load_top_database $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $constraints
-if {[string match 5_* $stage]} {
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -48,7 +50,9 @@ set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
 # Lane registers are the clk pin arrival plus the lane's own tree, spine
-# registers are read at their clock pins. The divider register is clocked
+# registers are read at their clock pins. Every arrival is the late one, so
+# that the skew compares registers under one derate. Early arrivals are 10%
+# shorter everywhere, and the common tree cancels in any one path. The divider register is clocked
 # from the select stage on purpose and is left out of the skew.
 array set latest   {}
 array set earliest {}
@@ -69,7 +73,7 @@ foreach inst [get_cells *] {
     continue
   }
   set maximum [clock_arrival $pin max]
-  set minimum [clock_arrival $pin min]
+  set minimum $maximum
   if {$maximum eq "" || $minimum eq ""} {
     continue
   }

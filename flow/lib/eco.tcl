@@ -8,7 +8,11 @@ source flow/lib/report_tree.tcl
 source $::env(BLOCK_CONFIG)
 set_thread_count $threads
 
-load_database $build_dir/5_route.odb $repair_corners
+# A block may run more than one round, each from the last one's database.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_2_eco"}]
+
+load_database $build_dir/$eco_input.odb $repair_corners
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -19,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc_strict $constraints
 read_sdc_strict $repair_constraints
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef {*}[expr {[llength $repair_corners] > 1 ? [list -corner $corner] : {}}] $build_dir/$eco_input.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -37,7 +41,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: $misses corners with a timing miss, $electrical slew or load misses"
 if {$misses == 0 && $electrical == 0} {
   puts "eco: no miss, the routed block is kept"
-  file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
   exit
 }
 
@@ -117,10 +121,10 @@ global_route -end_incremental
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 detailed_route \
-  -output_drc $build_dir/reports/5_2_eco_drc.rpt \
+  -output_drc $build_dir/reports/${eco_output}_drc.rpt \
   -verbose 1
 
-if {[check_antennas -report_file $build_dir/reports/5_2_eco_antennas.rpt] > 0} {
+if {[check_antennas -report_file $build_dir/reports/${eco_output}_antennas.rpt] > 0} {
   error "antenna violations after the repair"
 }
 if {![design_is_routed]} {
@@ -130,4 +134,4 @@ global_connect
 check_supplies
 report_design_area
 
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/$eco_output.odb

@@ -25,6 +25,6 @@ write_spef $build_dir/$stage.spef
 set ::clock_tree_built 1
 read_sdc_strict $constraints
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/$stage.spef
+  read_spef {*}[expr {[llength $repair_corners] > 1 ? [list -corner $corner] : {}}] $build_dir/$stage.spef
 }
 report_tree_stage ${stage}_extracted $build_dir/reports

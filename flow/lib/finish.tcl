@@ -7,7 +7,8 @@ source flow/lib/checks.tcl
 source $::env(BLOCK_CONFIG)
 set_thread_count $threads
 
-load_database $build_dir/5_2_eco.odb $repair_corners
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_2_eco"}]
+load_database $build_dir/$final_input.odb $repair_corners
 
 # ----------------------------------------------------------------------------
 # Filler cells

@@ -101,34 +101,80 @@ proc scan_order {flops} {
 # c-th vertical slice of the block. Within a slice the west half runs north
 # to south and the east half back north, so both scan ports sit on the
 # north edge. Chain c uses bit first_bit + c of the scan ports.
-proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_last {}} {first_bit 0}} {
+#
+# The flops of the clocks in own_clocks form chain 0 alone, and the others
+# share the remaining chains. obs_clk is asynchronous to core_clk and its
+# tree in shift is 400 ps shorter, so a hop between the two would need that
+# much hold delay in shift and would be timed across unrelated periods in
+# the rate modes.
+proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_last {}} {first_bit 0} {own_clocks {}}} {
   set block [ord::get_db_block]
 
+  set own {}
+  if {[llength $own_clocks] > 0} {
+    foreach cell [get_cells *] {
+      if {![string match SDFH* [get_property $cell ref_name]]} {
+        continue
+      }
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+      foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] in $own_clocks} {
+          dict set own [[sta::sta_to_db_inst $cell] getName] 1
+        }
+      }
+    }
+    if {[dict size $own] == 0} {
+      error "no scan flop is clocked by $own_clocks"
+    }
+    puts "scan: [dict size $own] flops of $own_clocks form chain 0"
+  }
+
   set flops {}
+  set own_flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list $x $inst]
+      if {[dict exists $own [$inst getName]]} {
+        lappend own_flops $inst
+      } else {
+        lappend flops [list $x $inst]
+      }
     }
   }
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
 
-  set handle [open $chain_file w]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+  set orders {}
+  if {[llength $own_flops] > 0} {
+    lappend orders [scan_order $own_flops]
+  }
+  set slices [expr {$chain_count - [llength $orders]}]
+  for {set slice_index 0} {$slice_index < $slices} {incr slice_index} {
+    set first [expr {$slice_index * $total / $slices}]
+    set last  [expr {($slice_index + 1) * $total / $slices - 1}]
     set slice [lrange $flops $first $last]
     set half  [expr {[llength $slice] / 2}]
     set west  [lmap entry [lrange $slice 0 [expr {$half - 1}]] {lindex $entry 1}]
     set east  [lmap entry [lrange $slice $half end] {lindex $entry 1}]
-    set order [concat [scan_order $west] [lreverse [scan_order $east]]]
+    lappend orders [concat [scan_order $west] [lreverse [scan_order $east]]]
+  }
 
-    # A chain must not end on a synchronizer's first stage.
-    set tail [lindex $order end]
-    foreach pattern $avoid_last {
-      if {[string match $pattern [$tail getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 $tail]
+  set handle [open $chain_file w]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $orders $chain]
+
+    # A chain must not end on a synchronizer's first stage, so the last flop
+    # that is none moves to the end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $order $index]
+      set allowed 1
+      foreach pattern $avoid_last {
+        if {[string match $pattern [$candidate getName]]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        set order [concat [lreplace $order $index $index] [list $candidate]]
         break
       }
     }
