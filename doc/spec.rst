@@ -614,8 +614,11 @@ as the lanes, channels and keep-out make it.
 
 The measured figures below come from the first placement of the lane and the
 first floorplan of the top in this repository's flow. The die of 2.44:1 is
-within the specification's ratio of about 2.4:1. The outline is frozen from
-these figures at RTL freeze unless the lane area changes before then.
+within the specification's ratio of about 2.4:1. The RTL was frozen at commit
+6a89b26 with the lane's area unchanged, so these figures are the frozen
+outline, and the die area of 81,431 um2 (446.15 x 182.52 um) is the die area
+target. After routing, the lane's cells (buffers, tree and hold repair
+included) cover 3,510 um2 of the 5,745 um2 core, 61%.
 
 ==========================  ==================  ====================
 Figure                      Estimate            Measured

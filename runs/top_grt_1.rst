@@ -13,8 +13,6 @@ the generated clocks mix their latencies (the flow's two-corner session read
 -29.8 ps of setup at SS and -132.6 ps of hold at FF). Detailed routing was not
 started, because setup was still short.
 
-.. image:: fulmar_dpd_grt.png
-
 1 Clock tree
 ============
 

@@ -10,65 +10,81 @@ that channel's table through a four-bank update engine. The specification is
 in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the
 review table in `doc/design_review.rst`.
 
-![Placed top level: eight lanes on the south edge, the PLL keep-out between
-lanes 3 and 4, the T-shaped spine with the macros in the column](runs/fulmar_dpd_place.png)
+![Top level after global route (run top_grt_2): eight lanes on the south
+edge, the PLL keep-out between lanes 3 and 4, the T-shaped spine with the
+macros in the column](runs/fulmar_dpd_grt.png)
 
 The design is **not signed off**. The lane (`dpd_lane`) is routed to GDS and
-its full sign-off run gives SIGNOFF PASS (run lane_route_1, commit 4f2c96f).
-The top level (`fulmar_dpd`) is placed at full size and taken through its
-clock tree and global route (run top_grt_1): no overflow, SS setup -10.1 ps,
-FF hold +2.3 ps, but skew of 212.6 ps against 100 ps. It has no detailed
-routing or GDS yet, so the block as a whole is not signed off.
+its full sign-off run gives SIGNOFF PASS (run lane_route_1, commit 4f2c96f,
+run again on this state with the same result). The top level (`fulmar_dpd`)
+reaches global route in the committed flow (run top_grt_2) with its clock
+targets met there: skew 59.7 ps at SS, insertion at most 546.7 ps, setup
+-1.8 ps at SS and hold met at both corners. Its detailed route, GDS and full
+sign-off come only from a development run (top_try_1) of older tree
+scripts, which failed sign-off. The flow has since fixed the scan chain and
+divider bypass causes; tie fan-out, test port buffers and SRAM clock buffers
+are still open. The RTL
+is frozen at commit 6a89b26.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, whose records
-in `runs/` give the commit of each (lane_route_1 at 4f2c96f, top_place_2 at
-f0ef48c, benches and mutants at 6a89b26). Timing is at SS (0.63 V, 100 C) with 5% OCV
-and the locked uncertainties.
+in `runs/` give the commit of each (lane_route_1 at 4f2c96f, top_grt_2 at
+472d7f1, benches and mutants at 6a89b26). Timing is
+at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (27 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | lane_route_1 |
-| core_clk, rate A, top | 888.9 ps, slack >= 0 | -10.1 ps setup at SS, +2.3 ps hold at FF, after global route (-1.6 ps at placement, ideal clock) | top_grt_1 |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (28 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | lane_route_1 |
+| Sign-off, top | SIGNOFF PASS | not run on the committed flow; FAIL on the development top (structure, crossings, electrical, slack, ir, clocks) | top_try_1 |
+| core_clk, rate A, top | 888.9 ps, slack >= 0 | -1.8 ps setup at SS, +15.2 ps (SS) and +5.6 ps (FF) hold, after global route | top_grt_2 |
 | Samples per cycle, each channel | at least 4 | 4 | fulmar_dpd_tb +test=workload |
 | Updates retired per cycle, two offered | at least 1.8 | 2.000 | fulmar_dpd_tb +test=workload |
 | Lane latency | at most 5 cycles | 5 | dpd_lane_tb, fulmar_dpd_tb |
 | Lane cells | planned 24,000 | 17,047 after synthesis | lane_place_1 |
 | Top logic cells | planned 16,000 (limit 32,000) | 21,860 after synthesis | top_place_1 |
-| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | SS after global route: lane registers 540.1 ps, spine 596.6 ps, ctl_clk 573.3 ps (lane's own share 205.1 ps against 184 ps) | top_grt_1, lane_route_1 |
-| Skew over lanes and top / DAC output registers | 100 ps / 80 ps | 212.6 ps at SS after global route (missed); DAC spread inside one lane 8.9 ps, over the chip not measured | top_grt_1 |
+| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | SS after global route: lane registers 542.0 ps, spine 522.8 ps, ctl_clk 546.7 ps (lane's own share 205.1 ps against 184 ps) | top_grt_2, lane_route_1 |
+| Skew over lanes and top | 100 ps | 59.7 ps at SS, 73.4 ps at FF after global route; flat timing not run on a routed top of this flow | top_grt_2 |
+| DAC output registers | within 80 ps | 22.9 ps flat on the development top | top_try_1 |
 | SLVT share | at most 35% | 4.13% over both levels (7,415 of 179,580 cells; lane 4.15%) | make slvt-share |
-| Static IR drop | lane 1%, top 2% | lane 0.50%; top not run | lane_route_1 |
+| Static IR drop | lane 1%, top 2% | lane 0.50%; top 2.12% (VSS) on the development top | lane_route_1, top_try_1 |
 | A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; netlist runs not done | make sim-switch |
-| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches (placed top, routed lanes) | make scan-shift-top |
+| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches, scan_en window asserted (placed top, routed lanes) | make scan-shift-top |
+| Coverage, lines / branches | at least 90% | lane 100% / 100%, top 98.8% / 98.6% | make coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 29/30, 19/20 | make mutants |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 6a89b26; later RTL changes need a reason from a
+report, a review or a failing test. The lane's cell area after scan
+insertion, 3,216 um2, at 56% utilization gives by the floorplan formula of
+the specification (section 7.3) a lane core of 40.61 x 141.48 um, a lane of
+42.77 x 143.64 um and a die of 446.15 x 182.52 um, 81,431 um2, which is the
+die area target. After routing, the lane's cells cover 3,510 um2 of its core.
 
 ## Closed and open
 
 Closed in this state:
 - Specification, interface and review table; two Murphi models (`make model`).
-- Full RTL of both levels at `ENTRIES` = 128 with the six macros.
-- Both benches pass `signoff run --only lock,design,bench`; mutants run in CI.
-- Both levels placed at full size with setup met at SS in `rate_a`.
+- Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen.
+- Both benches, their mutants and coverage of both levels run in CI.
 - The lane routed to GDS with hand-off views, signed off (SIGNOFF PASS).
-- The four-state reset run and the RTL switch simulation pass.
+- The top's clock tree meets the skew and insertion targets at global route.
+- The four-state reset run, the RTL switch simulation and the scan shift
+  run with its scan_en assertion pass.
 
-Open (with their figures in `signoff/pending` and `tb/pending`):
-- Top skew (212.6 ps against 100 ps) and setup at global route (-10.1 ps);
-  detailed routing, GDS and the full sign-off of the top.
-- The lane's insertion at SS (205.1 ps) is over its 184 ps share of the
-  insertion budget; the chip limit is judged on flat timing, not run yet.
-- Insertion, skew, DAC spread and flat timing scripts on the final layouts.
+Open (with their figures in `signoff/pending`):
+- The committed flow's detailed route, ECO, GDS, hand-off views and full
+  sign-off of the top. Sign-off on the development top failed, and its IR
+  drop (2.12%) is over the top's 2% share with the grid as it stands.
+- Flat timing and the chip clock figures on a routed top of this flow.
 - The switch simulation on SDF-annotated netlists at SS and FF.
-- The scan shift simulation on the top's final netlist (it passes on the
-  placed top with the routed lanes).
-- Coverage joins CI at RTL freeze, which is not declared yet.
+- The lane's insertion at SS (205.1 ps) is over its 184 ps share.
 
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
-lock, both benches and their mutants, the lane through global placement with
+lock, both benches, their mutants and coverage, the lane through global placement with
 the floorplan check and the early sign-off run, the check's failing case, the
 early run on the top's synthesized netlist and the four-state reset run, and
 ends with a line `ci: N passed, N failed`.
@@ -81,6 +97,10 @@ ends with a line `ci: N passed, N failed`.
 | `make sim-switch`, `make sim-fourstate` | The switch and four-state simulations |
 | `make scan-shift-lane`, `make scan-shift-top` | Shift through every scan chain of a netlist |
 | `make slvt-share` | SLVT share over both levels |
+| `make top-gds`, `make top-handoff` | The top to GDS, and its hand-off views |
+| `make top-report TOP_REPORT_STAGE=5_1_grt` | Timing and clock figures of a top stage, one corner a session |
+| `make flat-timing`, `make flat-timing-bad` | Flat timing over both levels and its failing cases |
+| `make coverage`, `make scan-enable-bad` | Coverage of both levels; the scan_en window's failing cases |
 
 Work in `build/`, which should be a link to a folder under `/var/cache` so
 that results survive a new checkout. Every stage is redone when the content of
