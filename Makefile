@@ -76,5 +76,22 @@ ci-lane-early: lane-gpl
 ci-top-early: top-synth
 	signoff run signoff/fulmar_dpd.toml --early build/fulmar_dpd/1_synth.v
 
+# ----------------------------------------------------------------------------
+# Full build and sign-off (outside CI)
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS with their hand-off views and sign-off runs, then the
+# project's own scripts and their failing cases. Every step runs, and the
+# last line counts them.
+SIGNOFF_STEPS := lane-gds lane-views lane-signoff lane-clock-report lane-clock-report-bad \
+                 top-gds top-handoff top-signoff \
+                 flat-timing flat-timing-bad slvt-share slvt-share-bad \
+                 scan-shift-lane scan-shift-lane-bad scan-shift-top scan-enable-bad \
+                 sim-fourstate sim-fourstate-bad sim-switch sim-switch-bad \
+                 sim-switch-netlist sim-switch-netlist-bad
+
+signoff:
+	tests/run_steps.sh $(SIGNOFF_STEPS)
+
 clean:
 	rm -rf $(BUILD)/check $(BUILD)/signoff

@@ -222,8 +222,9 @@ lane-clock-report-bad: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef
 
 # The whole sign-off run on the final lane takes about seven minutes and is
 # best started in the background.
+# The run keeps its default folder, where the top's levels check reads it.
 lane-signoff: $(LANE_BUILD)/6_final.gds
-	signoff run signoff/dpd_lane.toml --out $(LANE_BUILD)/signoff-full -j 8
+	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 
 lane-clean:
 	rm -rf $(LANE_BUILD)

@@ -304,5 +304,8 @@ top-check-bad: $(TOP_BUILD)/3_3_place.odb
 	  grep -A1 "^check_setup" $(TOP_BUILD)/logs/check_bad.log; echo "check_constrained refused the missing input delay as expected"; \
 	fi
 
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/fulmar_dpd.toml -j $(SIGNOFF_JOBS)
+
 top-clean:
 	rm -rf $(TOP_BUILD)

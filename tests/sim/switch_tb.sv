@@ -5,10 +5,11 @@
 `timescale 1ns/100fs
 
 // Output of the clock select stage, the source of core_clk. Synthesis keeps
-// the wrapper instance name of its output NAND.
+// the wrapper instance name of its output NAND, and the netlist runs read it
+// with underscores for dots.
 `ifndef SELECT_OUT
 `ifdef NETLIST
-`define SELECT_OUT dut.\u_clock.u_select.u_nand_out .Y
+`define SELECT_OUT dut.u_clock_u_select_u_nand_out.Y
 `else
 `define SELECT_OUT dut.u_clock.u_select.core_clk
 `endif
@@ -153,20 +154,33 @@ module switch_tb;
     .scan_out      (scan_out)
   );
 
-`ifdef SDF_FILE
-  initial $sdf_annotate(`SDF_FILE, dut);
-`endif
+`ifdef NETLIST
+  // The top and each lane have their own SDF file, annotated in their own
+  // scope, because Icarus searches a scope linearly for every instance.
+  string sdf_prefix;
 
-`ifdef SDF_LANE_FILE
   initial begin
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_0);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_1);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_2);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_3);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_4);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_5);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_6);
-    $sdf_annotate(`SDF_LANE_FILE, dut.u_lane_7);
+    if (!$value$plusargs("sdf=%s", sdf_prefix)) begin
+      $fatal(1, "SWITCH FAIL: a netlist run needs +sdf=PREFIX");
+    end
+    $sdf_annotate({sdf_prefix, ".top.sdf"}, dut);
+    $sdf_annotate({sdf_prefix, ".lane_0.sdf"}, dut.u_lane_0);
+    $sdf_annotate({sdf_prefix, ".lane_1.sdf"}, dut.u_lane_1);
+    $sdf_annotate({sdf_prefix, ".lane_2.sdf"}, dut.u_lane_2);
+    $sdf_annotate({sdf_prefix, ".lane_3.sdf"}, dut.u_lane_3);
+    $sdf_annotate({sdf_prefix, ".lane_4.sdf"}, dut.u_lane_4);
+    $sdf_annotate({sdf_prefix, ".lane_5.sdf"}, dut.u_lane_5);
+    $sdf_annotate({sdf_prefix, ".lane_6.sdf"}, dut.u_lane_6);
+    $sdf_annotate({sdf_prefix, ".lane_7.sdf"}, dut.u_lane_7);
+    $display("%t SDF annotated from %s.*.sdf", $realtime, sdf_prefix);
+  end
+
+  // Progress, once a simulated microsecond
+  initial begin
+    forever begin
+      #1000.0;
+      $display("%t simulated", $realtime);
+    end
   end
 `endif
 
@@ -247,6 +261,8 @@ module switch_tb;
     dut.u_lane_0.clk
   };
 
+  // +pulse_stop=N ends the run at the Nth narrow pulse.
+  int  pulse_stop = 0;
   bit  pulse_monitor_on = 1'b0;
   real select_last_edge = 0.0;
   bit  select_edge_seen = 1'b0;
@@ -283,6 +299,7 @@ module switch_tb;
               $display("%t core_clk %s pulse of %.1f ps at the clock select output", $realtime,
                        select_clk ? "low" : "high", width * 1000.0);
             end
+            if (pulse_stop > 0 && pulse_errors >= pulse_stop) finish_run();
           end
         end
         select_last_edge = $realtime;
@@ -365,6 +382,11 @@ module switch_tb;
   // --------------------------------------------------------------------------
 
   bit          traffic_on = 1'b0;
+
+  // While quiet, up_data and obs_data hold their values. Netlist runs keep
+  // the reset, refresh and table load quiet, because random data on all 512
+  // inputs sets the pace of a gate-level run.
+  bit          traffic_quiet = 1'b0;
   bit          check_on = 1'b0;
   int          window = 0;
   int unsigned edge_count = 0;
@@ -490,17 +512,19 @@ module switch_tb;
         checked_edges = checked_edges + 1;
         check_outputs(sample);
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int phase = 0; phase < 4; phase++) begin
-          next_set[64 * lane + 16 * phase +: 16] = random_code();
+      if (!traffic_quiet) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int phase = 0; phase < 4; phase++) begin
+            next_set[64 * lane + 16 * phase +: 16] = random_code();
+          end
         end
+        up_data <= #(rate_sel ? INPUT_DELAY_B : INPUT_DELAY_A) next_set;
       end
-      up_data <= #(rate_sel ? INPUT_DELAY_B : INPUT_DELAY_A) next_set;
     end
   end
 
   always @(posedge obs_clk) begin
-    if (traffic_on) begin
+    if (traffic_on && !traffic_quiet) begin
       obs_data <= #(AXI_DRIVE_NS) {next_random(), next_random()};
     end
   end
@@ -618,7 +642,7 @@ module switch_tb;
     end
     if (response !== 2'b00) begin
       other_errors = other_errors + 1;
-      $display("%t ACC_CMD %h refused after %0d tries", $realtime, command, tries);
+      $display("%t ACC_CMD %h refused after %0d tries, response %b", $realtime, command, tries, response);
     end
   endtask
 
@@ -740,6 +764,8 @@ module switch_tb;
   int   seed = 1;
   int   check_accumulators = 1;
   int   load_entries = ENTRIES;
+  int   quiet_load = 0;
+  int   dwell_edges = 500;
   logic [31:0] value;
 
   initial begin
@@ -747,6 +773,10 @@ module switch_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h1234_5678 ^ seed;
     void'($value$plusargs("acc_check=%d", check_accumulators));
     void'($value$plusargs("load=%d", load_entries));
+    void'($value$plusargs("pulse_stop=%d", pulse_stop));
+    void'($value$plusargs("quiet=%d", quiet_load));
+    void'($value$plusargs("dwell=%d", dwell_edges));
+    traffic_quiet = quiet_load != 0;
 
     // Reset and refresh
     // The resets fall after time 0, so that the synchronizers see an edge.
@@ -796,6 +826,7 @@ module switch_tb;
     $display("%t %0d accumulators written", $realtime, LANES * load_entries);
 
     // Tables before the switch
+    traffic_quiet = 1'b0;
     window = 0;
     check_on = 1'b1;
     wait_core_edges(CALIBRATION + HISTORY + 1);
@@ -814,7 +845,7 @@ module switch_tb;
     // A to B to A
     window = 2;
     switch_rate(1'b1, next_random() >> 16);
-    wait_core_edges(500);
+    wait_core_edges(dwell_edges);
     switch_rate(1'b0, next_random() >> 16);
 
     // Tables and registers after the switch

@@ -48,7 +48,7 @@ at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties.
 | DAC output registers | within 80 ps | 22.9 ps flat on the development top | top_try_1 |
 | SLVT share | at most 35% | 4.13% over both levels (7,415 of 179,580 cells; lane 4.15%) | make slvt-share |
 | Static IR drop | lane 1%, top 2% | lane 0.50%; top 2.12% (VSS) on the development top | lane_route_1, top_try_1 |
-| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; netlist runs not done | make sim-switch |
+| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; 439.7 ps (SS) and 439.6 ps (FF) on the development top's netlist with SDF (missed), tables and registers intact | make sim-switch, sim-switch-netlist |
 | Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches, scan_en window asserted (placed top, routed lanes) | make scan-shift-top |
 | Coverage, lines / branches | at least 90% | lane 100% / 100%, top 98.8% / 98.6% | make coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 29/30, 19/20 | make mutants |
@@ -78,7 +78,8 @@ Open (with their figures in `signoff/pending`):
   sign-off of the top. Sign-off on the development top failed, and its IR
   drop (2.12%) is over the top's 2% share with the grid as it stands.
 - Flat timing and the chip clock figures on a routed top of this flow.
-- The switch simulation on SDF-annotated netlists at SS and FF.
+- The switch simulation on SDF-annotated netlists misses by 0.3 ps at the
+  clock select output (439.7 ps at SS).
 - The lane's insertion at SS (205.1 ps) is over its 184 ps share.
 
 ## Building and testing
@@ -101,6 +102,8 @@ ends with a line `ci: N passed, N failed`.
 | `make top-report TOP_REPORT_STAGE=5_1_grt` | Timing and clock figures of a top stage, one corner a session |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing over both levels and its failing cases |
 | `make coverage`, `make scan-enable-bad` | Coverage of both levels; the scan_en window's failing cases |
+| `make sim-switch-netlist` | The switch simulation on the final netlists with SDF at SS and FF |
+| `make signoff` | Both levels to GDS, their sign-off runs and every own script (hours, not in CI) |
 
 Work in `build/`, which should be a link to a folder under `/var/cache` so
 that results survive a new checkout. Every stage is redone when the content of
