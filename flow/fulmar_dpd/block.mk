@@ -88,6 +88,12 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/dpd_lane.lef $
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_3_place.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/cts.tcl,)
 
+$(TOP_BUILD)/hold_ff.stamp: $(TOP_BUILD)/4_2_setup.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/hold.tcl,)
+
+$(TOP_BUILD)/hold_ss.stamp: $(TOP_BUILD)/4_3_hold.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/hold.tcl,)
+
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/4_cts.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/route_global.tcl,)
 
@@ -142,12 +148,19 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/place.tcl $(TO
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_FLOW)/place.tcl
 
 # The lanes get a hand-placed tree and the spine a built one, balanced to
-# the lane's insertion from its Liberty view.
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+# the lane's insertion from its Liberty view. Hold is then repaired at FF
+# and at SS, one corner a session, and global routing repairs at SS.
+$(TOP_BUILD)/4_2_setup.odb: $(TOP_BUILD)/cts.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_FLOW)/cts.tcl
 
+$(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/hold_ff.stamp
+	CORNERS=FF HOLD_INPUT=4_2_setup HOLD_OUTPUT=4_3_hold $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_3_hold.log $(TOP_FLOW)/hold.tcl
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/hold_ss.stamp
+	CORNERS=SS HOLD_INPUT=4_3_hold HOLD_OUTPUT=4_cts $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_4_hold.log $(TOP_FLOW)/hold.tcl
+
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/route_global.tcl
+	CORNERS=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/route_global.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route, ECO and final database
@@ -158,6 +171,10 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
 # clocks mix their latencies. The ECO repairs setup at SS first and then
 # hold at FF, each timed with the last stage's extracted wires.
 TOP_BLOCK = BLOCK_CONFIG=$(TOP_FLOW)/block_config.tcl
+
+# Detailed routing and its ECO rounds are most of the top's run, and have
+# the machine to themselves.
+TOP_ROUTE_THREADS = 12
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/block_config.tcl
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
@@ -173,17 +190,17 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
-	CORNERS=SS $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
+	CORNERS=SS THREADS=$(TOP_ROUTE_THREADS) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
 
 # Extraction drops the router's patches, so it never writes the database.
 $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/lib/extract.tcl
 	CORNERS=SS STAGE=$* $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$*_extract.log flow/lib/extract.tcl
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco_ss.stamp
-	CORNERS=SS ECO_INPUT=5_route ECO_OUTPUT=5_2_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_eco.log flow/lib/eco.tcl
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ECO_INPUT=5_route ECO_OUTPUT=5_2_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_eco.log flow/lib/eco.tcl
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco_ff.stamp
-	CORNERS=FF ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/lib/eco.tcl
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=FF ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/lib/eco.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
 	CORNERS=SS FINAL_INPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl

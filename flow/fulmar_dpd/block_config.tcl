@@ -9,6 +9,9 @@ source flow/fulmar_dpd/session.tcl
 source flow/fulmar_dpd/config_tree.tcl
 
 set threads          6
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 
 # The generated clocks mix their latencies when both corners share a
 # session, so the top is timed one corner a session wherever the figure

@@ -46,6 +46,12 @@ set lane_branch_y       158.0
 # Clock pins of the SRAMs, moved onto the register tree after the build
 set sram_clock_pins     {clk rclk wclk}
 
+# Tie cells, and the buffer of the test ports that are constant in the
+# rate modes
+set tie_high_pin        TIEHIx1_ASAP7_75t_L/H
+set tie_low_pin         TIELOx1_ASAP7_75t_L/L
+set port_buffer         BUFx4_ASAP7_75t_L
+
 # Hold is repaired 10 ps past zero, because flat timing across the lanes
 # reads 4 to 6 ps worse than the lane models. The SRAM inputs need a few
 # buffers each for their 50 ps hold at every corner.

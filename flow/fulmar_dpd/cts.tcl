@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl    Top clock tree and repair at both corners
+# cts.tcl    Top clock tree and setup repair
 # ----------------------------------------------------------------------------
 
 source flow/fulmar_dpd/session.tcl
@@ -11,6 +11,28 @@ read_sdc_strict $constraints
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Tie cells and test ports
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for constant pins all over the die (a
+# TIEHIx1 drove 90 pins, 6 ns of slew), so each pin gets a tie of its own.
+repair_tie_fanout -separation 0 $tie_high_pin
+repair_tie_fanout -separation 0 $tie_low_pin
+
+# buffer_ports leaves out inputs under case analysis, and scan_mode and
+# scan_clk are constant in the rate modes. Each gets its port buffer here.
+proc port_location {port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+foreach port {scan_mode scan_clk} {
+  set port_driver($port) [get_full_name [insert_buffer -net $port -buffer_cell $port_buffer \
+    -location [port_location $port] -buffer_name ${port}_buffer -net_name ${port}_buffered]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins held off the tree
@@ -238,12 +260,28 @@ foreach {net name} [list $select_net core_clk_root $divider_output_net ctl_clk_r
   set root($name) [get_full_name $buffer]
 }
 
+# The enable synchronizers of the select stage hang on the clk_a and clk_b
+# pin nets, whose builder trees were removed above. Each pair gets a buffer
+# of its own, so that no register is clocked straight from a port.
+foreach port {clk_a clk_b} {
+  set registers {}
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    if {[regexp {^DFF} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $registers 0]]] getBBox]
+  insert_buffer -buffer_cell $port_buffer -load_pins $registers \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+    -buffer_name ${port}_synchronizer_clock -net_name ${port}_synchronizer_clock
+}
+
 # ----------------------------------------------------------------------------
 # Relays on long clock nets
 # ----------------------------------------------------------------------------
 
 # The ctl_clk root drives the builder's tree root 250 um away in the west,
-# and scan_clk runs 150 um from its pin to the obs_clk scan mux. Each load
+# and scan_clk runs 150 um from its port buffer to the obs_clk scan mux. Each load
 # that far from its driver gets a buffer halfway, to keep the slew down.
 proc pin_centre {object} {
   set box [$object getBBox]
@@ -273,7 +311,7 @@ proc relay_far_loads {net cell distance} {
 }
 
 relay_far_loads [[[$block findInst $root(ctl_clk_root)] findITerm Y] getNet] $cts_root_buffer $relay_distance
-relay_far_loads [[$block findBTerm scan_clk] getNet] $cts_root_buffer $relay_distance
+relay_far_loads [[[$block findInst $port_driver(scan_clk)] findITerm Y] getNet] $cts_root_buffer $relay_distance
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -515,6 +553,62 @@ for {set step 0} {$step < $max_pad_buffers} {incr step} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------------
+
+# An SRAM's clock pins load a leaf like a dozen flops, 96 ps of slew at its
+# registers. Each SRAM gets a copy of its leaf driver, fed from the driver's
+# input and placed at its clock pins, so that it is clocked with the leaf.
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $sram_clock_pins && [$iterm getNet] ne "NULL"} {
+      dict lappend leaves [$iterm getNet] $iterm
+    }
+  }
+  dict for {leaf clock_iterms} $leaves {
+    set driver_inst [[$leaf getFirstOutput] getInst]
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] sram_clock_$sram_count]
+    set net [odb::dbNet_create $block sram_clock_net_$sram_count]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach iterm $clock_iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [pin_centre [lindex $clock_iterms 0]] pin_x pin_y
+    set dbu [$block getDbUnitsPerMicron]
+    set macro_box [$inst getBBox]
+    if {abs($pin_x * $dbu - [$macro_box xMin]) < abs($pin_x * $dbu - [$macro_box xMax])} {
+      set x [expr {[$macro_box xMin] - [[$buffer getMaster] getWidth] - 2 * $dbu}]
+    } else {
+      set x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($pin_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s beside %s, fed from %s" [$inst getName] [$buffer getName] \
+      [$driver_inst getName] [$input getName]]
+    incr sram_count
+  }
+}
+estimate_parasitics -placement
+
 # The divider's output is the source of ctl_clk, so timing repair leaves
 # its loads alone, and its scan successor, now clocked 300 ps later, would
 # keep its hold miss. That input gets a buffer of its own for repair to pad.
@@ -548,27 +642,18 @@ foreach corner [sta::scenes] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# scan_en is released for the electrical repair only, as in placement.
-unset_case_analysis [get_ports scan_en]
+# scan_en and scan_mode are released for the electrical repair only, as in
+# placement, so that their nets are buffered too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+# Hold is repaired one corner a session in hold.tcl, because with both
+# corners loaded the divided and generated clocks mix their latencies and
+# the repair chases misses that neither corner has.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Checks and reports
-# ----------------------------------------------------------------------------
-
-global_connect
-estimate_parasitics -placement
-check_constrained
-check_supplies
-check_macros
-report_tree_stage 4_cts $build_dir/reports
-
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_2_setup.odb

@@ -47,10 +47,14 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins are M4 rails across the macro. The spine's M5
-# straps run over them and join them.
+# The SRAM supply pins are M4 rails across the macro. The spine's 5.4 um
+# M5 pitch crossed an 8.4 um register file once or twice, and its supply
+# pins dropped 2.1% in the development sign-off. The SRAMs get their own
+# M5 straps at a fifth of that pitch, joined to the spine's M6.
 define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} -grid_over_pg_pins
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 

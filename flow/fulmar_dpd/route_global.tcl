@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------------
-# route_global.tcl    Top global route and repair at both corners
+# route_global.tcl    Top global route and repair at one corner
 # ----------------------------------------------------------------------------
 
 source flow/fulmar_dpd/session.tcl
 source flow/fulmar_dpd/config_tree.tcl
 source flow/lib/report_tree.tcl
 
+# One corner a session, as in hold.tcl. The fast corner's hold is left to
+# the routed ECO.
+set corners $::env(CORNERS)
 load_top_database $build_dir/4_cts.odb
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -35,12 +38,12 @@ foreach corner [sta::scenes] {
 }
 
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-# The first hold repair stops (RSZ-0064) with short scan hops still open
-# at FF, so a second round is run.
+# The first hold repair can stop (RSZ-0064) with short scan hops still
+# open, so a second round is run.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
