@@ -37,7 +37,8 @@
       "+test=engine",
       "+test=tables",
       "+test=fifo",
-      "+test=race"
+      "+test=race",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

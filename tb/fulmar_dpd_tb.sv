@@ -51,7 +51,8 @@ module fulmar_dpd_tb;
   // --------------------------------------------------------------------------
   // Bench constants
   // --------------------------------------------------------------------------
-  localparam int  HISTORY         = 65536;
+  // The counter run sends about 280,000 observed samples.
+  localparam int  HISTORY         = 1 << 19;
   localparam real RESET_LENGTH_NS = 8.0;
   localparam real DRIVE_SKEW_NS   = 0.1;
   localparam real SAMPLE_SKEW_NS  = 0.05;
@@ -70,6 +71,12 @@ module fulmar_dpd_tb;
   // 12.5% of 1.0 an aligned pair stays under about 5,000, and a misaligned
   // pair of random codes averages about 21,800.
   localparam int  SWEEP_THRESHOLD = 10000;
+
+  // CNT_RETIRE and PAIR_COUNT first carry into the upper half of their high
+  // part at 2^18 counts. The counter run adapts at two updates a cycle for
+  // half that many cycles and a margin of 512.
+  localparam int  COUNTER_CARRY   = 1 << 18;
+  localparam int  CARRY_CYCLES    = COUNTER_CARRY / 2 + 512;
 
   // Lane stimulus modes
   localparam int MODE_RANDOM    = 0;
@@ -1530,6 +1537,90 @@ module fulmar_dpd_tb;
         if (!acc_known[table_number][entry])
           fail($sformatf("search on table %0d with entry %0d unknown", table_number, entry));
         acc_before[entry] = acc_model[table_number][entry];
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Long runs
+    // --------------------------------------------------------------------------
+    // A run too long to search start by start is slid one sample at a time,
+    // keeping its sums and the count of its unusable samples.
+    function automatic longint sample_magnitude(int k);
+      int slot;
+      slot = k % HISTORY;
+      return longint'(absolute_error(sample_error(history_code[slot],
+                                                  aligned_sample(history_observed[slot], search_gain))));
+    endfunction
+
+    function automatic bit error_sum_run(int first_low, int first_high, int length, longint sum);
+      longint running;
+      int     unusable;
+      running  = 0;
+      unusable = 0;
+      for (int k = first_low; k < first_low + length; k++)
+        if (!sample_usable(k))
+          unusable++;
+        else
+          running += sample_magnitude(k);
+      for (int first = first_low; first <= first_high; first++) begin
+        if (first > first_low) begin
+          if (!sample_usable(first - 1))
+            unusable--;
+          else
+            running -= sample_magnitude(first - 1);
+          if (!sample_usable(first + length - 1))
+            unusable++;
+          else
+            running += sample_magnitude(first + length - 1);
+        end
+        if (unusable == 0 && running == sum)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic void slide_entry(int k, int sign, ref int sums [128], ref int mismatches);
+      int entry;
+      bit was_matching;
+      entry        = int'(history_index[k % HISTORY]);
+      was_matching = entry_matches(entry, sums);
+      sums[entry] += sign * sample_delta(k);
+      if (was_matching && !entry_matches(entry, sums))
+        mismatches++;
+      if (!was_matching && entry_matches(entry, sums))
+        mismatches--;
+    endfunction
+
+    function automatic void search_long_run(int first_low, int first_high, int length);
+      int sums [128];
+      int mismatches;
+      int unusable;
+      window_matches = 0;
+      for (int entry = 0; entry < 128; entry++)
+        sums[entry] = 0;
+      unusable = 0;
+      for (int k = first_low; k < first_low + length; k++)
+        if (!sample_usable(k))
+          unusable++;
+        else
+          sums[int'(history_index[k % HISTORY])] += sample_delta(k);
+      mismatches = 0;
+      for (int entry = 0; entry < 128; entry++)
+        if (!entry_matches(entry, sums))
+          mismatches++;
+      for (int first = first_low; first <= first_high; first++) begin
+        if (first > first_low) begin
+          if (!sample_usable(first - 1))
+            unusable--;
+          else
+            slide_entry(first - 1, -1, sums, mismatches);
+          if (!sample_usable(first + length - 1))
+            unusable++;
+          else
+            slide_entry(first + length - 1, 1, sums, mismatches);
+        end
+        if (unusable == 0 && mismatches == 0)
+          record_match(first, length, sums);
       end
     endfunction
 
@@ -3035,6 +3126,79 @@ module fulmar_dpd_tb;
       adapt_window(300, 32, 360);
     endtask
 
+    // --------------------------------------------------------------------------
+    // Counters past their first upper carry
+    // --------------------------------------------------------------------------
+    // One channel adapts without a break until CNT_RETIRE and PAIR_COUNT pass
+    // 2^18. The other lanes are stopped to shorten the run.
+    task automatic test_counters();
+      logic [31:0] retired;
+      logic [31:0] dropped;
+      logic [31:0] discarded;
+      logic [31:0] pairs;
+      logic [31:0] pairs_after;
+      logic [31:0] sum;
+      int          channel;
+      int          delay_mark;
+      int          start_mark;
+      start_dut(1'b0);
+      choose_nonlinearity(200);
+      channel = random_range(0, 7);
+      set_lane_enable(8'(1 << channel));
+      lane_mode[channel] = MODE_ALTERNATE;
+      set_control(1'b0, channel, 0);
+      set_gain(16'(random_range(16'h3f00, 16'h4100)));
+      find_delay();
+
+      // ERR_SUM and PAIR_COUNT restart together
+      delay_mark = sent_count;
+      write_delay(delay_found);
+      wait_core(delay_found / 2 + 64);
+
+      // long adaptation window
+      prepare_search(channel);
+      clear_counters();
+      start_mark = sent_count;
+      set_control(1'b1, channel, 0);
+      wait_core(CARRY_CYCLES);
+      set_control(1'b0, channel, 0);
+      wait_core(360);
+
+      // CNT_RETIRE against the accumulators
+      reg_read(ADDR_CNT_RETIRE, retired);
+      reg_read(ADDR_CNT_DROP, dropped);
+      reg_read(ADDR_CNT_DISCARD, discarded);
+      if (dropped != 0)
+        fail($sformatf("%0d drops with updates in different banks", dropped));
+      if (discarded != 0)
+        fail($sformatf("%0d pairs discarded in a window with aligned references", discarded));
+      if (retired < COUNTER_CARRY || retired > 2 * CARRY_CYCLES + 64) begin
+        fail($sformatf("CNT_RETIRE %0d after %0d cycles at two updates a cycle", retired, CARRY_CYCLES));
+        return;
+      end
+      readback_table(channel, 128);
+      search_long_run(start_mark - 192, start_mark + 64, int'(retired));
+      if (window_matches == 0)
+        fail($sformatf("table %0d: no run of %0d updates gives the accumulators read back", channel, retired));
+      adopt_prediction(channel, 64);
+
+      // PAIR_COUNT and ERR_SUM held by stopping the receiver
+      receiver_send_enable = 1'b0;
+      wait_core(200);
+      reg_read(ADDR_PAIR_COUNT, pairs);
+      reg_read(ADDR_ERR_SUM, sum);
+      reg_read(ADDR_PAIR_COUNT, pairs_after);
+      if (pairs != pairs_after)
+        fail($sformatf("PAIR_COUNT moved from %0d to %0d with the receiver stopped", pairs, pairs_after));
+      else if (pairs < retired || longint'(pairs) > longint'(sent_count - delay_mark + delay_found + 160))
+        fail($sformatf("PAIR_COUNT %0d with %0d updates retired and %0d samples sent since the DELAY write", pairs,
+                       retired, sent_count - delay_mark));
+      else if (!error_sum_run(delay_mark - delay_found - 160, delay_mark + delay_found + 160, int'(pairs),
+                              longint'(sum)))
+        fail($sformatf("ERR_SUM %0d matches no run of %0d observed samples", sum, pairs));
+      note($sformatf("table %0d: %0d updates retired, %0d pairs, ERR_SUM %0d", channel, retired, pairs, sum));
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3069,6 +3233,8 @@ module fulmar_dpd_tb;
     receiver_delay = 4 + 2 * bench.random_range(0, 3);
     if (test_name == "race")
       scan_clock_check();
+    if (test_name == "counters")
+      watchdog_ns = 400000.0;
     clocks_started = 1'b1;
     bench.note($sformatf("test %s seed %0d obs phase %0.3f", test_name, seed, observe_phase));
 
@@ -3087,6 +3253,7 @@ module fulmar_dpd_tb;
       "tables":      bench.test_tables();
       "fifo":        bench.test_fifo();
       "race":        bench.test_race();
+      "counters":    bench.test_counters();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
