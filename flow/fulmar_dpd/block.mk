@@ -181,10 +181,10 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/route_detail.tcl,)
 
 $(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
-	$(call top_stamp,$^ $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
 
 $(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_eco.spef top-force
-	$(call top_stamp,$^ $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)

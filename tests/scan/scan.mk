@@ -148,16 +148,24 @@ scan-enable-bad: $(SCAN_BUILD)/lane/obj/Vscan_shift_tb $(SCAN_LANE_CHAINS)
 # Top
 # ----------------------------------------------------------------------------
 
-# The placed top is simulated with the lane netlist in each of its eight
-# lane instances. Lane k holds the chains on scan_in[4k+3:4k], and the spine
-# those on scan_in[35:32].
-SCAN_TOP_PLACE   := build/fulmar_dpd/3_3_place.odb
-SCAN_TOP_NETLIST := $(SCAN_BUILD)/top/fulmar_dpd.v
-SCAN_TOP_CHAINS  := $(SCAN_BUILD)/top/chains.txt
-SCAN_MACROS      := $(wildcard rtl/macros/*.sv)
+# The top is simulated with the lane netlist in each of its eight lane
+# instances. Lane k holds the chains on scan_in[4k+3:4k], and the spine
+# those on scan_in[32] to scan_in[35]. As for the lane, the final netlist
+# is used unless placement has been run again since.
+SCAN_TOP_FINAL     := build/fulmar_dpd/6_final.v
+SCAN_TOP_PLACE     := build/fulmar_dpd/3_3_place.odb
+SCAN_TOP_USE_FINAL := $(shell [ -f $(SCAN_TOP_FINAL) ] && ! [ $(SCAN_TOP_PLACE) -nt $(SCAN_TOP_FINAL) ] && echo 1)
+SCAN_TOP_LAYOUT    := $(if $(SCAN_TOP_USE_FINAL),build/fulmar_dpd/6_final.odb,$(SCAN_TOP_PLACE))
+SCAN_TOP_NETLIST   := $(SCAN_BUILD)/top/fulmar_dpd.v
+SCAN_TOP_CHAINS    := $(SCAN_BUILD)/top/chains.txt
+SCAN_MACROS        := $(wildcard rtl/macros/*.sv)
 
 $(SCAN_TOP_NETLIST): scan-force
+ifeq ($(SCAN_TOP_USE_FINAL),1)
+	$(call scan_copy,$(SCAN_TOP_FINAL))
+else
 	$(call scan_write_netlist,$(SCAN_TOP_PLACE))
+endif
 
 $(SCAN_TOP_CHAINS): $(SCAN_LANE_CHAINS) scan-force
 	@mkdir -p $(@D)
@@ -177,7 +185,7 @@ $(SCAN_BUILD)/top/obj/Vscan_shift_tb: tests/scan/scan_shift_tb.sv $(SCAN_MODELS)
 	  || { tail -30 $(SCAN_BUILD)/top/compile.log; exit 1; }
 
 scan-shift-top: $(SCAN_BUILD)/top/obj/Vscan_shift_tb $(SCAN_TOP_CHAINS)
-	@echo "scan-shift-top: $(SCAN_TOP_PLACE) with lane $(if $(SCAN_LANE_USE_FINAL),$(SCAN_LANE_FINAL),$(SCAN_LANE_PLACE))"
+	@echo "scan-shift-top: $(if $(SCAN_TOP_USE_FINAL),$(SCAN_TOP_FINAL),$(SCAN_TOP_PLACE)) with lane $(if $(SCAN_LANE_USE_FINAL),$(SCAN_LANE_FINAL),$(SCAN_LANE_PLACE))"
 	$< +chains=$(SCAN_TOP_CHAINS) \
 	  +flops=$$(( $(call scan_flops,$(SCAN_TOP_NETLIST)) + 8 * $(call scan_flops,$(SCAN_LANE_NETLIST)) )) \
 	  | tee $(SCAN_BUILD)/top/run.log
@@ -189,7 +197,7 @@ scan-shift-top: $(SCAN_BUILD)/top/obj/Vscan_shift_tb $(SCAN_TOP_CHAINS)
 # ----------------------------------------------------------------------------
 
 # The lane database is the one whose netlist the shift simulation reads.
-SLVT_LAYOUTS = $(SCAN_LANE_LAYOUT) $(SCAN_TOP_PLACE)
+SLVT_LAYOUTS = $(SCAN_LANE_LAYOUT) $(SCAN_TOP_LAYOUT)
 
 slvt-share:
 	LAYOUTS="$(SLVT_LAYOUTS)" $(SCAN_OPENROAD) scripts/slvt_share.tcl
