@@ -10,48 +10,46 @@ that channel's table through a four-bank update engine. The specification is
 in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the
 review table in `doc/design_review.rst`.
 
-![Top level after global route (run top_grt_2): eight lanes on the south
-edge, the PLL keep-out between lanes 3 and 4, the T-shaped spine with the
-macros in the column](runs/fulmar_dpd_grt.png)
+![Routed top level (run top_route_1): eight lanes on the south edge, the PLL
+keep-out between lanes 3 and 4, the T-shaped spine with the macros in the
+column](runs/fulmar_dpd_route.png)
 
 The design is **not signed off**. The lane (`dpd_lane`) is routed to GDS and
 its full sign-off run gives SIGNOFF PASS (run lane_route_1, commit 4f2c96f,
 run again on this state with the same result). The top level (`fulmar_dpd`)
-reaches global route in the committed flow (run top_grt_2) with its clock
-targets met there: skew 59.7 ps at SS, insertion at most 546.7 ps, setup
--1.8 ps at SS and hold met at both corners. Its detailed route, GDS and full
-sign-off come only from a development run (top_try_1) of older tree
-scripts, which failed sign-off. The flow has since fixed the scan chain and
-divider bypass causes; tie fan-out, test port buffers and SRAM clock buffers
-are still open. The RTL
-is frozen at commit 6a89b26.
+is routed to GDS with its hand-off views by the committed flow (run
+top_route_1, commit c5ba99f). Its full sign-off run in all three modes
+passes 27 checks, among them drc, lvs, routing, ir (0.90%), clocks and every
+rate-mode timing check, and fails on shift hold and removal (-161.9 ps at SS)
+and on the unbuffered `scan_out[32]`. Flat timing meets every clock target
+in both rate modes. The RTL is frozen at commit 6a89b26.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, whose records
-in `runs/` give the commit of each (lane_route_1 at 4f2c96f, top_grt_2 at
-472d7f1, benches and mutants at 6a89b26). Timing is
+in `runs/` give the commit of each (lane_route_1 at 4f2c96f, top_route_1 at
+c5ba99f, benches at 6a89b26, top mutants at e803ec6). Timing is
 at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (28 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | lane_route_1 |
-| Sign-off, top | SIGNOFF PASS | not run on the committed flow; FAIL on the development top (structure, crossings, electrical, slack, ir, clocks) | top_try_1 |
-| core_clk, rate A, top | 888.9 ps, slack >= 0 | -1.8 ps setup at SS, +15.2 ps (SS) and +5.6 ps (FF) hold, after global route | top_grt_2 |
+| Sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass (drc, lvs, routing, 0 router violations), slack fails in shift only, electrical on scan_out[32] | top_route_1 |
+| core_clk, rate A, top | 888.9 ps, slack >= 0 | +6.6 ps setup at SS, +2.6 ps hold at FF (sign-off, routed); shift hold -161.9 ps at SS | top_route_1 |
 | Samples per cycle, each channel | at least 4 | 4 | fulmar_dpd_tb +test=workload |
 | Updates retired per cycle, two offered | at least 1.8 | 2.000 | fulmar_dpd_tb +test=workload |
 | Lane latency | at most 5 cycles | 5 | dpd_lane_tb, fulmar_dpd_tb |
 | Lane cells | planned 24,000 | 17,047 after synthesis | lane_place_1 |
 | Top logic cells | planned 16,000 (limit 32,000) | 21,860 after synthesis | top_place_1 |
-| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | SS after global route: lane registers 542.0 ps, spine 522.8 ps, ctl_clk 546.7 ps (lane's own share 205.1 ps against 184 ps) | top_grt_2, lane_route_1 |
-| Skew over lanes and top | 100 ps | 59.7 ps at SS, 73.4 ps at FF after global route; flat timing not run on a routed top of this flow | top_grt_2 |
-| DAC output registers | within 80 ps | 22.9 ps flat on the development top | top_try_1 |
-| SLVT share | at most 35% | 4.13% over both levels (7,415 of 179,580 cells; lane 4.15%) | make slvt-share |
-| Static IR drop | lane 1%, top 2% | lane 0.50%; top 2.12% (VSS) on the development top | lane_route_1, top_try_1 |
-| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; 439.7 ps (SS) and 439.6 ps (FF) on the development top's netlist with SDF (missed), tables and registers intact | make sim-switch, sim-switch-netlist |
-| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches, scan_en window asserted (placed top, routed lanes) | make scan-shift-top |
+| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | flat, SS: 485.4 ps, ctl_clk 451.6 ps (lane's own share 205.1 ps against 184 ps) | top_route_1, lane_route_1 |
+| Skew over lanes and top | 100 ps | flat: 65.3 ps at SS, 73.5 ps at FF | top_route_1 |
+| DAC output registers | within 80 ps | flat: 34.2 ps | top_route_1 |
+| SLVT share | at most 35% | 4.50% over both levels (8,366 of 185,750 cells; lane 4.15%) | top_route_1 |
+| Static IR drop | lane 1%, top 2% | lane 0.50%; top 0.90% (VDD and VSS) | lane_route_1, top_route_1 |
+| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; 440.1 ps (SS) and 441.0 ps (FF) on the routed netlists with SDF, tables and registers intact | make sim-switch, top_route_1 |
+| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches, scan_en window asserted (routed top and lanes) | top_route_1 |
 | Coverage, lines / branches | at least 90% | lane 100% / 100%, top 98.8% / 98.6% | make coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 29/30, 19/20 | make mutants |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 30/30, 20/20 | make mutants |
 
 ## RTL freeze and outline
 
@@ -67,20 +65,21 @@ die area target. After routing, the lane's cells cover 3,510 um2 of its core.
 Closed in this state:
 - Specification, interface and review table; two Murphi models (`make model`).
 - Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen.
-- Both benches, their mutants and coverage of both levels run in CI.
+- Both benches, their mutants and coverage of both levels run in CI. Every
+  drawn mutant of both levels is caught.
 - The lane routed to GDS with hand-off views, signed off (SIGNOFF PASS).
-- The top's clock tree meets the skew and insertion targets at global route.
-- The four-state reset run, the RTL switch simulation and the scan shift
-  run with its scan_en assertion pass.
+- The top routed to GDS with hand-off views by the committed flow, with 0
+  DRC and router violations, IR drop 0.90% and all rate-mode timing met.
+- Flat timing over both levels meets insertion, skew and DAC spread in both
+  rate modes. The switch simulation on the routed netlists, the four-state
+  reset run and the scan shift run pass.
 
 Open (with their figures in `signoff/pending`):
-- The committed flow's detailed route, ECO, GDS, hand-off views and full
-  sign-off of the top. Sign-off on the development top failed, and its IR
-  drop (2.12%) is over the top's 2% share with the grid as it stands.
-- Flat timing and the chip clock figures on a routed top of this flow.
-- The switch simulation on SDF-annotated netlists misses by 0.3 ps at the
-  clock select output (439.7 ps at SS).
-- The lane's insertion at SS (205.1 ps) is over its 184 ps share.
+- Shift-mode hold (-161.9 ps at SS), removal on the core reset synchronizer
+  and the output hold of `scan_out[32]` are not repaired, and `scan_out[32]`
+  has no port buffer. A shift ECO round routed into DRT-1231 three times.
+- The lane's insertion at SS (205.1 ps) is over its own 184 ps share, while
+  the chip's 600 ps limit is met.
 
 ## Building and testing
 
@@ -98,7 +97,7 @@ ends with a line `ci: N passed, N failed`.
 | `make sim-switch`, `make sim-fourstate` | The switch and four-state simulations |
 | `make scan-shift-lane`, `make scan-shift-top` | Shift through every scan chain of a netlist |
 | `make slvt-share` | SLVT share over both levels |
-| `make top-gds`, `make top-handoff` | The top to GDS, and its hand-off views |
+| `make top-gds`, `make top-handoff` | The top to GDS (about 2 hours), and its hand-off views |
 | `make top-report TOP_REPORT_STAGE=5_1_grt` | Timing and clock figures of a top stage, one corner a session |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing over both levels and its failing cases |
 | `make coverage`, `make scan-enable-bad` | Coverage of both levels; the scan_en window's failing cases |
