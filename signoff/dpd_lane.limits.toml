@@ -46,3 +46,12 @@ min    = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 5
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 3,216 um2 of cells at 56% gives a lane of 42.77 x 143.64 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 6144

@@ -174,3 +174,12 @@ min    = 1.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 5
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Eight lanes at 56% utilization give a die of 446.15 x 182.52 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 81432
