@@ -41,13 +41,7 @@ lane-gds:       $(LANE_BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stamp holds a hash of its inputs and is rewritten only when that
-# hash differs, so make sees a new date exactly then.
-define lane_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
-endef
+lane_stamp = @scripts/stamp.sh $@ '$(2)' $(1)
 
 .PHONY: lane-force
 lane-force:
@@ -88,6 +82,9 @@ $(LANE_BUILD)/final.stamp: $(LANE_BUILD)/5_2_eco.odb lane-force
 $(LANE_BUILD)/gds.stamp: $(LANE_BUILD)/6_final.odb lane-force
 	$(call lane_stamp,$(LANE_BUILD)/6_final.def,$(LANE_LEFS) $(LANE_CELL_GDS))
 
+$(LANE_BUILD)/%_extract.stamp: $(LANE_BUILD)/%.odb lane-force
+	$(call lane_stamp,$< flow/lib/platform.tcl flow/lib/extract.tcl $(LANE_FLOW)/config.tcl,)
+
 $(LANE_VIEWS)/views.stamp: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef lane-force
 	$(call lane_stamp,$< $(LANE_BUILD)/6_final.spef flow/lib/platform.tcl flow/lib/views.tcl $(LANE_FLOW)/config.tcl $(wildcard $(LANE_FLOW)/rate_*.sdc $(LANE_FLOW)/shift.sdc),)
 
@@ -119,7 +116,7 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/route.stamp
 
 # Extraction runs in a session of its own, because it drops the router's
 # patches from the database that it reads.
-$(LANE_BUILD)/%.spef: $(LANE_BUILD)/%.odb flow/lib/extract.tcl
+$(LANE_BUILD)/%.spef: $(LANE_BUILD)/%_extract.stamp
 	STAGE=$* $(LANE_OPENROAD_8) -log $(LANE_BUILD)/logs/$*_extract.log flow/lib/extract.tcl
 
 # The last setup and hold misses are repaired on the routed block, timed
