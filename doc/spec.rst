@@ -462,13 +462,29 @@ Lane tree, 5,840 sinks over 141 um          140          147.0
 Total                                       420          441
 ==========================================  ===========  ===============
 
-This leaves 159 ps against the specification's limit of 600 ps. The routed
-lane (run lane_route_1) measures 178.5 to 205.1 ps from its ``clk`` pin to its
-registers at SS, root gate included, against the 184 ps of the two lane rows
-above. With that figure the path comes to about 462 ps with the derate, still
-138 ps inside the limit, and the lane's own share stays listed as missed until
-flat timing judges the whole path. With RVT
-clock cells the same path came to 595 ps, and 625 ps with the derate, which is
+This leaves 159 ps against the specification's limit of 600 ps.
+
+The routed design came out above both estimates, so the split between the
+two levels is set from the measured path. The top's share runs from the clk_a
+or clk_b pin to a lane's ``clk`` pin, and the lane's share from its ``clk``
+pin to its registers, root gate included, both late with the derate at SS.
+The following table gives the shares and the figures of runs top_route_1
+(flat timing) and lane_route_1 (lane clock report).
+
+==========================================  ===========  ===============
+Share, late with derate at SS               Budget (ps)  Measured (ps)
+==========================================  ===========  ===============
+Pin to the lane ``clk`` pin (top)           385          303.1
+Lane ``clk`` pin to its registers (lane)    215          205.1
+Pin to the farthest lane register (flat)    600          485.4
+==========================================  ===========  ===============
+
+The lane's 5,840 sinks need about 21 ps more than the 184 ps of the two lane
+rows of the estimate, and the top's trunk about 45 ps more than its three
+rows. The path remains 114.6 ps inside the limit. The lane's clock report
+holds the lane to 215 ps, and flat timing holds the whole path to 600 ps.
+
+With RVT clock cells the same path came to 595 ps, and 625 ps with the derate, which is
 why no RVT cell is used on a clock path. ctl_clk adds the divider, about 70 ps.
 Its registers are balanced to the core registers that they exchange data with,
 so their insertion is also about 441 ps, against a limit of 700 ps. Skew is

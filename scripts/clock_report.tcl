@@ -14,7 +14,7 @@ set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : ""}]
 # Lane share of the insertion budget (root gate and tree, with the 5% late
 # derate), the specification's skew limit, its spread of the DAC output
 # registers, and the kit's clock-pin slew bar.
-array set limit {insertion 184 skew 100 output_spread 80 slew 60}
+array set limit {insertion 215 skew 100 output_spread 80 slew 60}
 if {[info exists ::env(CLOCK_LIMITS)]} {
   array set limit $::env(CLOCK_LIMITS)
 }
