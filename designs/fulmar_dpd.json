@@ -36,7 +36,7 @@
       "+test=reset_min",
       "+test=engine",
       "+test=tables",
-      "+test=fifo",
+      "+test=fifo+fifo_full",
       "+test=race",
       "+test=counters"
     ]

@@ -189,6 +189,9 @@ module fulmar_dpd_tb;
   real         period_b       = 1.3333;
   real         watchdog_ns    = 200000.0;
   bit          clocks_started = 1'b0;
+  bit          dut_started    = 1'b0;
+  logic        reference_a    = 1'b0;
+  bit          clock_a_hold   = 1'b0;
   bit          failed         = 1'b0;
   int unsigned random_state   = 1;
 
@@ -250,6 +253,7 @@ module fulmar_dpd_tb;
   int           receiver_delay       = 4;
   bit           receiver_on          = 1'b0;
   bit           receiver_send_enable = 1'b1;
+  bit           receiver_filler      = 1'b0;
   bit           observe_rate_b       = 1'b0;
   bit           observe_fast         = 1'b0;
   real          observe_phase        = 0.5;
@@ -337,9 +341,19 @@ module fulmar_dpd_tb;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
+  // clk_a follows the DAC reference except while clock_a_hold is set. The
+  // hold takes effect after a full high phase and ends before a full one, and
+  // obs_clk stays on the reference.
   initial begin : clock_a_source
     wait (clocks_started);
-    forever #(period_a / 2.0) clk_a = ~clk_a;
+    forever begin
+      #(period_a / 2.0);
+      reference_a = ~reference_a;
+      if (!clock_a_hold)
+        clk_a = reference_a;
+      else if (!reference_a)
+        clk_a = 1'b0;
+    end
   end
 
   initial begin : clock_b_source
@@ -360,9 +374,9 @@ module fulmar_dpd_tb;
       end
       else begin
         if (observe_fast)
-          @(clk_a);
+          @(reference_a);
         else
-          @(posedge clk_a);
+          @(posedge reference_a);
       end
       #((observe_rate_b ? period_b : period_a) * observe_phase * (observe_fast ? 0.5 : 1.0));
       obs_clk = ~obs_clk;
@@ -421,15 +435,54 @@ module fulmar_dpd_tb;
     s_axi_rready  = 1'b0;
   endtask
 
+  // B or R channel, sometimes after a wait
+  task automatic response_cycles(input bit read, input logic [15:0] address, inout int waited,
+                                 inout logic [31:0] data, inout logic [1:0] response);
+    int hold;
+    bit valid;
+    hold = axi_backpressure ? bench.random_range(0, 2) : 0;
+    forever begin
+      #0.02;
+      if (!ctl_rst_n) begin
+        axi_drop();
+        return;
+      end
+      valid = read ? s_axi_rvalid : s_axi_bvalid;
+      if (valid && hold > 0)
+        hold--;
+      if (read)
+        s_axi_rready = hold == 0;
+      else
+        s_axi_bready = hold == 0;
+      if (valid && hold == 0) begin
+        if (read)
+          data = s_axi_rdata;
+        response = read ? s_axi_rresp : s_axi_bresp;
+        @(posedge ctl_clk_out);
+        #(DRIVE_SKEW_NS);
+        if (read)
+          s_axi_rready = 1'b0;
+        else
+          s_axi_bready = 1'b0;
+        return;
+      end
+      @(posedge ctl_clk_out);
+      #(DRIVE_SKEW_NS);
+      waited++;
+      if (waited > 400)
+        bench.fail($sformatf("AXI response for %03h never came", address));
+    end
+  endtask
+
   task automatic write_cycles(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               output logic [1:0] response);
-    bit address_taken;
-    bit data_taken;
-    bit address_next;
-    bit data_next;
-    bit held;
-    int hold;
-    int waited;
+    bit          address_taken;
+    bit          data_taken;
+    bit          address_next;
+    bit          data_next;
+    bit          held;
+    int          waited;
+    logic [31:0] unused_data;
     @(posedge ctl_clk_out);
     #(DRIVE_SKEW_NS);
     held          = !ctl_rst_n;
@@ -472,36 +525,12 @@ module fulmar_dpd_tb;
       end
     end
 
-    // response, sometimes after a wait
-    hold = axi_backpressure ? bench.random_range(0, 2) : 0;
-    forever begin
-      #0.02;
-      if (!ctl_rst_n) begin
-        axi_drop();
-        return;
-      end
-      if (s_axi_bvalid && hold > 0)
-        hold--;
-      s_axi_bready = hold == 0;
-      if (s_axi_bvalid && s_axi_bready) begin
-        response = s_axi_bresp;
-        @(posedge ctl_clk_out);
-        #(DRIVE_SKEW_NS);
-        s_axi_bready = 1'b0;
-        break;
-      end
-      @(posedge ctl_clk_out);
-      #(DRIVE_SKEW_NS);
-      waited++;
-      if (waited > 400)
-        bench.fail($sformatf("AXI response for %03h never came", address));
-    end
+    response_cycles(1'b0, address, waited, unused_data, response);
   endtask
 
   task automatic read_cycles(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     bit taken;
     bit held;
-    int hold;
     int waited;
     @(posedge ctl_clk_out);
     #(DRIVE_SKEW_NS);
@@ -531,30 +560,7 @@ module fulmar_dpd_tb;
         break;
       end
     end
-    hold = axi_backpressure ? bench.random_range(0, 2) : 0;
-    forever begin
-      #0.02;
-      if (!ctl_rst_n) begin
-        axi_drop();
-        return;
-      end
-      if (s_axi_rvalid && hold > 0)
-        hold--;
-      s_axi_rready = hold == 0;
-      if (s_axi_rvalid && s_axi_rready) begin
-        data     = s_axi_rdata;
-        response = s_axi_rresp;
-        @(posedge ctl_clk_out);
-        #(DRIVE_SKEW_NS);
-        s_axi_rready = 1'b0;
-        break;
-      end
-      @(posedge ctl_clk_out);
-      #(DRIVE_SKEW_NS);
-      waited++;
-      if (waited > 400)
-        bench.fail($sformatf("AXI response for %03h never came", address));
-    end
+    response_cycles(1'b1, address, waited, data, response);
   endtask
 
   initial begin : axi_write_master
@@ -910,16 +916,20 @@ module fulmar_dpd_tb;
       end
     endfunction
 
+    // While core_clk is held no samples are captured, and with
+    // receiver_filler set the gap is sent as words that carry no reference.
     function automatic void receiver_send();
       observation_t item;
       logic [47:0]  word;
       int           slot;
-      if (!receiver_send_enable || receiver_queue.size() < receiver_delay + 4) begin
+      bit           short;
+      short = receiver_queue.size() < receiver_delay + 4;
+      if (!receiver_send_enable || (short && !receiver_filler)) begin
         receiver_valid = 1'b0;
         return;
       end
       for (int position = 0; position < 4; position++) begin
-        item = receiver_queue.pop_front();
+        item = short ? receiver_filler_sample() : receiver_queue.pop_front();
         slot = sent_count % HISTORY;
         history_real[slot]     = item.is_real;
         history_channel[slot]  = item.channel;
@@ -934,14 +944,17 @@ module fulmar_dpd_tb;
       receiver_valid = 1'b1;
     endfunction
 
-    // The added samples carry no reference, so they must not be adapted on.
+    // Filler samples carry no reference, so they must not be adapted on.
+    function automatic observation_t receiver_filler_sample();
+      observation_t item;
+      item          = '0;
+      item.observed = 12'(random32());
+      return item;
+    endfunction
+
     function automatic void receiver_lengthen(int samples);
-      observation_t filler;
-      for (int index = 0; index < samples; index++) begin
-        filler          = '0;
-        filler.observed = 12'(random32());
-        receiver_queue.push_front(filler);
-      end
+      for (int index = 0; index < samples; index++)
+        receiver_queue.push_front(receiver_filler_sample());
       receiver_delay += samples;
     endfunction
 
@@ -1095,6 +1108,19 @@ module fulmar_dpd_tb;
 
     task automatic wait_engine_ready();
       wait_status(32'h0000_0460, 32'h0, 400, "refresh and core reset end");
+    endtask
+
+    // After a restart the FIFO runs near 8 words and updates wait for DELAY.
+    task automatic check_restart(input string cause);
+      logic [31:0] status;
+      logic [31:0] level;
+      wait_fifo_running();
+      read_status(status);
+      if (!status[STATUS_REALIGN])
+        fail($sformatf("STATUS.realign not set after %s", cause));
+      reg_read(ADDR_FIFO_LEVEL, level);
+      if (level[6:0] < 4 || level[6:0] > 12)
+        fail($sformatf("FIFO level %0d after the restart", level[6:0]));
     endtask
 
     task automatic wait_fifo_running();
@@ -1656,6 +1682,13 @@ module fulmar_dpd_tb;
       return 1'b0;
     endfunction
 
+    // PAIR_COUNT read on both sides of ERR_SUM, which brackets the pairs in the sum
+    task automatic read_error_sum(output logic [31:0] pairs, output logic [31:0] sum, output logic [31:0] pairs_after);
+      reg_read(ADDR_PAIR_COUNT, pairs);
+      reg_read(ADDR_ERR_SUM, sum);
+      reg_read(ADDR_PAIR_COUNT, pairs_after);
+    endtask
+
     task automatic find_delay();
       logic [31:0] pairs;
       logic [31:0] pairs_after;
@@ -1692,9 +1725,7 @@ module fulmar_dpd_tb;
       written_at = sent_count;
       write_delay(delay_found);
       wait_core(delay_found / 2 + 64);
-      reg_read(ADDR_PAIR_COUNT, pairs);
-      reg_read(ADDR_ERR_SUM, sum);
-      reg_read(ADDR_PAIR_COUNT, pairs_after);
+      read_error_sum(pairs, sum, pairs_after);
       search_table = receiver_channel;
       search_gain  = model_gain[15:0];
       if (pairs == 0)
@@ -1707,19 +1738,19 @@ module fulmar_dpd_tb;
     // --------------------------------------------------------------------------
     // Adaptation window
     // --------------------------------------------------------------------------
-    task automatic adapt_window(input int cycles, input int readback_count, input int settle_cycles);
-      longint      adapt_edge;
-      logic [31:0] retired;
-      logic [31:0] dropped;
-      logic [31:0] discarded;
-      int          table_number;
-      int          start_mark;
-      table_number = core_channel;
+    // Adaptation on for some cycles and off for the settle time, with the
+    // counters of the window. Every pair is aligned, so none may be discarded.
+    task automatic adapt_counted(input int table_number, input int cycles, input int settle_cycles,
+                                 input bit record_seen, output int start_mark, output longint adapt_edge,
+                                 output logic [31:0] retired, output logic [31:0] dropped,
+                                 output logic [31:0] discarded);
       prepare_search(table_number);
       clear_counters();
       start_mark = sent_count;
-      seen_lane  = table_number;
-      seen_count = 0;
+      if (record_seen) begin
+        seen_lane  = table_number;
+        seen_count = 0;
+      end
       set_control(1'b1, table_number, step_model);
       adapt_edge = write_accept_edge;
       wait_core(cycles);
@@ -1728,11 +1759,23 @@ module fulmar_dpd_tb;
       reg_read(ADDR_CNT_RETIRE, retired);
       reg_read(ADDR_CNT_DROP, dropped);
       reg_read(ADDR_CNT_DISCARD, discarded);
+      if (discarded != 0)
+        fail($sformatf("%0d pairs discarded in a window with aligned references", discarded));
+    endtask
+
+    task automatic adapt_window(input int cycles, input int readback_count, input int settle_cycles);
+      longint      adapt_edge;
+      logic [31:0] retired;
+      logic [31:0] dropped;
+      logic [31:0] discarded;
+      int          table_number;
+      int          start_mark;
+      table_number = core_channel;
+      adapt_counted(table_number, cycles, settle_cycles, 1'b1, start_mark, adapt_edge, retired, dropped,
+                    discarded);
       last_retired   = int'(retired);
       last_dropped   = int'(dropped);
       last_discarded = int'(discarded);
-      if (discarded != 0)
-        fail($sformatf("%0d pairs discarded in a window with aligned references", discarded));
       if (retired == 0)
         fail("no update retired in an adaptation window");
       readback_table(table_number, readback_count);
@@ -1855,6 +1898,7 @@ module fulmar_dpd_tb;
         end
       end
       receiver_on = 1'b1;
+      dut_started = 1'b1;
 
       // ctl_clk_out held high under both resets
       #10.0;
@@ -2295,11 +2339,9 @@ module fulmar_dpd_tb;
     // Observation reset alone
     // --------------------------------------------------------------------------
     task automatic test_obs_reset();
-      logic [31:0] status;
       logic [31:0] retired;
       logic [31:0] later;
       logic [31:0] flushes;
-      logic [31:0] level;
       int          channel;
       int          start_mark;
       int          previous_delay;
@@ -2331,13 +2373,7 @@ module fulmar_dpd_tb;
           #(RESET_LENGTH_NS);
           drive_obs_rst_n(1'b1);
         end
-        wait_fifo_running();
-        read_status(status);
-        if (!status[STATUS_REALIGN])
-          fail("STATUS.realign not set after observation reset");
-        reg_read(ADDR_FIFO_LEVEL, level);
-        if (level[6:0] < 4 || level[6:0] > 12)
-          fail($sformatf("FIFO level %0d after the restart", level[6:0]));
+        check_restart("observation reset");
         reg_read(ADDR_CNT_RETIRE, retired);
         wait_core(100);
         reg_read(ADDR_CNT_RETIRE, later);
@@ -2920,6 +2956,77 @@ module fulmar_dpd_tb;
     endtask
 
     // --------------------------------------------------------------------------
+    // Writes into a full observation FIFO
+    // --------------------------------------------------------------------------
+    // clk_a, the running clock, is held low while obs_clk goes on writing,
+    // until the FIFO has been offered the given number of words counted from
+    // empty. Each total is 8 words over a multiple of 64, so a level that
+    // wrapped instead of stopping at full would return at the restart level.
+    task automatic overflow_hold(input int total);
+      logic [31:0] level;
+      logic [31:0] status;
+      int          offered;
+      read_status(status);
+      if (status[STATUS_REALIGN] || !status[STATUS_RUNNING])
+        fail($sformatf("STATUS %08h before the clock hold, FIFO not running or realign set", status));
+      reg_read(ADDR_FIFO_LEVEL, level);
+      offered         = total - int'(level[6:0]);
+      receiver_filler = 1'b1;
+      clock_a_hold    = 1'b1;
+      wait (clk_a == 1'b0);
+      repeat (offered) @(posedge obs_clk);
+      clock_a_hold = 1'b0;
+      note($sformatf("clk_a held for %0d words from a FIFO level of %0d", offered, level[6:0]));
+    endtask
+
+    // The first read after the hold must see a full FIFO or a flush under way.
+    task automatic overflow_restart(input int flushes_expected);
+      logic [31:0] level;
+      logic [31:0] flushes;
+      reg_read(ADDR_FIFO_LEVEL, level);
+      if (level[6:0] > 64)
+        fail($sformatf("FIFO level %0d after the clock hold, words past full were kept", level[6:0]));
+      if (level[6:0] <= 14)
+        fail($sformatf("FIFO level %0d after the clock hold, back inside the window", level[6:0]));
+      check_restart("the flush of a full FIFO");
+      receiver_filler = 1'b0;
+      epoch_advances++;
+      reg_read(ADDR_CNT_FLUSH, flushes);
+      if (flushes != flushes_expected)
+        fail($sformatf("CNT_FLUSH %0d after a write into a full FIFO, expected %0d", flushes, flushes_expected));
+    endtask
+
+    // After the fifo test this continues on its running DUT.
+    task automatic test_fifo_full();
+      logic [31:0] dropped;
+      if (!dut_started) begin
+        axi_backpressure = 1'b1;
+        start_dut(1'b0);
+        choose_nonlinearity(150);
+        for (int lane = 0; lane < 8; lane++)
+          lane_mode[lane] = MODE_ALTERNATE;
+        set_control(1'b0, random_range(0, 7), 0);
+        find_delay();
+      end
+      write_delay(delay_found);
+      clear_counters();
+      reg_write(ADDR_CNT_FLUSH, 0);
+
+      overflow_hold(2 * 64 + 8);
+      overflow_restart(1);
+      write_delay(delay_found);
+      overflow_hold(64 + 8);
+      overflow_restart(2);
+
+      // lost words are not update drops
+      reg_read(ADDR_CNT_DROP, dropped);
+      if (dropped != 0)
+        fail($sformatf("CNT_DROP %0d with adaptation off", dropped));
+      find_delay();
+      adapt_window(300, 32, 360);
+    endtask
+
+    // --------------------------------------------------------------------------
     // Host commands next to a rate change or a channel change
     // --------------------------------------------------------------------------
     // A rate_sel toggle is swept over an ACC_CMD read or write in steps of a
@@ -3138,6 +3245,7 @@ module fulmar_dpd_tb;
       logic [31:0] pairs;
       logic [31:0] pairs_after;
       logic [31:0] sum;
+      longint      adapt_edge;
       int          channel;
       int          delay_mark;
       int          start_mark;
@@ -3156,22 +3264,11 @@ module fulmar_dpd_tb;
       wait_core(delay_found / 2 + 64);
 
       // long adaptation window
-      prepare_search(channel);
-      clear_counters();
-      start_mark = sent_count;
-      set_control(1'b1, channel, 0);
-      wait_core(CARRY_CYCLES);
-      set_control(1'b0, channel, 0);
-      wait_core(360);
+      adapt_counted(channel, CARRY_CYCLES, 360, 1'b0, start_mark, adapt_edge, retired, dropped, discarded);
 
       // CNT_RETIRE against the accumulators
-      reg_read(ADDR_CNT_RETIRE, retired);
-      reg_read(ADDR_CNT_DROP, dropped);
-      reg_read(ADDR_CNT_DISCARD, discarded);
       if (dropped != 0)
         fail($sformatf("%0d drops with updates in different banks", dropped));
-      if (discarded != 0)
-        fail($sformatf("%0d pairs discarded in a window with aligned references", discarded));
       if (retired < COUNTER_CARRY || retired > 2 * CARRY_CYCLES + 64) begin
         fail($sformatf("CNT_RETIRE %0d after %0d cycles at two updates a cycle", retired, CARRY_CYCLES));
         return;
@@ -3185,9 +3282,7 @@ module fulmar_dpd_tb;
       // PAIR_COUNT and ERR_SUM held by stopping the receiver
       receiver_send_enable = 1'b0;
       wait_core(200);
-      reg_read(ADDR_PAIR_COUNT, pairs);
-      reg_read(ADDR_ERR_SUM, sum);
-      reg_read(ADDR_PAIR_COUNT, pairs_after);
+      read_error_sum(pairs, sum, pairs_after);
       if (pairs != pairs_after)
         fail($sformatf("PAIR_COUNT moved from %0d to %0d with the receiver stopped", pairs, pairs_after));
       else if (pairs < retired || longint'(pairs) > longint'(sent_count - delay_mark + delay_found + 160))
@@ -3213,9 +3308,43 @@ module fulmar_dpd_tb;
     bench.fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
   end
 
+  task automatic run_test();
+    case (test_name)
+      "workload":    bench.test_workload(1'b0, 6000);
+      "rate_b": begin
+        receiver_delay++;
+        bench.test_workload(1'b1, 3000);
+      end
+      "switch":      bench.test_switch();
+      "core_reset":  bench.test_core_reset();
+      "ctl_reset":   bench.test_ctl_reset();
+      "obs_reset":   bench.test_obs_reset();
+      "reset_min":   bench.test_reset_minimum();
+      "engine":      bench.test_engine();
+      "tables":      bench.test_tables();
+      "fifo":        bench.test_fifo();
+      "fifo_full":   bench.test_fifo_full();
+      "race":        bench.test_race();
+      "counters":    bench.test_counters();
+      default:       bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // +test=fifo+fifo_full runs the tests one after the other on one DUT.
+  string test_list [$];
+  string test_names;
+
   initial begin : run
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    int start;
+    if (!$value$plusargs("test=%s", test_names))
+      test_names = "workload";
+    start = 0;
+    for (int index = 0; index <= test_names.len(); index++)
+      if (index == test_names.len() || test_names[index] == "+") begin
+        test_list.push_back(test_names.substr(start, index - 1));
+        start = index + 1;
+      end
+    test_name = test_list[0];
     // each run has its own obs_clk phase and loop delay unless a seed is given
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -3236,26 +3365,12 @@ module fulmar_dpd_tb;
     if (test_name == "counters")
       watchdog_ns = 400000.0;
     clocks_started = 1'b1;
-    bench.note($sformatf("test %s seed %0d obs phase %0.3f", test_name, seed, observe_phase));
+    bench.note($sformatf("test %s seed %0d obs phase %0.3f", test_names, seed, observe_phase));
 
-    case (test_name)
-      "workload": bench.test_workload(1'b0, 6000);
-      "rate_b": begin
-        receiver_delay++;
-        bench.test_workload(1'b1, 3000);
-      end
-      "switch":      bench.test_switch();
-      "core_reset":  bench.test_core_reset();
-      "ctl_reset":   bench.test_ctl_reset();
-      "obs_reset":   bench.test_obs_reset();
-      "reset_min":   bench.test_reset_minimum();
-      "engine":      bench.test_engine();
-      "tables":      bench.test_tables();
-      "fifo":        bench.test_fifo();
-      "race":        bench.test_race();
-      "counters":    bench.test_counters();
-      default:       bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[number]) begin
+      test_name = test_list[number];
+      run_test();
+    end
 
     bench.wait_core(100);
     if (!failed) begin

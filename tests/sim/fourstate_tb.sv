@@ -10,14 +10,7 @@ module fourstate_tb;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam real CLK_A_HIGH_NS   = 0.4444;
-  localparam real CLK_A_LOW_NS    = 0.4445;
-  localparam real CLK_B_HIGH_NS   = 0.6666;
-  localparam real CLK_B_LOW_NS    = 0.6667;
-  localparam real OBS_HALF_NS     = 0.8889;
-  localparam real SCAN_HALF_NS    = 5.0;
   localparam real RESET_LENGTH_NS = 8.0;
-  localparam real DRIVE_DELAY_NS  = 0.2;
 
   localparam logic [15:0] ADDR_ID     = 16'h000;
   localparam logic [15:0] ADDR_CTRL   = 16'h004;
@@ -63,67 +56,7 @@ module fourstate_tb;
   logic [35:0]  scan_in = '0;
   wire  [35:0]  scan_out;
 
-  fulmar_dpd dut (
-    .clk_a         (clk_a),
-    .clk_b         (clk_b),
-    .scan_clk      (scan_clk),
-    .obs_clk       (obs_clk),
-    .core_rst_n    (core_rst_n),
-    .ctl_rst_n     (ctl_rst_n),
-    .obs_rst_n     (obs_rst_n),
-    .rate_sel      (rate_sel),
-    .up_data       (up_data),
-    .dac_data      (dac_data),
-    .obs_data      (obs_data),
-    .obs_valid     (obs_valid),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .ctl_clk_out   (ctl_clk_out),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
-
-  // --------------------------------------------------------------------------
-  // Clocks
-  // --------------------------------------------------------------------------
-
-  always begin
-    #(CLK_A_LOW_NS) clk_a = 1'b1;
-    #(CLK_A_HIGH_NS) clk_a = 1'b0;
-  end
-
-  // clk_b starts at an offset because it is asynchronous to clk_a.
-  initial begin
-    #0.2371;
-    forever begin
-      #(CLK_B_LOW_NS) clk_b = 1'b1;
-      #(CLK_B_HIGH_NS) clk_b = 1'b0;
-    end
-  end
-
-  initial begin
-    #0.5123;
-    forever #(OBS_HALF_NS) obs_clk = ~obs_clk;
-  end
-
-  always #(SCAN_HALF_NS) scan_clk = ~scan_clk;
+  `include "sim_bench.svh"
 
   // --------------------------------------------------------------------------
   // Control outputs
@@ -161,55 +94,6 @@ module fourstate_tb;
       end
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Register access
-  // --------------------------------------------------------------------------
-
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
-    int cycles;
-    @(posedge ctl_clk_out);
-    #(DRIVE_DELAY_NS);
-    s_axi_awaddr  = address;
-    s_axi_wdata   = data;
-    s_axi_wstrb   = 4'hF;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid  = 1'b1;
-    cycles = 0;
-    do begin
-      @(posedge ctl_clk_out);
-      cycles = cycles + 1;
-    end while (s_axi_awready !== 1'b1 && cycles < 64);
-    #(DRIVE_DELAY_NS);
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid  = 1'b0;
-    do begin
-      @(posedge ctl_clk_out);
-      cycles = cycles + 1;
-    end while (s_axi_bvalid !== 1'b1 && cycles < 64);
-    response = (cycles < 64) ? s_axi_bresp : 2'bxx;
-  endtask
-
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
-    int cycles;
-    @(posedge ctl_clk_out);
-    #(DRIVE_DELAY_NS);
-    s_axi_araddr  = address;
-    s_axi_arvalid = 1'b1;
-    cycles = 0;
-    do begin
-      @(posedge ctl_clk_out);
-      cycles = cycles + 1;
-    end while (s_axi_arready !== 1'b1 && cycles < 64);
-    #(DRIVE_DELAY_NS);
-    s_axi_arvalid = 1'b0;
-    do begin
-      @(posedge ctl_clk_out);
-      cycles = cycles + 1;
-    end while (s_axi_rvalid !== 1'b1 && cycles < 64);
-    data     = s_axi_rdata;
-    response = (cycles < 64) ? s_axi_rresp : 2'bxx;
-  endtask
 
   // --------------------------------------------------------------------------
   // Data inputs

@@ -21,10 +21,14 @@ FILES       ?= $(SIM_RTL)
 
 SIM_BAD_MUX := tests/cases/sim_unbalanced_mux.sv
 
+# Both benches include the design instance, clocks and AXI tasks.
+SIM_BENCH_INCLUDE := tests/sim/sim_bench.svh
+
 SIM_SWITCH_TOOL ?= verilator
 
-SIM_ICARUS    = iverilog -g2012
-SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+SIM_ICARUS    = iverilog -g2012 -I$(dir $(SIM_BENCH_INCLUDE))
+SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                -I$(dir $(SIM_BENCH_INCLUDE))
 
 .PHONY: sim-fourstate sim-fourstate-bad sim-switch sim-switch-bad
 
@@ -32,7 +36,7 @@ SIM_VERILATOR = verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps -
 # Four-state reset run
 # ----------------------------------------------------------------------------
 
-$(SIM_BUILD)/fourstate/fourstate.vvp: tests/sim/fourstate_tb.sv $(FILES)
+$(SIM_BUILD)/fourstate/fourstate.vvp: tests/sim/fourstate_tb.sv $(SIM_BENCH_INCLUDE) $(FILES)
 	@mkdir -p $(@D)
 	$(SIM_ICARUS) -s fourstate_tb -o $@ tests/sim/fourstate_tb.sv $(FILES) > $(@D)/compile.log 2>&1 \
 	  || { cat $(@D)/compile.log; exit 1; }
@@ -56,12 +60,12 @@ sim-fourstate-bad: $(SIM_BUILD)/fourstate/fourstate.vvp
 
 ifeq ($(SIM_SWITCH_TOOL),verilator)
 
-$(SIM_BUILD)/switch/obj/Vswitch_tb: tests/sim/switch_tb.sv $(FILES)
+$(SIM_BUILD)/switch/obj/Vswitch_tb: tests/sim/switch_tb.sv $(SIM_BENCH_INCLUDE) $(FILES)
 	@mkdir -p $(SIM_BUILD)/switch
 	$(SIM_VERILATOR) --top-module switch_tb --Mdir $(@D) tests/sim/switch_tb.sv $(FILES) \
 	  > $(SIM_BUILD)/switch/compile.log 2>&1 || { tail -30 $(SIM_BUILD)/switch/compile.log; exit 1; }
 
-$(SIM_BUILD)/switch_bad/obj/Vswitch_tb: tests/sim/switch_tb.sv $(FILES) $(SIM_BAD_MUX)
+$(SIM_BUILD)/switch_bad/obj/Vswitch_tb: tests/sim/switch_tb.sv $(SIM_BENCH_INCLUDE) $(FILES) $(SIM_BAD_MUX)
 	@mkdir -p $(SIM_BUILD)/switch_bad
 	$(SIM_VERILATOR) --top-module switch_tb --Mdir $(@D) tests/sim/switch_tb.sv \
 	  $(filter-out rtl/common/clock_nand3.sv,$(FILES)) $(SIM_BAD_MUX) \
@@ -72,12 +76,12 @@ SIM_SWITCH_BAD_RUN = $(SIM_BUILD)/switch_bad/obj/Vswitch_tb
 
 else
 
-$(SIM_BUILD)/switch/switch.vvp: tests/sim/switch_tb.sv $(FILES)
+$(SIM_BUILD)/switch/switch.vvp: tests/sim/switch_tb.sv $(SIM_BENCH_INCLUDE) $(FILES)
 	@mkdir -p $(@D)
 	$(SIM_ICARUS) -s switch_tb -o $@ tests/sim/switch_tb.sv $(FILES) > $(@D)/compile.log 2>&1 \
 	  || { cat $(@D)/compile.log; exit 1; }
 
-$(SIM_BUILD)/switch_bad/switch.vvp: tests/sim/switch_tb.sv $(FILES) $(SIM_BAD_MUX)
+$(SIM_BUILD)/switch_bad/switch.vvp: tests/sim/switch_tb.sv $(SIM_BENCH_INCLUDE) $(FILES) $(SIM_BAD_MUX)
 	@mkdir -p $(@D)
 	$(SIM_ICARUS) -s switch_tb -o $@ tests/sim/switch_tb.sv $(filter-out rtl/common/clock_nand3.sv,$(FILES)) \
 	  $(SIM_BAD_MUX) > $(@D)/compile.log 2>&1 || { cat $(@D)/compile.log; exit 1; }
@@ -199,8 +203,8 @@ $(SWITCH_NET_BUILD)/%/icarus.stamp: $(SWITCH_NET_BUILD)/%/fulmar_dpd.sdf tests/s
 SWITCH_NET_SOURCES = tests/sim/switch_tb.sv $(SWITCH_NET_BUILD)/top.v $(SWITCH_NET_BUILD)/lane.v \
                      tests/sim/switch_netlist_macros.v $(SWITCH_NET_SRAMS) $(SWITCH_NET_SEQUENTIAL)
 
-$(SWITCH_NET_BUILD)/switch.vvp: $(SWITCH_NET_SOURCES) $(SWITCH_NET_CELLS)
-	iverilog -g2012 -gspecify -DNETLIST -s switch_tb -o $@ $(SWITCH_NET_SOURCES) \
+$(SWITCH_NET_BUILD)/switch.vvp: $(SWITCH_NET_SOURCES) $(SIM_BENCH_INCLUDE) $(SWITCH_NET_CELLS)
+	iverilog -g2012 -gspecify -DNETLIST -I$(dir $(SIM_BENCH_INCLUDE)) -s switch_tb -o $@ $(SWITCH_NET_SOURCES) \
 	  $(addprefix -l ,$(SWITCH_NET_CELLS)) > $(SWITCH_NET_BUILD)/compile.log 2>&1 \
 	  || { grep -v 'Timing checks are not supported' $(SWITCH_NET_BUILD)/compile.log | head -30; exit 1; }
 
