@@ -1,0 +1,435 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    Chip integration notes for Fulmar-DPD
+.. ----------------------------------------------------------------------------
+
+==============================
+Fulmar-DPD integration notes
+==============================
+
+Fulmar-DPD (``fulmar_dpd``) is placed on the chip as one hard block of
+446.148 x 182.52 um in ASAP7. It contains eight instances of the lane
+partition ``dpd_lane`` in a row along its south edge, a spine with six SRAM
+macros, and its own clock select stage, so the chip supplies clk_a, clk_b,
+obs_clk and scan_clk at the block pins and no clock enters a lane directly.
+The PLL of the transmitter sits in a keep-out at the middle of the south
+edge. Every figure below names the run that produced it. Runs are recorded in
+the project's run table, and the figures will change when the views are
+rebuilt from a later run.
+
+---------------------------------------------------------------------------
+1 Views
+---------------------------------------------------------------------------
+
+1.1 Contents
+============
+
+``make handoff`` copies the views of both levels into ``build/handoff``, one
+folder for each level, with a manifest that gives every file's SHA-256, the
+commit and whether the tree was clean, and the run that made the views
+(``make handoff HANDOFF_RUN=top_route_1``). The views and their use are
+listed below.
+
+==============================  ========  ==========================================================
+File                            Count     Use
+==============================  ========  ==========================================================
+LEVEL.gds                       1         Layout for the chip's stream-out. The block's GDS holds the
+                                          lanes and the kit's cells, and the SRAM cells are empty.
+LEVEL.lef                       1         Abstract for chip placement and routing, with pins and
+                                          obstructions
+LEVEL_MODE_CORNER.lib           9         Timing model for each mode (rate_a, rate_b, shift) at SS,
+                                          TT and FF (see section 8.2 for its limits)
+LEVEL.v                         1         Routed netlist. The block's netlist instantiates the lane
+                                          as a cell, so flat timing and simulation read both.
+LEVEL_CORNER.spef               3         Extracted parasitics of the level's own wires
+LEVEL_MODE.sdc                  3         Constraints of each mode, as signed off
+manifest.txt, SHA256SUMS        2         File list with checksums, usable with ``sha256sum -c``
+==============================  ========  ==========================================================
+
+LEVEL is ``dpd_lane`` or ``fulmar_dpd``, so each level has 18 views. The chip
+needs only the ``fulmar_dpd`` views for placement and routing. The
+``dpd_lane`` views serve flat timing and netlist simulation of the block, in
+which every ``u_lane_n`` instance is read from them.
+
+1.2 Corners and parasitics
+==========================
+
+The corners are those of the kit's standard cells: SS (0.63 V, 100 C), TT and
+FF. ASAP7 ships one set of extraction rules, so the three SPEF files of a
+level come from one extraction and are identical, which the manifest marks.
+The Liberty views are written one mode and corner at a time from the mode's
+SDC without its ``set_driving_cell``, because the model would otherwise
+count the port driver into every arc.
+
+1.3 Constraints
+===============
+
+The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off tools, whose
+``at_mean_arrival`` command gives the reference register of the port budgets
+(section 5). A chip flow without that file must give each budget its own
+``-clock`` and ``-reference_pin``, at a register near the mean arrival.
+Every SDC applies 5% early and late derates to cells and nets, and 10% to the
+SRAM instances.
+
+---------------------------------------------------------------------------
+2 Outline and pins
+---------------------------------------------------------------------------
+
+2.1 Outlines
+============
+
+Both outlines are rectangles. The sizes below are read from the abstracts of
+runs lane_route_1 (lane) and top_route_1 (block).
+
+============  ====================  ============  ==========================================
+Level         Size (um)             Area (um2)    Placement in the block
+============  ====================  ============  ==========================================
+dpd_lane      42.768 x 143.64       6,143         Lanes 0 to 3 R0 from x = 2.016 um, lanes
+                                                  4 to 7 MY from x = 258.072 um, all at
+                                                  y = 3.24 um, 5 um channels
+fulmar_dpd    446.148 x 182.52      81,431        Chip level
+============  ====================  ============  ==========================================
+
+2.2 Pin sides and layers
+========================
+
+Pins of the block sit on three edges, 0.2 um deep, and none on the east
+edge. North and south pins are on M5 and lie straight above or below the lane
+pin that they feed. West pins are on M4 at a 0.144 um pitch, from y = 151.884
+to 177.516 um, within the strip above the lanes. The pin groups are listed
+below for run top_route_1.
+
+=====  =====  =====  ===============================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  ===============================================================
+North  M5     576    ``up_data`` above each lane, lane chains of ``scan_in`` and
+                     ``scan_out`` (bits 0 to 31)
+South  M5     515    ``dac_data`` below each lane, clk_a, scan_clk and clk_b
+West   M4     179    From north to south: spine scan ports with ``scan_en`` and
+                     ``scan_mode``, AXI4-Lite with ``ctl_clk_out``, the three
+                     resets and ``rate_sel``, and ``obs_valid`` and ``obs_data``
+                     with obs_clk in the middle of the data
+=====  =====  =====  ===============================================================
+
+The lane has 141 pins on its north edge and the 64 ``out_data`` pins on its
+south edge, all on M5 (run lane_route_1).
+
+2.3 PLL keep-out and clock inputs
+=================================
+
+The keep-out is 60 um wide and 40 um deep, from x = 193.104 to 253.104 um and
+y = 0 to 40 um. It holds no cells, and M1 to M6 are blocked over it in the
+block's layout. The final layout of run top_route_1 has no signal wire over
+the keep-out on any layer. Only the block's M7 supply straps cross it. Note
+that the abstract obstructs M1 to M7 over the whole outline, keep-out
+included, so a chip flow that places the PLL in the notch must cut the
+obstruction there.
+
+clk_a, scan_clk and clk_b enter on the south edge on M5 beside the keep-out,
+as given below. The clock select stage is placed just north of the keep-out.
+
+=========  ==============  ==========================================
+Pin        x (um, centre)  Position
+=========  ==============  ==========================================
+clk_a      189.612         3.5 um west of the keep-out
+scan_clk   191.100         2.0 um west of the keep-out
+clk_b      256.572         3.5 um east of the keep-out
+=========  ==============  ==========================================
+
+obs_clk enters on the west edge at y = 155.34 um and ``ctl_clk_out`` leaves it
+at y = 167.436 um.
+
+---------------------------------------------------------------------------
+3 Power
+---------------------------------------------------------------------------
+
+3.1 Supply pins
+===============
+
+The block has one supply pair, VDD and VSS. Its pins are vertical M7 straps
+0.544 um wide at a 10.8 um pitch (47 VDD and 46 VSS shapes), most of which run
+over the full height of the block and cross the lanes and the keep-out. The
+chip grid connects to them from M8. The abstract also lists slivers of the
+M1, M2 and M6 grid where it meets the east and west edges, and these are not
+meant for connection. The lane's supply pins are 27 horizontal M6
+straps of each net, 0.288 um wide at a 5.4 um pitch, which the block's M7
+straps join.
+
+3.2 Routing layers
+==================
+
+The lane routes up to M6 and the block up to M7, the top layer of the
+sign-off limits, so M8 and M9 are free over the block for the chip.
+
+3.3 IR drop
+===========
+
+The static IR-drop limit is 3% of the supply on each rail, shared between the
+levels because their drops add. Each level's drop is computed with its
+supply pins held ideal, so the drop of the chip grid up to the M7 pins comes
+on top of the figures below.
+
+============  ==========  ================  ==============
+Level         Share       Measured          Run
+============  ==========  ================  ==============
+dpd_lane      1%          0.50%             lane_route_1
+fulmar_dpd    2%          0.90% VDD, VSS    top_route_1
+Sum           3%          1.40%
+============  ==========  ================  ==============
+
+The analysis takes the SRAM power from estimates (3 mW for each 128 x 64
+bank, 1.5 mW for the 64 x 64 FIFO and 5 mW for the 256 x 128 delay line).
+The sign-off power check gives 171.1 mW for the block (run top_route_1), and
+12.5 mW at TT with the workload activity for the lane alone (run
+lane_route_1).
+
+---------------------------------------------------------------------------
+4 Clocks
+---------------------------------------------------------------------------
+
+4.1 Clocks by mode
+==================
+
+core_clk is clk_a in ``rate_a`` and clk_b in ``rate_b``, through the glitch-free
+select stage, and every register of the block is on one tree after that
+stage. In ``shift`` scan_clk drives every register. The clocks of each mode
+are given in the Fulmar-DPD interface, section 2.
+
+4.2 Latency at chip level
+=========================
+
+The chip balances its clock sources against the arrival of core_clk at the
+block's registers, measured from the clk_a or clk_b pin. The figures below
+come from flat timing over both levels (run top_route_1), with the lanes and
+the block read from their netlists and SPEF. All times are in ps.
+
+=======  ======  ========  ========  =======  =======  ======  =====
+Mode     Corner  Earliest  Latest    ctl_clk  obs_clk  Skew    DAC
+=======  ======  ========  ========  =======  =======  ======  =====
+rate_a   SS      355.1     484.4     450.7    111.9    65.3    34.2
+rate_a   FF      219.8     331.5     307.3    69.3     73.5    30.3
+rate_b   SS      357.6     485.4     451.6    111.9    65.3    34.2
+rate_b   FF      221.8     332.8     308.6    69.3     73.5    30.3
+shift    SS      148.5     524.9     n/a      n/a      346.4   34.2
+shift    FF      97.9      365.0     n/a      n/a      247.1   30.3
+=======  ======  ========  ========  =======  =======  ======  =====
+
+Earliest and Latest are the core_clk arrivals over every register (scan_clk
+in ``shift``), and Latest is the insertion held to 600 ps. ctl_clk is its
+insertion, held to 700 ps. obs_clk is measured from the obs_clk pin. Skew is
+held to 100 ps over lanes and spine, and DAC is the spread of the 512
+``dac_data`` output registers of all lanes, held to 80 ps because the DAC
+tiles capture on one PLL edge. The spine's registers arrive earliest and the
+lanes west of the keep-out latest. The SRAM clock pins see 476.1 ps at SS and
+313.9 ps at FF in ``rate_a``. Skew is not judged in ``shift``.
+
+Inside the lane the arrival from its ``clk`` pin is 178.5 to 205.1 ps at SS
+and 111.7 to 135.8 ps at FF, with 8.9 ps of output register spread at SS
+(run lane_route_1).
+
+4.3 ctl_clk_out
+===============
+
+``ctl_clk_out`` is ctl_clk, core_clk divided by 2 in a toggle register,
+forwarded to the west edge for the AXI master. Its duty cycle is 50%, and
+each rising edge comes with a rising edge of core_clk. It is held high while
+core_rst_n and ctl_rst_n are both asserted and restarts with a full low
+phase, so the first reset after power-up sets its phase. It holds its level
+while core_clk stops during a rate switch. The AXI budgets count from its
+edge at the block pin (section 5), so the master must run on
+``ctl_clk_out`` and not on a divided copy of its own. The delay from clk_a
+to ``ctl_clk_out`` is not in the run records.
+
+---------------------------------------------------------------------------
+5 Port budgets
+---------------------------------------------------------------------------
+
+5.1 Reference of the budgets
+============================
+
+Port budgets on core_clk count from the mean clock arrival at the block's
+registers. In each timing session ``at_mean_arrival core_clk`` picks the
+register whose clock pin is nearest the mean arrival at every corner and
+returns it as ``-reference_pin``, so an input delay of 440 ps means that the
+data reaches the pin up to 440 ps after the core_clk edge reaches that
+register. At SS the mean lies between the earliest and latest arrivals of
+section 4.2. Observation ports count from the obs_clk edge at its pin, and
+AXI ports from the ``ctl_clk_out`` edge at its pin. Inputs are driven by a
+BUFx4_ASAP7_75t_R and outputs see 5 fF in every mode.
+
+5.2 Rate modes
+==============
+
+The budgets of the rate modes are given below in ps, from the block's SDC.
+A maximum is the setup budget outside the block, and a minimum the hold
+budget. The reference is the clock at its mean register arrival or at its
+pin, as described above.
+
+=====================================  ================  ===========  ===========  =======
+Ports                                  Reference         rate_a max   rate_b max   Min
+=====================================  ================  ===========  ===========  =======
+``up_data`` (input)                    core_clk, mean    440          660          0
+``dac_data`` (output)                  core_clk, mean    400          600          -20
+``obs_data``, ``obs_valid`` (input)    obs_clk, pin      890          1,330        0
+AXI inputs                             ctl_clk_out, pin  800          1,200        0
+AXI outputs                            ctl_clk_out, pin  800          1,200        0
+``scan_in`` (input, not bit 32)        core_clk, mean    440          660          0
+``scan_out`` (output, not bit 32)      core_clk, mean    400          600          -20
+``scan_in[32]``                        obs_clk, mean     440          660          0
+``scan_out[32]``                       obs_clk, mean     400          600          -20
+=====================================  ================  ===========  ===========  =======
+
+The output minimum of -20 ps comes from the 20 ps hold of the DAC tiles. The
+scan ports carry data budgets in the rate modes, because the chains run
+through functional registers. Chain 32 holds the obs_clk registers alone and
+is timed on obs_clk.
+
+The resets and ``rate_sel`` are asynchronous and enter only through
+synchronizers. Each has an input delay of 0 on core_clk and a maximum delay of
+888.9 ps from the pin, without clock latency, which keeps the synchronizer
+copies of one input within a cycle of each other. They have no hold check.
+The same bound holds for ``rate_sel`` in every mode.
+
+5.3 Shift
+=========
+
+In ``shift`` every data input and output except ``rate_sel``, ``scan_en``
+included, gets 4,000 ps against scan_clk at its mean arrival, with a minimum
+of 0 on inputs and -20 ps on outputs. ``scan_mode`` is held at 1.
+``ctl_clk_out`` carries scan_clk and is timed as data.
+
+5.4 Lane
+========
+
+The lane's budgets divide the block's at the lane pins and are given in the
+Fulmar-DPD specification, section 8.3. They matter only to a flow that times
+the lane alone.
+
+---------------------------------------------------------------------------
+6 Operation
+---------------------------------------------------------------------------
+
+6.1 Reset sequence
+==================
+
+At power-up the block is brought up as follows:
+
+1. clk_a or clk_b runs as ``rate_sel`` names it, obs_clk runs, and
+   ``scan_mode`` and ``scan_en`` are 0.
+2. core_rst_n and ctl_rst_n are asserted together, so that ctl_clk starts
+   from a known phase, and obs_rst_n with them.
+3. Each reset is held for at least 8.0 ns while the clocks run.
+4. After release the engine refreshes all 1,024 table entries in the lanes,
+   and ``ACC_CMD`` writes are refused until ``STATUS.refresh`` is 0.
+5. Software finds the loop delay with ``adapt_en`` at 0, writes the
+   ``DELAY`` register of the current rate, which clears the realign block,
+   and then sets ``adapt_en``.
+
+The minimum of 8.0 ns is three obs_clk periods at rate B, the slowest clock
+that a reset must clear (Fulmar-DPD interface, section 7.2). It holds for
+each reset alone as well. A reset that overlaps a rate switch must last
+8.0 ns after core_clk restarts. ``rate_sel`` must not change while core_rst_n
+is asserted. What each reset clears and keeps, and the first transfer after
+each, are given in the Fulmar-DPD interface, sections 7.1 and 7.3.
+
+6.2 Rate switch
+===============
+
+A band plan change is made with ``rate_sel`` alone, while the block runs:
+
+1. ``rate_sel`` changes, and each value is held for at least 6.0 ns.
+2. core_clk stops low after a complete high phase of the old clock, stays low
+   for a few cycles of each clock, and restarts on the new clock with a
+   complete high phase. ctl_clk and ``ctl_clk_out`` hold their level
+   meanwhile.
+3. ``STATUS.rate`` shows the new rate. The engine drains, the observation
+   FIFO is flushed and the realign block is set.
+4. Software measures the delay again and writes the ``DELAY`` register of
+   the new rate before it sets ``adapt_en``.
+
+Tables, accumulators, registers and counters keep their values. The 6.0 ns
+minimum covers the enable handshake of the select stage, 5.56 ns with both
+clocks (Fulmar-DPD specification, section 4.2). A faster change can enable
+clk_a and clk_b together. No core_clk pulse is shorter than 440 ps. The switch
+simulation on the SDF-annotated netlists of run top_route_1 measured at least
+440.1 ps at SS and 441.0 ps at FF at the select stage output, and at least
+428.5 ps at the lane ``clk`` pins, with every table entry and register
+unchanged.
+
+---------------------------------------------------------------------------
+7 Scan
+---------------------------------------------------------------------------
+
+The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``,
+shifted by scan_clk at 100 MHz with ``scan_mode`` at 1 and ``scan_en`` at 1.
+``scan_mode`` is static during test, and it selects scan_clk and passes each
+reset pin straight to its registers. The chains are listed below from the
+chain files of runs lane_route_1 and top_route_1.
+
+===========  ===================  =======  ======  ======================================
+Bits         Chains               Length   Pins    Output
+===========  ===================  =======  ======  ======================================
+[4n+3:4n]    Lane n, four each    1,460    North   As shifted in
+32           Spine, obs_clk       77       West    Inverted
+33, 34       Spine                1,436    West    As shifted in
+35           Spine                1,437    West    Inverted
+===========  ===================  =======  ======  ======================================
+
+Every flip-flop is an ASAP7 SDFH cell with only the inverting output QN, so
+each cell inverts the shifted bit, and a chain of odd length delivers its
+pattern inverted. The tester must invert the expected data of chains 32 and
+35. The chains hold 51,106 flip-flops, and the longest takes 14.6 us to load.
+The scan shift simulation on the routed netlists of run top_route_1 passed
+through every chain with ``scan_in`` driven at the falling edge of scan_clk
+and ``scan_out`` sampled before the next rising edge.
+
+---------------------------------------------------------------------------
+8 Open items and estimates
+---------------------------------------------------------------------------
+
+8.1 Sign-off state
+==================
+
+The lane gives SIGNOFF PASS (run lane_route_1). The block does not: its
+sign-off run (top_route_1) passes 27 checks and fails shift timing and one
+port buffer. The open items are given below with their figures.
+
+========================  ==================================================================
+Item                      Figure and effect
+========================  ==================================================================
+Shift hold                -161.9 ps at SS, -134.5 ps at TT, -121.2 ps at FF, on the
+                          observation FIFO's pointer synchronizers and scan hops between the
+                          obs_clk and core_clk trees. Shift timing is not signed off.
+Shift removal             -77.0 ps at SS on the core reset synchronizer
+``scan_out[32]``          No port buffer, and an output hold of -91.9 ps at SS in ``shift``
+Lane insertion share      205.1 ps at SS against the lane's own 184 ps share. The chip limit
+                          of 600 ps is met on flat timing (484.4 ps).
+FIFO write when full      Not tested in the testbench, because the level watch flushes first
+Scan in the testbenches   The chains are tested by the scan shift simulation only
+========================  ==================================================================
+
+8.2 Limits of the views
+=======================
+
+The points below apply to the views of runs lane_route_1 and top_route_1 as
+collected.
+
+* The SRAMs have a typical Liberty only, and the block's timing uses it at
+  every corner under a 10% derate. The block's Liberty views and every SRAM
+  path (the engine add after a 218 ps read) are therefore estimates, and the
+  manifest marks them.
+* The SRAMs are abstracts on this kit, so their GDS cells are empty and DRC
+  and LVS do not see inside them.
+* The block's Liberty views of ``rate_a`` and ``rate_b`` hold arcs for the
+  observation port, core_rst_n, obs_rst_n and ``rate_sel`` only. They give no
+  arc for ``up_data``, ``dac_data``, the AXI ports or the scan ports, whose
+  clocks (core_clk and ``ctl_clk_out``) are generated inside the block. The
+  clock-tree latency that these views give for clk_a is about 39 ps at SS,
+  far below the core_clk insertion of section 4.2. Chip timing of these ports must use
+  the budgets of section 5, or flat timing with the netlists and SPEF of both
+  levels. The ``shift`` views, on the port clock scan_clk, have arcs on every
+  port that the design uses.
+* The delay from clk_a to ``ctl_clk_out`` and the mean core_clk arrival that
+  the budgets count from are not in the run records.
+* ``make handoff`` has been checked on the outputs of runs lane_route_1 and
+  top_route_1 by running its collection script. The full target, with the
+  layout stages before it, has not run.
