@@ -4,6 +4,9 @@
 
 source flow/fulmar_dpd/session.tcl
 
+set check_mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "rate_a"}]
+set lane_mode   $check_mode
+set constraints flow/fulmar_dpd/$check_mode.sdc
 load_top_database $::env(LAYOUT)
 read_sdc_strict $constraints
 
@@ -12,4 +15,4 @@ if {[info exists ::env(EXTRA_SDC)]} {
   read_sdc_strict $::env(EXTRA_SDC)
 }
 
-check_constrained
+check_constrained [expr {$check_mode eq "shift"}]

@@ -15,6 +15,7 @@ set clock_layers        M4-M7
 
 # Clock generation pins and the cells of the divider's output stage
 set select_output_pin   u_clock.u_select.u_nand_out/Y
+set select_first_nand   u_clock.u_select.u_nand_a
 set divider_register    u_clock.u_divider.divided*
 set divider_output_pin  u_clock.u_divider.u_scan_mux.merge/Y
 set divider_first_nand  u_clock.u_divider.u_scan_mux.pass0

@@ -161,6 +161,16 @@ set inverter [[[$first_nand findITerm A] getNet] getFirstOutput]
 [$inverter getInst] swapMaster [[ord::get_db] findMaster $divider_inverter]
 [$divider_pin getInst] swapMaster [[ord::get_db] findMaster $divider_master]
 
+# The builder also moves the select stage's NAND3 70 um up the column. The
+# clk_a NAND then drives that wire, and its slow rise against its fast fall
+# gave 4.4 ps of duty-cycle distortion at SS (run top_route_1), against the
+# 3 ps allowed. The NAND3 goes back beside the input NANDs, and the root
+# buffers placed below at its output drive the wire instead.
+set select_first [$block findInst $select_first_nand]
+set select_nand  [$block findInst [lindex [split $select_output_pin /] 0]]
+lassign [$select_first getLocation] x y
+$select_nand setLocation [expr {$x + [[$select_first getMaster] getWidth]}] $y
+
 # ----------------------------------------------------------------------------
 # Held pins onto the register tree
 # ----------------------------------------------------------------------------

@@ -95,6 +95,23 @@ for {set bit $scan_first_bit} {$bit < $scan_first_bit + $scan_chains} {incr bit}
   insert_buffer -net "$scan_input\[$bit\]" -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${scan_input}_buffer_$bit
 }
 
+# A chain whose last register also drives logic keeps that register on its
+# scan_out port after stitching. The port gets its own buffer at the edge.
+set core [$block getCoreArea]
+for {set bit $scan_first_bit} {$bit < $scan_first_bit + $scan_chains} {incr bit} {
+  set port   [$block findBTerm "$scan_output\[$bit\]"]
+  set driver [[$port getNet] getFirstOutput]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  insert_buffer -net [[$port getNet] getName] -load_pins [get_ports "$scan_output\[$bit\]"] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name ${scan_output}_buffer_$bit -net_name ${scan_output}_net_$bit
+  puts "place: ${scan_output}\[$bit\] gets a port buffer after [[$driver getInst] getName]"
+}
+
 global_connect
 check_constrained
 check_supplies 0

@@ -38,7 +38,25 @@ proc read_sdc_strict {file} {
 # Every finding of check_setup fails, except an output port that carries a
 # generated clock (ctl_clk_out). Such a port has no output delay, and
 # sign-off accepts it as the reference of its port budgets.
-proc check_constrained {} {
+#
+# With single_clock_pins set, the check of registers with several clocks is
+# replaced by a count of the clocks at each register clock pin. In shift,
+# check_setup names every register behind the clock select stage, although
+# case analysis leaves scan_clk alone at each of them.
+proc check_constrained {{single_clock_pins 0}} {
+  if {$single_clock_pins} {
+    set several 0
+    foreach pin [all_registers -clock_pins] {
+      if {[llength [get_property $pin clocks]] > 1} {
+        puts "check_setup: [get_full_name $pin] has clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]"
+        incr several
+      }
+    }
+    if {$several > 0} {
+      error "$several register clock pins have more than one clock"
+    }
+  }
+
   set outputs [lmap port [all_outputs] {get_full_name $port}]
   set forwarded {}
   foreach clock [all_clocks] {
@@ -53,7 +71,7 @@ proc check_constrained {} {
   }
 
   set findings 0
-  foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  foreach finding [sta::check_timing_cmd 1 1 [expr {!$single_clock_pins}] 1 1 1 1] {
     set objects {}
     foreach object [lrange $finding 1 end] {
       if {$object ni $forwarded} {
