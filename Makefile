@@ -27,6 +27,7 @@ all: test
 -include tests/scan/scan.mk
 -include tests/coverage.mk
 -include scripts/flat.mk
+-include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working and in CI
@@ -84,7 +85,7 @@ ci-top-early: top-synth
 # project's own scripts and their failing cases. Every step runs, and the
 # last line counts them.
 SIGNOFF_STEPS := lane-gds lane-views lane-signoff lane-clock-report lane-clock-report-bad \
-                 top-gds top-handoff top-signoff \
+                 top-gds top-check-shift-bad top-handoff handoff handoff-bad top-signoff \
                  flat-timing flat-timing-bad slvt-share slvt-share-bad \
                  scan-shift-lane scan-shift-lane-bad scan-shift-top scan-enable-bad \
                  sim-fourstate sim-fourstate-bad sim-switch sim-switch-bad \

@@ -74,7 +74,7 @@ $(LANE_BUILD)/route.stamp: $(LANE_BUILD)/5_1_grt.odb lane-force
 	$(call lane_stamp,$< $(LANE_TREE_LIBRARY) $(LANE_TREE_SETTINGS) flow/lib/route_detail.tcl,)
 
 $(LANE_BUILD)/eco.stamp: $(LANE_BUILD)/5_route.odb $(LANE_BUILD)/5_route.spef lane-force
-	$(call lane_stamp,$< $(LANE_BUILD)/5_route.spef $(LANE_TREE_LIBRARY) $(LANE_TREE_SETTINGS) flow/lib/eco.tcl,)
+	$(call lane_stamp,$< $(LANE_BUILD)/5_route.spef $(LANE_TREE_LIBRARY) $(LANE_TREE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
 
 $(LANE_BUILD)/final.stamp: $(LANE_BUILD)/5_2_eco.odb lane-force
 	$(call lane_stamp,$< $(LANE_TREE_LIBRARY) $(LANE_TREE_SETTINGS) flow/lib/finish.tcl,)
@@ -82,6 +82,8 @@ $(LANE_BUILD)/final.stamp: $(LANE_BUILD)/5_2_eco.odb lane-force
 $(LANE_BUILD)/gds.stamp: $(LANE_BUILD)/6_final.odb lane-force
 	$(call lane_stamp,$(LANE_BUILD)/6_final.def,$(LANE_LEFS) $(LANE_CELL_GDS))
 
+# Make would delete a pattern rule's stamp as an intermediate file.
+.PRECIOUS: $(LANE_BUILD)/%_extract.stamp
 $(LANE_BUILD)/%_extract.stamp: $(LANE_BUILD)/%.odb lane-force
 	$(call lane_stamp,$< flow/lib/platform.tcl flow/lib/extract.tcl $(LANE_FLOW)/config.tcl,)
 

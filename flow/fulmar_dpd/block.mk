@@ -45,7 +45,7 @@ TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
         top-route top-eco top-final top-gds top-handoff top-report top-signoff \
-        top-cts-report top-grt-report top-picture top-early top-check-bad top-clean
+        top-cts-report top-grt-report top-picture top-early top-check-bad top-check-shift-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -57,7 +57,7 @@ top-place:     $(TOP_BUILD)/3_3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_3_eco.odb
+top-eco:       $(TOP_BUILD)/5_4_eco.odb
 top-final:     $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 top-gds:       $(TOP_BUILD)/6_final.gds
 
@@ -65,13 +65,9 @@ top-gds:       $(TOP_BUILD)/6_final.gds
 # Content stamps
 # ----------------------------------------------------------------------------
 
-# As in the lane's fragment, a stage reruns when the hash of its inputs
-# changes, and a stamp is rewritten only then.
-define top_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
-endef
+# As in the lane's fragment, a stage reruns when the content of its inputs
+# changes, not their dates.
+top_stamp = @scripts/stamp.sh $@ '$(2)' $(1)
 
 .PHONY: top-force
 top-force:
@@ -85,14 +81,32 @@ $(TOP_BUILD)/synth.stamp: top-force
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS) top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.tcl,)
 
+$(TOP_BUILD)/macros.stamp: $(TOP_BUILD)/2_1_floorplan.odb top-force
+	$(call top_stamp,$< $(TOP_FLOW)/macros.tcl,)
+
+$(TOP_BUILD)/pins.stamp: $(TOP_BUILD)/2_2_macros.odb top-force
+	$(call top_stamp,$< $(TOP_FLOW)/pins.tcl,)
+
+$(TOP_BUILD)/grid.stamp: $(TOP_BUILD)/2_3_pins.odb top-force
+	$(call top_stamp,$< $(TOP_FLOW)/pdn.tcl,)
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_4_grid.odb top-force
+	$(call top_stamp,$< $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_LIBRARY),)
+
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_3_place.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/cts.tcl,)
 
-$(TOP_BUILD)/hold_ff.stamp: $(TOP_BUILD)/4_2_setup.odb top-force
-	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/hold.tcl,)
+# Hold sessions in order: rate A at FF, shift at FF, shift at SS, rate A at
+# SS. Each reads the one before.
+TOP_HOLD_SESSIONS := 4_3_hold:rate_a:FF:4_2_setup 4_4_hold:shift:FF:4_3_hold 4_5_hold:shift:SS:4_4_hold 4_cts:rate_a:SS:4_5_hold
+top_hold_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(TOP_HOLD_SESSIONS))))
 
-$(TOP_BUILD)/hold_ss.stamp: $(TOP_BUILD)/4_3_hold.odb top-force
-	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/hold.tcl,)
+$(TOP_BUILD)/4_3_hold.stamp: $(TOP_BUILD)/4_2_setup.odb
+$(TOP_BUILD)/4_4_hold.stamp: $(TOP_BUILD)/4_3_hold.odb
+$(TOP_BUILD)/4_5_hold.stamp: $(TOP_BUILD)/4_4_hold.odb
+$(TOP_BUILD)/4_cts.stamp:    $(TOP_BUILD)/4_5_hold.odb
+$(foreach session,$(TOP_HOLD_SESSIONS),$(TOP_BUILD)/$(firstword $(subst :, ,$(session))).stamp): top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/shift.sdc,$(filter $(basename $(@F)):%,$(TOP_HOLD_SESSIONS)))
 
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/4_cts.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/route_global.tcl,)
@@ -135,29 +149,28 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_FLOW)/floorplan.tcl
 
-$(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/macros.tcl
+$(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/macros.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_macros.log $(TOP_FLOW)/macros.tcl
 
-$(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/2_2_macros.odb $(TOP_FLOW)/pins.tcl
+$(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/pins.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_3_pins.log $(TOP_FLOW)/pins.tcl
 
-$(TOP_BUILD)/2_4_grid.odb: $(TOP_BUILD)/2_3_pins.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/2_4_grid.odb: $(TOP_BUILD)/grid.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_4_grid.log $(TOP_FLOW)/pdn.tcl
 
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_LIBRARY)
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_FLOW)/place.tcl
 
 # The lanes get a hand-placed tree and the spine a built one, balanced to
-# the lane's insertion from its Liberty view. Hold is then repaired at FF
-# and at SS, one corner a session, and global routing repairs at SS.
+# the lane's insertion from its Liberty view. Hold is then repaired one
+# mode and corner a session (rate A and shift), and global routing repairs
+# at SS in rate A.
 $(TOP_BUILD)/4_2_setup.odb: $(TOP_BUILD)/cts.stamp
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_FLOW)/cts.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_tree.log $(TOP_FLOW)/cts.tcl
 
-$(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/hold_ff.stamp
-	CORNERS=FF HOLD_INPUT=4_2_setup HOLD_OUTPUT=4_3_hold $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_3_hold.log $(TOP_FLOW)/hold.tcl
-
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/hold_ss.stamp
-	CORNERS=SS HOLD_INPUT=4_3_hold HOLD_OUTPUT=4_cts $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_4_hold.log $(TOP_FLOW)/hold.tcl
+$(TOP_BUILD)/4_3_hold.odb $(TOP_BUILD)/4_4_hold.odb $(TOP_BUILD)/4_5_hold.odb $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
+	MODE=$(call top_hold_field,$*,2) CORNERS=$(call top_hold_field,$*,3) HOLD_INPUT=$(call top_hold_field,$*,4) HOLD_OUTPUT=$* \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$*.log $(TOP_FLOW)/hold.tcl
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
 	CORNERS=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/route_global.tcl
@@ -168,8 +181,9 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
 
 # These stages are the lane's scripts, run with the top's configuration.
 # Each session loads one corner, because with both loaded the generated
-# clocks mix their latencies. The ECO repairs setup at SS first and then
-# hold at FF, each timed with the last stage's extracted wires.
+# clocks mix their latencies. The ECO repairs rate A setup at SS, then
+# rate A hold at FF and shift hold at FF, each timed with the last stage's
+# extracted wires.
 TOP_BLOCK = BLOCK_CONFIG=$(TOP_FLOW)/block_config.tcl
 
 # Detailed routing and its ECO rounds are most of the top's run, and have
@@ -181,19 +195,30 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/route_detail.tcl,)
 
 $(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
-	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
 
 $(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_eco.spef top-force
-	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl,)
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb top-force
+$(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/shift.sdc flow/lib/eco.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/select.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/select_balance.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_5_select.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	CORNERS=SS THREADS=$(TOP_ROUTE_THREADS) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
 
 # Extraction drops the router's patches, so it never writes the database.
-$(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/lib/extract.tcl
+# Make would delete a pattern rule's stamp as an intermediate file.
+.PRECIOUS: $(TOP_BUILD)/%_extract.stamp
+$(TOP_BUILD)/%_extract.stamp: $(TOP_BUILD)/%.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/extract.tcl,)
+
+$(TOP_BUILD)/%.spef: $(TOP_BUILD)/%_extract.stamp
 	CORNERS=SS STAGE=$* $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$*_extract.log flow/lib/extract.tcl
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco_ss.stamp
@@ -202,8 +227,19 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco_ss.stamp
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco_ff.stamp
 	THREADS=$(TOP_ROUTE_THREADS) CORNERS=FF ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/lib/eco.tcl
 
+# The last round repairs shift hold at FF, where scan_en and the test ports
+# are timed; it keeps the database when shift has no miss.
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco_shift.stamp
+	THREADS=$(TOP_ROUTE_THREADS) MODE=shift CORNERS=FF ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_4_eco.log flow/lib/eco.tcl
+
+# The select stage's NANDs are sized last, on the routed wires, for equal
+# clock edges (specification, Clock select stage).
+$(TOP_BUILD)/5_5_select.odb: $(TOP_BUILD)/select.stamp
+	THREADS=$(TOP_ROUTE_THREADS) BALANCE_INPUT=5_4_eco BALANCE_OUTPUT=5_5_select $(TOP_BLOCK) $(TOP_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/5_5_select.log $(TOP_FLOW)/select_balance.tcl
+
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
-	CORNERS=SS FINAL_INPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
+	CORNERS=SS FINAL_INPUT=5_5_select $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -252,22 +288,25 @@ top-handoff: $(TOP_HANDOFF)/fulmar_dpd.lef $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF)/fu
 	cp $(foreach mode,$(TOP_MODES),$(TOP_FLOW)/$(mode).sdc) $(TOP_HANDOFF)/
 	ls -l $(TOP_HANDOFF)
 
-$(TOP_HANDOFF)/fulmar_dpd.lef: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+$(TOP_BUILD)/handoff.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/views.tcl $(foreach mode,$(TOP_MODES),$(TOP_FLOW)/$(mode).sdc),)
+
+$(TOP_HANDOFF)/fulmar_dpd.lef: $(TOP_BUILD)/handoff.stamp
 	@mkdir -p $(@D)
 	STEP=lef HANDOFF_DIR=$(TOP_HANDOFF) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_lef.log flow/lib/views.tcl
 
-$(TOP_HANDOFF)/fulmar_dpd_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+$(TOP_HANDOFF)/fulmar_dpd_%.lib: $(TOP_BUILD)/handoff.stamp
 	@mkdir -p $(@D)
 	STEP=model MODE=$(subst _$(lastword $(subst _, ,$*)),,$*) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(TOP_HANDOFF) \
 	  $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_$*.log flow/lib/views.tcl
 
-$(TOP_HANDOFF)/fulmar_dpd.v: $(TOP_BUILD)/6_final.odb
+$(TOP_HANDOFF)/fulmar_dpd.v: $(TOP_BUILD)/handoff.stamp
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/6_final.v $@
 
-$(TOP_HANDOFF)/fulmar_dpd.spef: $(TOP_BUILD)/6_final.spef
+$(TOP_HANDOFF)/fulmar_dpd.spef: $(TOP_BUILD)/handoff.stamp
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_BUILD)/6_final.spef $@
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -319,6 +358,16 @@ top-check-bad: $(TOP_BUILD)/3_3_place.odb
 	  echo "check_constrained passed a missing input delay"; exit 1; \
 	else \
 	  grep -A1 "^check_setup" $(TOP_BUILD)/logs/check_bad.log; echo "check_constrained refused the missing input delay as expected"; \
+	fi
+
+# In shift, the count of clocks at each register must refuse the placed top
+# once the clk_a enable is no longer held by case analysis.
+top-check-shift-bad: $(TOP_BUILD)/3_3_place.odb
+	@if LAYOUT=$< MODE=shift EXTRA_SDC=tests/cases/shift_enable_released.sdc $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl \
+	    > $(TOP_BUILD)/logs/check_shift_bad.log 2>&1; then \
+	  echo "the clock count passed a register with two clocks"; exit 1; \
+	else \
+	  grep -m3 "has clocks" $(TOP_BUILD)/logs/check_shift_bad.log; echo "the clock count refused the released enable as expected"; \
 	fi
 
 top-signoff: $(TOP_BUILD)/6_final.gds

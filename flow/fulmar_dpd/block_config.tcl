@@ -21,6 +21,12 @@ if {[info exists ::env(CORNERS)]} {
   set repair_corners $::env(CORNERS)
 }
 
+# An ECO round in another mode reads that mode's SDC and lane views.
+if {[info exists ::env(MODE)]} {
+  set lane_mode   $::env(MODE)
+  set constraints flow/fulmar_dpd/$lane_mode.sdc
+}
+
 # The lanes' views are read from their own folder also while the block's
 # hand-off views are written elsewhere.
 set lane_view_dir    $view_dir
@@ -43,7 +49,12 @@ set route_slack_floor -15
 # The ECO reads the mode SDC again, since the top has no flow-only additions.
 set repair_constraints $constraints
 set eco_setup_margin 5
-set eco_hold_margin  2
+
+# Sign-off extracts its own wires and times early paths with smaller loads
+# than late ones, and the flow reads one SPEF. On run top_route_1 the two
+# read FF hold 3.7 ps apart (-1.1 in the flow, +2.6 in sign-off), so the
+# margin covers that spread either way.
+set eco_hold_margin  5
 
 # Fillers of every flavour, since a gap takes the implant of its neighbours
 set filler_masters   {}

@@ -5,6 +5,7 @@
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/report_tree.tcl
+source flow/lib/patch.tcl
 source $::env(BLOCK_CONFIG)
 set_thread_count $threads
 
@@ -55,7 +56,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
@@ -80,22 +81,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
-# Cells that repair left alone are locked while the new and resized ones are
-# legalized, so that no routed clock or signal net moves with them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $masters
 
 # The router keeps the old wires of a changed net unless they are removed.
 set touched 0
@@ -119,19 +105,7 @@ global_route -end_incremental
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
-detailed_route \
-  -output_drc $build_dir/reports/${eco_output}_drc.rpt \
-  -verbose 1
-
-if {[check_antennas -report_file $build_dir/reports/${eco_output}_antennas.rpt] > 0} {
-  error "antenna violations after the repair"
-}
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-global_connect
-check_supplies
+route_and_check $build_dir/reports/$eco_output
 report_design_area
 
 write_db $build_dir/$eco_output.odb

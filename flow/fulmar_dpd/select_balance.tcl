@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------------
+# select_balance.tcl    Clock select cells sized for equal clock edges
+# ----------------------------------------------------------------------------
+
+# The distortion of the select stage depends on its NAND sizes and on the
+# routed wires at its pins, so the cells are chosen on the routed block with
+# its extracted wires. Both corners share this session, which is safe here
+# because only port clocks are traced, up to the stage output.
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/patch.tcl
+source $::env(BLOCK_CONFIG)
+set_thread_count $threads
+
+set input  $::env(BALANCE_INPUT)
+set output $::env(BALANCE_OUTPUT)
+set balance_corners {SS FF}
+
+load_database $build_dir/$input.odb $balance_corners
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+foreach corner $balance_corners {
+  read_spef -corner $corner $build_dir/$input.spef
+}
+
+# Only the two source clocks are defined, with the mode SDCs' periods and
+# port driver, and both pass their NANDs. The generated core_clk of the
+# mode SDCs would take one corner's latency at both here. The switch
+# simulation has no variation, so nominal delays are compared.
+source /opt/signoff/sdc.tcl
+create_clock -name clk_a -period 888.9  [get_ports clk_a]
+create_clock -name clk_b -period 1333.3 [get_ports clk_b]
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_a clk_b}]
+set_case_analysis 0 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Distortion at the stage output
+# ----------------------------------------------------------------------------
+
+# Fall delay minus rise delay from each clock pin to the stage output, in
+# ps, for each clock and corner. The stage has two inverting levels, so an
+# output rise follows a pin rise.
+proc stage_distortion {} {
+  global select_output_pin balance_corners
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $select_output_pin] vertices] 0]
+  set rises [::clock_arrival::edges $vertex rise max]
+  set falls [::clock_arrival::edges $vertex fall max]
+  set found {}
+  foreach clock {clk_a clk_b} {
+    foreach corner $balance_corners {
+      if {![dict exists $rises [list $clock $corner rise]] || ![dict exists $falls [list $clock $corner fall]]} {
+        error "select_balance: $clock does not reach $select_output_pin at $corner"
+      }
+      set rise [dict get $rises [list $clock $corner rise]]
+      set fall [dict get $falls [list $clock $corner fall]]
+      dict set found $clock $corner [sta::time_sta_ui [expr {$fall - $rise}]]
+    }
+  }
+  return $found
+}
+
+proc worst_distortion {found} {
+  set worst 0.0
+  dict for {clock corners} $found {
+    dict for {corner value} $corners {
+      set worst [expr {max($worst, abs($value))}]
+    }
+  }
+  return $worst
+}
+
+proc describe {found} {
+  set text {}
+  dict for {clock corners} $found {
+    dict for {corner value} $corners {
+      lappend text [format "%s %s %+.2f" $clock $corner $value]
+    }
+  }
+  return [join $text ", "]
+}
+
+# ----------------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------------
+
+# The specification allows LVT and SLVT cells only in the stage. Each input
+# NAND acts on its own clock alone, so the two are swept together under
+# every output NAND.
+set gate_a [$block findInst u_clock.u_select.u_nand_a]
+set gate_b [$block findInst u_clock.u_select.u_nand_b]
+set merge  [$block findInst [lindex [split $select_output_pin /] 0]]
+foreach inst [list $gate_a $gate_b $merge] {
+  if {$inst eq "NULL"} {
+    error "select_balance: a select stage NAND is missing"
+  }
+}
+set gate_masters  {NAND2x1_ASAP7_75t_L NAND2x1p5_ASAP7_75t_L NAND2x2_ASAP7_75t_L
+                   NAND2x1_ASAP7_75t_SL NAND2x1p5_ASAP7_75t_SL NAND2x2_ASAP7_75t_SL}
+set merge_masters {NAND3x1_ASAP7_75t_L NAND3x2_ASAP7_75t_L NAND3x1_ASAP7_75t_SL NAND3x2_ASAP7_75t_SL}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set built [list [[$gate_a getMaster] getName] [[$gate_b getMaster] getName] [[$merge getMaster] getName]]
+
+global_route -start_incremental
+
+set before [stage_distortion]
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/[file tail $output]_select.rpt w]
+puts $report [format "as built  %-24s %-24s %-24s  %s" {*}$built [describe $before]]
+
+# Best gate for each clock under each merge NAND, then the best merge.
+set best_worst [worst_distortion $before]
+set best $built
+foreach merge_master $merge_masters {
+  $merge swapMaster [$db findMaster $merge_master]
+  set best_a {}
+  set best_b {}
+  foreach gate_master $gate_masters {
+    $gate_a swapMaster [$db findMaster $gate_master]
+    $gate_b swapMaster [$db findMaster $gate_master]
+    set found [stage_distortion]
+    puts $report [format "candidate %-24s %-24s %-24s  %s" $gate_master $gate_master $merge_master [describe $found]]
+    foreach {clock slot} {clk_a best_a clk_b best_b} {
+      set value [tcl::mathfunc::max {*}[lmap {corner time} [dict get $found $clock] {expr {abs($time)}}]]
+      if {[llength [set $slot]] == 0 || $value < [lindex [set $slot] 1]} {
+        set $slot [list $gate_master $value]
+      }
+    }
+  }
+  set worst [tcl::mathfunc::max [lindex $best_a 1] [lindex $best_b 1]]
+  if {$worst < $best_worst - 0.05} {
+    set best_worst $worst
+    set best [list [lindex $best_a 0] [lindex $best_b 0] $merge_master]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# The chosen cells stay out of later repair, which would size them for delay.
+set changed {}
+foreach inst [list $gate_a $gate_b $merge] master_name $best {
+  $inst swapMaster [$db findMaster $master_name]
+  $inst setDoNotTouch 1
+  if {[dict get $masters [$inst getName]] ne $master_name} {
+    lappend changed $inst
+  }
+}
+set after [stage_distortion]
+puts $report [format "chosen    %-24s %-24s %-24s  %s" {*}$best [describe $after]]
+close $report
+puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
+puts [format "select_balance: chosen %s, %s (worst %.2f ps)" [join $best " "] [describe $after] [worst_distortion $after]]
+
+if {[llength $changed] == 0} {
+  global_route -end_incremental
+  puts "select_balance: the built cells are kept"
+  write_db $build_dir/$output.odb
+  exit
+}
+
+legalize_changed $masters
+set cleared 0
+foreach inst $changed {
+  incr cleared [clear_wires $inst]
+}
+puts "select_balance: [llength $changed] cells changed, $cleared nets rerouted"
+global_route -end_incremental
+
+route_and_check $build_dir/reports/[file tail $output]
+write_db $build_dir/$output.odb
