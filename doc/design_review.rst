@@ -9,9 +9,10 @@ Fulmar-DPD design review
 The plan of Fulmar-DPD was reviewed against the Fulmar-DPD requirements before
 design work, by reviewers who had no part in it. Each fault was shown with a
 failing case worked step by step. The plan was then fixed, and a second review
-of the fixed plan found three more faults (DR12 to DR14). No limit of the
-requirements was eased. A finding stays open until the test or run that covers
-it exists and passes.
+of the fixed plan found three more faults (DR12 to DR14). DR15 to DR17 came
+from the routed top and its sign-off runs. No limit of the requirements was
+eased. A finding stays open until the test or run that covers it exists and
+passes.
 
 ---------------------------------------------------------------------------
 1 Findings
@@ -93,8 +94,9 @@ make target. Where no run exists yet, the table says so.
      - The block drives ``ctl_clk_out`` on the west edge as a forwarded clock,
        and the AXI ports are timed against it.
      - ``fulmar_dpd_tb +test=switch`` and ``make sim-switch`` (a register
-       write in flight while core_clk stops). Sign-off timing of ``s_axi_*``
-       against ctl_clk_out in rate_a and rate_b is not yet covered.
+       write in flight while core_clk stops), and the top's sign-off slack
+       of ``s_axi_*`` against ctl_clk_out in rate_a and rate_b (runs
+       top_route_1 and top_route_2, ``make top-signoff``; passed in both)
    * - DR7
      - With 32 words in the FIFO (write pointer 100, read pointer 68),
        obs_rst_n alone sets the write pointer to 0. The read side then sees a
@@ -144,8 +146,10 @@ make target. Where no run exists yet, the table says so.
        pins to its output.
      - ``make sim-switch`` and ``make sim-switch-bad`` on the RTL. The bad
        run uses a select NAND whose rise and fall delays differ by 10 ps and must
-       fail. The runs on the SDF-annotated netlists at SS and FF are not yet
-       covered.
+       fail. ``make sim-switch-netlist`` and ``make sim-switch-netlist-bad``
+       on the SDF-annotated netlists at SS and FF: passed in run
+       top_route_1 (440.1 ps at SS), failed at SS in run top_route_2 before
+       the select sizing stage (440.0 ps, see DR16)
    * - DR11
      - Recomputed from SS Liberty with RVT clock cells, the path to the
        farthest lane register is about 595 ps, and 625 ps with the 5% late
@@ -155,9 +159,9 @@ make target. Where no run exists yet, the table says so.
      - LVT or SLVT on every clock-path cell, the scan select merged into the
        clock select stage, and the register interface near the clock root. The
        budget, re-derived from SS Liberty with the derate, is 441 ps.
-     - Not yet covered. The insertion and skew scripts must run on the first
-       clock-tree run of each level and on flat timing at SS and FF in both
-       rate modes.
+     - ``make lane-clock-report`` (lane share, run lane_route_1) and
+       ``make flat-timing`` at SS and FF in both rate modes (insertion, ctl_clk,
+       skew and DAC spread, runs top_route_1 and top_route_2)
    * - DR12
      - A rate switch, or a flush by the level watch, restarts the FIFO at a
        level that can differ by a word. The loop delay through the FIFO moves,
@@ -168,6 +172,7 @@ make target. Where no run exists yet, the table says so.
        reset of the FIFO, updates are blocked until the DELAY register of the
        current rate is written again.
      - ``fulmar_dpd_tb +test=fifo`` (flushes by underflow and overflow),
+       ``+test=fifo_full`` (writes into a full FIFO while core_clk stops),
        ``+test=switch`` and ``+test=obs_reset`` (realign block set, and no
        update retired before the DELAY write)
    * - DR13
@@ -192,6 +197,42 @@ make target. Where no run exists yet, the table says so.
      - ``fulmar_dpd_tb +test=core_reset`` (core reset with adaptation on and
        a long loop delay, after the epoch has come round to the value that
        follows the reset)
+   * - DR15
+     - In ``shift`` scan_clk reaches the obs_clk registers through a short
+       tree and the core registers through the balanced one, up to 250 ps
+       later at SS. Repaired in rate A only, the routed top missed shift
+       hold by 161.9 ps on the FIFO pointer synchronizers, and every input
+       with a zero hold budget missed at registers later than the mean
+       (run top_route_1).
+     - High
+     - Hold is repaired in ``shift`` at FF and SS before routing, and again
+       at FF on the routed top, beside rate A. Buffering was chosen over a
+       delay on scan_clk into the obs_clk tree, because 105 of the 120
+       misses were port paths that such a delay does not reach.
+     - The top's sign-off slack in ``shift`` and ``make flat-timing`` in
+       ``shift``. Open: run top_route_2, without its ECO rounds, passes at
+       SS and TT and misses by 21.4 ps at FF
+   * - DR16
+     - The tree builder moved the select stage's NAND3 70 um from its input
+       NANDs. The clk_a NAND then drove that wire with a rise 20 ps slower
+       than its fall, and the stage output's low phase came to 440.1 ps at
+       SS, 4.4 ps of distortion against the 3 ps allowed (run top_route_1).
+     - Medium
+     - The NAND3 is put back beside the input NANDs after the tree, and the
+       three NANDs are sized on the routed top with its extracted wires for
+       the least distortion at SS and FF (stage 5_5_select).
+     - ``make sim-switch-netlist`` at SS and FF and the stage's own table
+       of candidates. Open: the stage has not run in the flow, and the
+       sweep on run top_route_2 needs sizes below x1 to reach 1.87 ps
+   * - DR17
+     - The routed lane needs 205.1 ps from its ``clk`` pin to its registers,
+       over the 184 ps of the insertion budget's lane rows, while the whole
+       path stays inside 600 ps (runs lane_route_1 and top_route_1).
+     - Low
+     - The budget is split from the measured path, 215 ps for the lane and
+       385 ps for the top, with 600 ps unchanged.
+     - ``make lane-clock-report`` (205.1 ps against 215 ps) and ``make
+       flat-timing`` (485.4 ps against 600 ps, run top_route_1)
 
 ---------------------------------------------------------------------------
 2 Checked and found sound

@@ -389,23 +389,28 @@ and ``scan_out`` sampled before the next rising edge.
 8.1 Sign-off state
 ==================
 
-The lane gives SIGNOFF PASS (run lane_route_1). The block does not: its
-sign-off run (top_route_1) passes 27 checks and fails shift timing and one
-port buffer. The open items are given below with their figures.
+The lane gives SIGNOFF PASS (run lane_route_1). The block does not. Its
+views come from run top_route_1, whose sign-off run passed 27 checks and
+failed shift timing and one port buffer. The flow now repairs shift hold
+before routing, and run top_route_2, signed off without its ECO rounds, left
+the misses below. The open items are given with their figures.
 
 ========================  ==================================================================
 Item                      Figure and effect
 ========================  ==================================================================
-Shift hold                -161.9 ps at SS, -134.5 ps at TT, -121.2 ps at FF, on the
-                          observation FIFO's pointer synchronizers and scan hops between the
-                          obs_clk and core_clk trees. Shift timing is not signed off.
-Shift removal             -77.0 ps at SS on the core reset synchronizer
-``scan_out[32]``          No port buffer, and an output hold of -91.9 ps at SS in ``shift``
-Lane insertion share      205.1 ps at SS against the lane's own 184 ps share. The chip limit
-                          of 600 ps is met on flat timing (484.4 ps).
-FIFO write when full      Not tested in the testbench, because the level watch flushes first
+Shift hold                -21.4 ps at FF on the observation FIFO's pointer synchronizers
+                          (top_route_2; -161.9 ps at SS in top_route_1). Shift timing is
+                          not signed off.
+``scan_out[32]``          Output hold -7.6 ps at FF in ``shift`` (top_route_2), with its
+                          port buffer in place
+Rate-mode hold            -1.8 ps at FF on 2 endpoints inside the block (top_route_2)
+Slew                      7 pins over the 320 ps limit at SS, worst 372 ps (top_route_2)
+Select distortion         5.70 ps at FF at the clock select output (top_route_2), against 3 ps
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
+
+The lane's insertion share is now 215 ps of the 600 ps budget (specification,
+Insertion budget), and the lane meets it with 205.1 ps at SS.
 
 8.2 Limits of the views
 =======================

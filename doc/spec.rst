@@ -380,6 +380,13 @@ distortion from the pins to the stage output at SS and at FF, which leaves 1.4
 ps of margin. The switch simulation measures the pulses at the stage output on
 the SDF-annotated netlist.
 
+The distortion depends on the wires at the stage as much as on its cells, so
+the NAND3 stays beside the input NANDs after the clock tree is built, and the
+three NANDs are sized last on the routed top. Each LVT and SLVT size of the
+NAND3 is tried with each size of the input NANDs, timed with the extracted
+wires at SS and FF, and the set with the least distortion on both clocks is
+kept.
+
 4.2 Switch sequence
 ===================
 

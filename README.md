@@ -10,44 +10,47 @@ that channel's table through a four-bank update engine. The specification is
 in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the
 review table in `doc/design_review.rst`.
 
-![Routed top level (run top_route_1): eight lanes on the south edge, the PLL
+![Routed top level (run top_route_2): eight lanes on the south edge, the PLL
 keep-out between lanes 3 and 4, the T-shaped spine with the macros in the
-column](runs/fulmar_dpd_route.png)
+column](runs/fulmar_dpd_route2.png)
 
 The design is **not signed off**. The lane (`dpd_lane`) is routed to GDS and
-its full sign-off run gives SIGNOFF PASS (run lane_route_1, commit 4f2c96f,
-run again on this state with the same result). The top level (`fulmar_dpd`)
-is routed to GDS with its hand-off views by the committed flow (run
-top_route_1, commit c5ba99f). Its full sign-off run in all three modes
-passes 27 checks, among them drc, lvs, routing, ir (0.90%), clocks and every
-rate-mode timing check, and fails on shift hold and removal (-161.9 ps at SS)
-and on the unbuffered `scan_out[32]`. Flat timing meets every clock target
-in both rate modes. The RTL is frozen at commit 6a89b26.
+its full sign-off run gives SIGNOFF PASS (run lane_route_1, commit 4f2c96f;
+rebuilt identically from a clean checkout in run clean_run_1). The top level
+(`fulmar_dpd`) was routed by the flow of commit 95091a6 (run top_route_2),
+which now repairs shift hold before routing. Its ECO rounds did not finish,
+so the routed database was signed off without them: every check passes
+except slack (FF hold -1.8 ps in the rate modes on 2 endpoints, shift FF
+hold -21.4 ps on the FIFO pointer synchronizers, `scan_out[32]` output hold
+-7.6 ps) and electrical (7 pins over the slew limit at SS). Shift hold at
+SS, removal and the port buffers, which failed in top_route_1, now pass. The
+RTL is frozen at commit 6a89b26.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, whose records
-in `runs/` give the commit of each (lane_route_1 at 4f2c96f, top_route_1 at
-c5ba99f, benches at 6a89b26, top mutants at e803ec6). Timing is
-at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties.
+in `runs/` give the commit of each (lane_route_1 at 4f2c96f, top_route_2 with
+the flow of 95091a6 and no ECO round, benches at 11d1200). Timing is at SS
+(0.63 V, 100 C) with 5% OCV and the locked uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (28 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | lane_route_1 |
-| Sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass (drc, lvs, routing, 0 router violations), slack fails in shift only, electrical on scan_out[32] | top_route_1 |
-| core_clk, rate A, top | 888.9 ps, slack >= 0 | +6.6 ps setup at SS, +2.6 ps hold at FF (sign-off, routed); shift hold -161.9 ps at SS | top_route_1 |
+| Sign-off, top | SIGNOFF PASS | FAIL in slack, electrical and record (27 checks pass, among them drc, lvs, routing, ir 0.90%, clocks, power 171.2 mW, gatesim, mutants, equiv) | top_route_2 |
+| core_clk, rate A, top | 888.9 ps, slack >= 0 | +11.7 ps setup at SS; -1.8 ps hold at FF (2 endpoints); shift hold -21.4 ps at FF, +11.6 ps at SS | top_route_2 |
 | Samples per cycle, each channel | at least 4 | 4 | fulmar_dpd_tb +test=workload |
 | Updates retired per cycle, two offered | at least 1.8 | 2.000 | fulmar_dpd_tb +test=workload |
 | Lane latency | at most 5 cycles | 5 | dpd_lane_tb, fulmar_dpd_tb |
 | Lane cells | planned 24,000 | 17,047 after synthesis | lane_place_1 |
-| Top logic cells | planned 16,000 (limit 32,000) | 21,860 after synthesis | top_place_1 |
-| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | flat, SS: 485.4 ps, ctl_clk 451.6 ps (lane's own share 205.1 ps against 184 ps) | top_route_1, lane_route_1 |
-| Skew over lanes and top | 100 ps | flat: 65.3 ps at SS, 73.5 ps at FF | top_route_1 |
-| DAC output registers | within 80 ps | flat: 34.2 ps | top_route_1 |
-| SLVT share | at most 35% | 4.50% over both levels (8,366 of 185,750 cells; lane 4.15%) | top_route_1 |
-| Static IR drop | lane 1%, top 2% | lane 0.50%; top 0.90% (VDD and VSS) | lane_route_1, top_route_1 |
-| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; 440.1 ps (SS) and 441.0 ps (FF) on the routed netlists with SDF, tables and registers intact | make sim-switch, top_route_1 |
-| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches, scan_en window asserted (routed top and lanes) | top_route_1 |
+| Top logic cells | planned 16,000 (limit 32,000) | 22,281 after synthesis | top_route_2 |
+| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | flat, SS: 479.5 ps, ctl_clk 449.4 ps; lane share 205.1 ps of its 215 ps | top_route_2, lane_route_1 |
+| Skew over lanes and top | 100 ps | flat: 77.2 ps at SS, 80.7 ps at FF | top_route_2 |
+| DAC output registers | within 80 ps | flat: 34.7 ps | top_route_2 |
+| SLVT share | at most 35% | 4.49% over both levels (8,379 of 186,650 cells; lane 4.15%) | top_route_2 |
+| Static IR drop | lane 1%, top 2% | lane 0.50%; top 0.90% (VDD), 0.88% (VSS) | lane_route_1, top_route_2 |
+| Clock select distortion | at most 3 ps, SS and FF | 4.50 ps (clk_a, SS) and 5.70 ps (clk_a, FF) before the sizing stage | top_route_2 |
+| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; on the routed netlists 440.1 ps (SS) and 441.0 ps (FF) in top_route_1, and a failing 440.0 ps at SS in top_route_2 before sizing | make sim-switch, top_route_1, top_route_2 |
+| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches | top_route_2 |
 | Coverage, lines / branches | at least 90% | lane 100% / 100%, top 98.8% / 98.6% | make coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 30/30, 20/20 | make mutants |
 
@@ -63,23 +66,38 @@ die area target. After routing, the lane's cells cover 3,510 um2 of its core.
 ## Closed and open
 
 Closed in this state:
-- Specification, interface and review table; two Murphi models (`make model`).
+- Specification, interface, review table (DR1 to DR17) and integration
+  notes (`doc/integration.rst`); two Murphi models (`make model`).
 - Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen.
-- Both benches, their mutants and coverage of both levels run in CI. Every
-  drawn mutant of both levels is caught.
-- The lane routed to GDS with hand-off views, signed off (SIGNOFF PASS).
-- The top routed to GDS with hand-off views by the committed flow, with 0
-  DRC and router violations, IR drop 0.90% and all rate-mode timing met.
-- Flat timing over both levels meets insertion, skew and DAC spread in both
-  rate modes. The switch simulation on the routed netlists, the four-state
-  reset run and the scan shift run pass.
+- Both benches, their mutants and coverage of both levels run in CI; a
+  write into a full observation FIFO is tested (`+test=fifo_full`).
+- The lane routed to GDS with hand-off views, signed off (SIGNOFF PASS), and
+  its clock report meets the 215 ps share of the insertion budget.
+- The top routed with shift hold repaired before routing: shift hold at SS,
+  removal and port buffers pass sign-off, and flat timing meets insertion,
+  skew and DAC spread in both rate modes.
+- Every layout stage is stamped by content (SPEF dates left out), and a
+  clean checkout rebuilt the lane and the top through global route with
+  identical results (clean_run_1). `make handoff` collects the views of
+  both levels with a manifest.
 
 Open (with their figures in `signoff/pending`):
-- Shift-mode hold (-161.9 ps at SS), removal on the core reset synchronizer
-  and the output hold of `scan_out[32]` are not repaired, and `scan_out[32]`
-  has no port buffer. A shift ECO round routed into DRT-1231 three times.
-- The lane's insertion at SS (205.1 ps) is over its own 184 ps share, while
-  the chip's 600 ps limit is met.
+- The top's ECO rounds (slew at SS, rate A hold at FF, shift hold at FF)
+  and the select sizing stage have not completed on top_route_2. The first
+  ECO route stopped on DRT-1231; after the retry it rerouted like a full
+  route (1,816 violations after three passes for 31 changed nets) until the
+  machine's memory ran out. The misses they repair stay open: shift hold
+  -21.4 ps at FF, `scan_out[32]` output hold -7.6 ps, rate-mode hold -1.8 ps
+  at FF, and 7 slew pins at SS.
+- Clock select distortion 5.70 ps at FF before sizing. On this layout the
+  sweep reaches 1.87 ps only with NAND sizes below x1, which the flow's
+  repair keeps out, and 4.43 ps with x1 and x2 cells.
+- The sign-off record still holds the figures of top_route_1, because
+  top_route_2 was not recorded (row fulmar_dpd:record:hold_slack_ns).
+- The block's rate-mode Liberty views lack the arcs of ports timed against
+  its internal clocks (row handoff_liberty).
+- One `make signoff` from a clean checkout has not run to its end, so there
+  is no release.
 
 ## Building and testing
 
@@ -102,7 +120,8 @@ ends with a line `ci: N passed, N failed`.
 | `make flat-timing`, `make flat-timing-bad` | Flat timing over both levels and its failing cases |
 | `make coverage`, `make scan-enable-bad` | Coverage of both levels; the scan_en window's failing cases |
 | `make sim-switch-netlist` | The switch simulation on the final netlists with SDF at SS and FF |
-| `make signoff` | Both levels to GDS, their sign-off runs and every own script (hours, not in CI) |
+| `make handoff`, `make handoff-bad` | Both levels' views in `build/handoff` with a manifest, and its failing case |
+| `make signoff` | Both levels to GDS, their sign-off runs, the hand-off and every own script (hours, not in CI) |
 
 Work in `build/`, which should be a link to a folder under `/var/cache` so
 that results survive a new checkout. Every stage is redone when the content of
