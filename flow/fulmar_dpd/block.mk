@@ -191,7 +191,10 @@ TOP_BLOCK = BLOCK_CONFIG=$(TOP_FLOW)/block_config.tcl
 TOP_ROUTE_THREADS = 12
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/block_config.tcl
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
+$(TOP_BUILD)/select_grt.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/select_balance.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_select.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/route_detail.tcl,)
 
 $(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
@@ -209,8 +212,14 @@ $(TOP_BUILD)/select.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef to
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_5_select.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
 
+# The select stage's NANDs are sized first on the global route's wires,
+# where a change needs no detailed route.
+$(TOP_BUILD)/5_1_select.odb: $(TOP_BUILD)/select_grt.stamp
+	PARASITICS=global BALANCE_INPUT=5_1_grt BALANCE_OUTPUT=5_1_select $(TOP_BLOCK) $(TOP_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/5_1_select.log $(TOP_FLOW)/select_balance.tcl
+
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
-	CORNERS=SS THREADS=$(TOP_ROUTE_THREADS) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
+	ROUTE_INPUT=5_1_select CORNERS=SS THREADS=$(TOP_ROUTE_THREADS) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
 
 # Extraction drops the router's patches, so it never writes the database.
 # Make would delete a pattern rule's stamp as an intermediate file.
@@ -232,8 +241,9 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco_ff.stamp
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco_shift.stamp
 	THREADS=$(TOP_ROUTE_THREADS) MODE=shift CORNERS=FF ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_4_eco.log flow/lib/eco.tcl
 
-# The select stage's NANDs are sized last, on the routed wires, for equal
-# clock edges (specification, Clock select stage).
+# The select stage is checked again on the routed wires, and its NANDs are
+# sized again only if it is then near its limit (specification, Clock
+# select stage).
 $(TOP_BUILD)/5_5_select.odb: $(TOP_BUILD)/select.stamp
 	THREADS=$(TOP_ROUTE_THREADS) BALANCE_INPUT=5_4_eco BALANCE_OUTPUT=5_5_select $(TOP_BLOCK) $(TOP_OPENROAD) \
 	  -log $(TOP_BUILD)/logs/5_5_select.log $(TOP_FLOW)/select_balance.tcl

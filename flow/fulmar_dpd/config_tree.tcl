@@ -15,6 +15,12 @@ set clock_layers        M4-M7
 
 # Clock generation pins and the cells of the divider's output stage
 set select_output_pin   u_clock.u_select.u_nand_out/Y
+# Duty-cycle distortion limit of the stage (specification, Clock select
+# stage), and the part of it that the routed check keeps in hand for the
+# switch simulation's SDF delays, which read a fraction of a ps apart from
+# the traced ones
+set select_limit        3.0
+set select_guard        0.5
 set select_first_nand   u_clock.u_select.u_nand_a
 set divider_register    u_clock.u_divider.divided*
 set divider_output_pin  u_clock.u_divider.u_scan_mux.merge/Y
@@ -60,6 +66,21 @@ set setup_margin        10
 set hold_margin         10
 set slew_margin         20
 set cap_margin          20
+
+# The hold sessions before routing use larger margins at FF, because
+# routing moved FF hold against the session's own figure: on run
+# top_route_2, rate A went from +9.6 ps after its session to -1.8 ps in
+# sign-off (11.4 ps lost), and shift from +6.2 ps to -21.4 ps (27.6 ps lost,
+# on the observation FIFO pointers, whose obs_clk and core_clk branches
+# both carry scan_clk in shift). Each margin is the loss seen there with 7
+# to 8 ps to spare, which covers the 3.7 ps that the flow and sign-off read
+# apart at FF on run top_route_1. Sessions not named keep hold_margin.
+set hold_session_margin {rate_a:FF 18 shift:FF 36}
+
+# Global routing repairs slew again after its hold repair, with a wider
+# margin: on run top_route_2, seven pins repaired at global route with 20%
+# came out of detailed routing up to 16% over the limit (372 ps of 320).
+set grt_slew_margin     30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -31,7 +31,15 @@ puts [format "%s before repair in %s at %s: setup WNS %.1f ps, hold WNS %.1f ps,
 if {$corners eq "SS" && $hold_mode eq "rate_a"} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set session_margin $hold_margin
+if {[dict exists $hold_session_margin $hold_mode:$corners]} {
+  set session_margin [dict get $hold_session_margin $hold_mode:$corners]
+}
+puts "$::env(HOLD_OUTPUT): hold margin $session_margin ps"
+# A first round can stop (RSZ-0064) with short scan hops still open, so a
+# second round is run, as at global route.
+repair_timing -hold -hold_margin $session_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $session_margin -setup_margin $setup_margin
 
 detailed_placement
 optimize_mirroring

@@ -3,9 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # The distortion of the select stage depends on its NAND sizes and on the
-# routed wires at its pins, so the cells are chosen on the routed block with
-# its extracted wires. Both corners share this session, which is safe here
-# because only port clocks are traced, up to the stage output.
+# wires at its pins. The cells are chosen first on the globally routed
+# block (PARASITICS=global), where a change costs no detailed route, and
+# checked again on the routed block with its extracted wires, which changes
+# them only if the stage is then within select_guard of its 3 ps limit.
+# Both corners share this session, which is safe here because only port
+# clocks are traced, up to the stage output.
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/patch.tcl
@@ -20,8 +23,11 @@ load_database $build_dir/$input.odb $balance_corners
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-foreach corner $balance_corners {
-  read_spef -corner $corner $build_dir/$input.spef
+set routed [expr {!([info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global")}]
+if {$routed} {
+  foreach corner $balance_corners {
+    read_spef -corner $corner $build_dir/$input.spef
+  }
 }
 
 # Only the two source clocks are defined, with the mode SDCs' periods and
@@ -34,6 +40,9 @@ create_clock -name clk_b -period 1333.3 [get_ports clk_b]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_a clk_b}]
 set_case_analysis 0 [get_ports scan_mode]
+if {!$routed} {
+  estimate_parasitics -global_routing
+}
 
 # ----------------------------------------------------------------------------
 # Distortion at the stage output
@@ -169,6 +178,16 @@ close $report
 puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
 puts [format "select_balance: chosen %s, %s (worst %.2f ps)" [join $best " "] [describe $after] [worst_distortion $after]]
 
+# On the routed block a change costs a patch route, so the built cells stay
+# while they meet the limit with the guard to spare.
+if {$routed && [worst_distortion $before] <= $select_limit - $select_guard} {
+  foreach inst [list $gate_a $gate_b $merge] master_name $built {
+    $inst swapMaster [$db findMaster $master_name]
+  }
+  set changed {}
+  puts [format "select_balance: the built stage meets %.1f ps with %.1f ps to spare" $select_limit $select_guard]
+}
+
 if {[llength $changed] == 0} {
   global_route -end_incremental
   puts "select_balance: the built cells are kept"
@@ -184,5 +203,10 @@ foreach inst $changed {
 puts "select_balance: [llength $changed] cells changed, $cleared nets rerouted"
 global_route -end_incremental
 
-route_and_check $build_dir/reports/[file tail $output]
+if {$routed} {
+  route_and_check $build_dir/reports/[file tail $output]
+} else {
+  estimate_parasitics -global_routing
+  puts [format "select_balance: after the global patch %s (worst %.2f ps)" [describe [stage_distortion]] [worst_distortion [stage_distortion]]]
+}
 write_db $build_dir/$output.odb

@@ -7,7 +7,9 @@ source flow/lib/checks.tcl
 source $::env(BLOCK_CONFIG)
 set_thread_count $threads
 
-load_database $build_dir/5_1_grt.odb $repair_corners
+# A block may put a stage between global and detailed routing.
+set route_input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "5_1_grt"}]
+load_database $build_dir/$route_input.odb $repair_corners
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc_strict $constraints
@@ -19,7 +21,7 @@ read_sdc_strict $constraints
 # Detailed routing takes most of the run, so it starts only from a global
 # route without overflow whose setup slack is close to met.
 if {![grt::have_routes]} {
-  error "5_1_grt.odb holds no global route"
+  error "$route_input.odb holds no global route"
 }
 estimate_parasitics -global_routing
 foreach corner [sta::scenes] {
