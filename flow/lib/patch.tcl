@@ -48,7 +48,9 @@ proc route_patch {report} {
   set block [ord::get_db_block]
   set output [file rootname $report]_route.log
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $output {detailed_route -output_drc $report -verbose 1}} message]} {
+    # tee expands its command as a list without substitution, so the
+    # command is built with its values.
+    if {![catch {tee -file $output [list detailed_route -output_drc $report -verbose 1]} message]} {
       return
     }
     set handle [open $output]
