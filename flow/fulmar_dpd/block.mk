@@ -111,6 +111,18 @@ $(foreach session,$(TOP_HOLD_SESSIONS),$(TOP_BUILD)/$(firstword $(subst :, ,$(se
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/4_cts.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/route_global.tcl,)
 
+# After global routing, hold again at FF in both modes and setup at SS, on
+# the global route's wires, since the SS repairs of global routing speed up
+# paths that the FF sessions saw before.
+TOP_GRT_SESSIONS := 5_1_hold_rate:rate_a:FF:5_1_grt 5_1_hold_shift:shift:FF:5_1_hold_rate 5_1_timing:rate_a:SS:5_1_hold_shift
+top_grt_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(TOP_GRT_SESSIONS))))
+
+$(TOP_BUILD)/5_1_hold_rate.stamp:  $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_1_hold_shift.stamp: $(TOP_BUILD)/5_1_hold_rate.odb
+$(TOP_BUILD)/5_1_timing.stamp:     $(TOP_BUILD)/5_1_hold_shift.odb
+$(foreach session,$(TOP_GRT_SESSIONS),$(TOP_BUILD)/$(firstword $(subst :, ,$(session))).stamp): top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/shift.sdc,$(filter $(basename $(@F)):%,$(TOP_GRT_SESSIONS)))
+
 # ----------------------------------------------------------------------------
 # Lane views
 # ----------------------------------------------------------------------------
@@ -175,6 +187,10 @@ $(TOP_BUILD)/4_3_hold.odb $(TOP_BUILD)/4_4_hold.odb $(TOP_BUILD)/4_5_hold.odb $(
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp
 	CORNERS=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/route_global.tcl
 
+$(TOP_BUILD)/5_1_hold_rate.odb $(TOP_BUILD)/5_1_hold_shift.odb $(TOP_BUILD)/5_1_timing.odb: $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
+	PARASITICS=global MODE=$(call top_grt_field,$*,2) CORNERS=$(call top_grt_field,$*,3) HOLD_INPUT=$(call top_grt_field,$*,4) HOLD_OUTPUT=$* \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$*.log $(TOP_FLOW)/hold.tcl
+
 # ----------------------------------------------------------------------------
 # Detailed route, ECO and final database
 # ----------------------------------------------------------------------------
@@ -191,7 +207,7 @@ TOP_BLOCK = BLOCK_CONFIG=$(TOP_FLOW)/block_config.tcl
 TOP_ROUTE_THREADS = 12
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/block_config.tcl
 
-$(TOP_BUILD)/select_grt.stamp: $(TOP_BUILD)/5_1_grt.odb top-force
+$(TOP_BUILD)/select_grt.stamp: $(TOP_BUILD)/5_1_timing.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/select_balance.tcl flow/lib/patch.tcl,)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_select.odb top-force
@@ -215,7 +231,7 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_5_select.odb top-force
 # The select stage's NANDs are sized first on the global route's wires,
 # where a change needs no detailed route.
 $(TOP_BUILD)/5_1_select.odb: $(TOP_BUILD)/select_grt.stamp
-	PARASITICS=global BALANCE_INPUT=5_1_grt BALANCE_OUTPUT=5_1_select $(TOP_BLOCK) $(TOP_OPENROAD) \
+	PARASITICS=global BALANCE_INPUT=5_1_timing BALANCE_OUTPUT=5_1_select $(TOP_BLOCK) $(TOP_OPENROAD) \
 	  -log $(TOP_BUILD)/logs/5_1_select.log $(TOP_FLOW)/select_balance.tcl
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp

@@ -67,19 +67,24 @@ set hold_margin         10
 set slew_margin         20
 set cap_margin          20
 
-# The hold sessions before routing use larger margins at FF, because
-# routing moved FF hold against the session's own figure: on run
-# top_route_2, rate A went from +9.6 ps after its session to -1.8 ps in
-# sign-off (11.4 ps lost), and shift from +6.2 ps to -21.4 ps (27.6 ps lost,
-# on the observation FIFO pointers, whose obs_clk and core_clk branches
-# both carry scan_clk in shift). Each margin is the loss seen there with 7
-# to 8 ps to spare, which covers the 3.7 ps that the flow and sign-off read
-# apart at FF on run top_route_1. Sessions not named keep hold_margin.
-set hold_session_margin {rate_a:FF 18 shift:FF 36}
+# After global routing, hold is repaired again at FF in both modes, timed on
+# the global route's wires, and rate A setup and slew once more at SS.
+# Routing moved FF hold against the tree sessions' figures on run
+# top_route_2: rate A from +9.6 ps to -1.8 ps in sign-off (11.4 ps lost),
+# shift from +6.2 ps to -21.4 ps (27.6 ps lost, on the observation FIFO
+# pointers, whose obs_clk and core_clk branches both carry scan_clk in
+# shift), after the SS repairs of global routing had sped up paths that no
+# FF session saw again. Larger margins in the tree sessions instead were
+# tried: 18 ps in rate A at FF put 3,956 endpoints under the margin and
+# stopped at 5,756 buffers (RSZ-0060). The margin after global routing
+# keeps 4 ps over hold_margin for the wires that detailed routing still
+# changes.
+set grt_hold_margin     14
 
-# Global routing repairs slew again after its hold repair, with a wider
-# margin: on run top_route_2, seven pins repaired at global route with 20%
-# came out of detailed routing up to 16% over the limit (372 ps of 320).
+# The last session after global routing repairs slew again after the hold
+# buffers, with a wider margin: on run top_route_2 seven pins repaired at
+# global route with 20% came out of detailed routing up to 16% over the
+# limit (372 ps of 320).
 set grt_slew_margin     30
 
 # ----------------------------------------------------------------------------

@@ -12,11 +12,18 @@ set corners   $::env(CORNERS)
 set hold_mode $::env(MODE)
 set lane_mode $hold_mode
 set constraints flow/fulmar_dpd/$hold_mode.sdc
+# After global routing (PARASITICS=global) a session is timed on the global
+# route's wires and reroutes what it changes.
+set after_grt [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global"}]
+set parasitics [expr {$after_grt ? "-global_routing" : "-placement"}]
+if {$after_grt} {
+  set hold_margin $grt_hold_margin
+}
 load_top_database $build_dir/$::env(HOLD_INPUT).odb
 set ::clock_tree_built 1
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 read_sdc_strict $constraints
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 set scene [sta::find_scene [lindex [sta::scenes] 0]]
 puts [format "%s before repair in %s at %s: setup WNS %.1f ps, hold WNS %.1f ps, %d hold misses" $::env(HOLD_OUTPUT) $hold_mode $corners \
   [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
@@ -26,26 +33,36 @@ puts [format "%s before repair in %s at %s: setup WNS %.1f ps, hold WNS %.1f ps,
 # Repair
 # ----------------------------------------------------------------------------
 
+if {$after_grt} {
+  global_route -start_incremental
+}
 # The last session, rate A at SS, also repairs setup, which the hold buffers
 # of the other sessions can cost, since those do not see it.
 if {$corners eq "SS" && $hold_mode eq "rate_a"} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-set session_margin $hold_margin
-if {[dict exists $hold_session_margin $hold_mode:$corners]} {
-  set session_margin [dict get $hold_session_margin $hold_mode:$corners]
-}
-puts "$::env(HOLD_OUTPUT): hold margin $session_margin ps"
+puts "$::env(HOLD_OUTPUT): hold margin $hold_margin ps"
 # A first round can stop (RSZ-0064) with short scan hops still open, so a
 # second round is run, as at global route.
-repair_timing -hold -hold_margin $session_margin -setup_margin $setup_margin
-repair_timing -hold -hold_margin $session_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# The last session after global routing repairs slew once more, since hold
+# buffers drive wires of their own.
+if {$after_grt && $corners eq "SS" && $hold_mode eq "rate_a"} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $grt_slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 
 detailed_placement
-optimize_mirroring
+if {$after_grt} {
+  global_route -end_incremental
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 puts [format "%s after repair in %s at %s: setup WNS %.1f ps, hold WNS %.1f ps, %d hold misses" $::env(HOLD_OUTPUT) $hold_mode $corners \
   [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
   [sta::endpoint_violation_count min]]

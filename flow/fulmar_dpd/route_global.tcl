@@ -46,11 +46,6 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # open, so a second round is run.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-# Hold buffers drive wires of their own, so slew is repaired once more, with
-# the wider margin that routing needs (config_tree.tcl).
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $grt_slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental
 
