@@ -133,6 +133,46 @@ file mkdir $build_dir/reports
 set report [open $build_dir/reports/[file tail $output]_select.rpt w]
 puts $report [format "as built  %-24s %-24s %-24s  %s" {*}$built [describe $before]]
 
+# On the routed block, an LVT and SLVT swap of the built sizes comes
+# first: the two flavours share a footprint and pins, so such a swap needs
+# no new wires. It is kept when it brings the stage within the guard.
+proc flavours {master} {
+  regsub {_(L|SL)$} $master {} base
+  return [list ${base}_L ${base}_SL]
+}
+if {$routed && [worst_distortion $before] > $select_limit - $select_guard} {
+  set flavour_best {}
+  foreach master_a [flavours [lindex $built 0]] {
+    foreach master_b [flavours [lindex $built 1]] {
+      foreach master_m [flavours [lindex $built 2]] {
+        foreach inst [list $gate_a $gate_b $merge] master_name [list $master_a $master_b $master_m] {
+          $inst swapMaster [$db findMaster $master_name]
+        }
+        set found [stage_distortion]
+        puts $report [format "flavour   %-24s %-24s %-24s  %s" $master_a $master_b $master_m [describe $found]]
+        if {[llength $flavour_best] == 0 || [worst_distortion $found] < [lindex $flavour_best 1]} {
+          set flavour_best [list [list $master_a $master_b $master_m] [worst_distortion $found]]
+        }
+      }
+    }
+  }
+  if {[lindex $flavour_best 1] <= $select_limit - $select_guard} {
+    foreach inst [list $gate_a $gate_b $merge] master_name [lindex $flavour_best 0] {
+      $inst swapMaster [$db findMaster $master_name]
+      $inst setDoNotTouch 1
+    }
+    set after [stage_distortion]
+    puts $report [format "chosen    %-24s %-24s %-24s  %s" {*}[lindex $flavour_best 0] [describe $after]]
+    close $report
+    puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
+    puts [format "select_balance: flavours swapped in place, %s, %s (worst %.2f ps)" [join [lindex $flavour_best 0] " "] [describe $after] [worst_distortion $after]]
+    global_route -end_incremental
+    write_db $build_dir/$output.odb
+    exit
+  }
+  puts [format "select_balance: the best flavour swap leaves %.2f ps, so the sizes are swept" [lindex $flavour_best 1]]
+}
+
 # Best gate for each clock under each merge NAND, then the best merge.
 set best_worst [worst_distortion $before]
 set best $built
