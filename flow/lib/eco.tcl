@@ -81,6 +81,49 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
+# A hold miss at an output port whose path is a forwarded clock (ctl_clk_out
+# in shift) is out of repair_timing's reach, since it buffers no clock net.
+# Its port buffer then takes the next slower flavour (SLVT to LVT, LVT to
+# RVT), which keeps footprint and pins, while that improves the port.
+proc port_hold_slack {port} {
+  set ends [find_timing_paths -path_delay min -to $port]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [get_property [lindex $ends 0] slack]]
+}
+set slower {_SL _L _L _R}
+foreach port [get_ports -quiet [all_outputs]] {
+  set slack [port_hold_slack $port]
+  if {$slack eq "" || $slack >= 0} {
+    continue
+  }
+  set driver {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+    set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  }
+  if {$driver eq "" || $driver eq "NULL"} {
+    continue
+  }
+  set name [[$driver getMaster] getName]
+  foreach {from to} $slower {
+    if {[string match *$from $name]} {
+      set master [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$master eq "NULL"} {
+        break
+      }
+      $driver swapMaster $master
+      set after [port_hold_slack $port]
+      if {$after > $slack} {
+        puts [format "eco: %s hold %.1f ps, port buffer %s takes %s, then %.1f ps" [get_full_name $port] $slack [$driver getName] [$master getName] $after]
+      } else {
+        $driver swapMaster [[ord::get_db] findMaster $name]
+      }
+      break
+    }
+  }
+}
+
 legalize_changed $masters
 
 # The router keeps the old wires of a changed net unless they are removed.
@@ -105,7 +148,17 @@ global_route -end_incremental
 # Detailed route
 # ----------------------------------------------------------------------------
 
-route_and_check $build_dir/reports/$eco_output
+# A detailed route reruns the router over the whole block, so a round that
+# left every net's pins and places as they were (a flavour swap at most)
+# keeps its wires.
+if {$touched > 0} {
+  route_and_check $build_dir/reports/$eco_output
+} else {
+  puts "eco: no net changed, the routed wires are kept"
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+}
 report_design_area
 
 write_db $build_dir/$eco_output.odb
