@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # The distortion of the select stage depends on its NAND sizes and on the
-# wires at its pins. The cells are chosen first on the globally routed
-# block (PARASITICS=global), where a change costs no detailed route, and
-# checked again on the routed block with its extracted wires, which changes
-# them only if the stage is then within select_guard of its 3 ps limit.
+# wires at its pins. The sizes are chosen on the globally routed block
+# (PARASITICS=global), where a change costs no detailed route, and the
+# routed block with its extracted wires chooses among the flavours of those
+# sizes, which keep the wires. The stage keeps its cells while it is within
+# select_guard of its 3 ps limit.
 # Both corners share this session, which is safe here because only port
 # clocks are traced, up to the stage output.
 source flow/lib/platform.tcl
@@ -109,6 +110,13 @@ foreach inst [list $gate_a $gate_b $merge] {
     error "select_balance: a select stage NAND is missing"
   }
 }
+# The stage before routing marks its choice dont_touch, which would also
+# stop this stage's swaps, so the mark is lifted here and set again on what
+# is written.
+foreach inst [list $gate_a $gate_b $merge] {
+  $inst setDoNotTouch 0
+}
+
 set gate_masters  {}
 set merge_masters {}
 foreach vt {L SL} {
@@ -126,51 +134,70 @@ foreach inst [$block getInsts] {
 }
 set built [list [[$gate_a getMaster] getName] [[$gate_b getMaster] getName] [[$merge getMaster] getName]]
 
-global_route -start_incremental
+# An incremental global route drops the wires of a swapped cell, so the
+# routed block runs without one.
+if {!$routed} {
+  global_route -start_incremental
+}
 
 set before [stage_distortion]
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/[file tail $output]_select.rpt w]
 puts $report [format "as built  %-24s %-24s %-24s  %s" {*}$built [describe $before]]
 
-# On the routed block, an LVT and SLVT swap of the built sizes comes
-# first: the two flavours share a footprint and pins, so such a swap needs
-# no new wires. It is kept when it brings the stage within the guard.
+# On the routed block only the LVT and SLVT flavours of the built sizes are
+# tried: the two share a footprint and pins, so a swap needs no new wires,
+# whereas a new size needs a patch route, which reruns the router over the
+# whole block (about 50 minutes on the top). The best flavour set is kept,
+# and a stage still over its limit is reported as such.
 proc flavours {master} {
   regsub {_(L|SL)$} $master {} base
   return [list ${base}_L ${base}_SL]
 }
-if {$routed && [worst_distortion $before] > $select_limit - $select_guard} {
-  set flavour_best {}
-  foreach master_a [flavours [lindex $built 0]] {
-    foreach master_b [flavours [lindex $built 1]] {
-      foreach master_m [flavours [lindex $built 2]] {
-        foreach inst [list $gate_a $gate_b $merge] master_name [list $master_a $master_b $master_m] {
-          $inst swapMaster [$db findMaster $master_name]
-        }
-        set found [stage_distortion]
-        puts $report [format "flavour   %-24s %-24s %-24s  %s" $master_a $master_b $master_m [describe $found]]
-        if {[llength $flavour_best] == 0 || [worst_distortion $found] < [lindex $flavour_best 1]} {
-          set flavour_best [list [list $master_a $master_b $master_m] [worst_distortion $found]]
+proc keep_stage {names} {
+  global gate_a gate_b merge db block build_dir output
+  foreach inst [list $gate_a $gate_b $merge] master_name $names {
+    $inst swapMaster [$db findMaster $master_name]
+    $inst setDoNotTouch 1
+  }
+}
+if {$routed} {
+  set flavour_best [list $built [worst_distortion $before]]
+  if {[worst_distortion $before] > $select_limit - $select_guard} {
+    foreach master_a [flavours [lindex $built 0]] {
+      foreach master_b [flavours [lindex $built 1]] {
+        foreach master_m [flavours [lindex $built 2]] {
+          foreach inst [list $gate_a $gate_b $merge] master_name [list $master_a $master_b $master_m] {
+            $inst swapMaster [$db findMaster $master_name]
+          }
+          set found [stage_distortion]
+          puts $report [format "flavour   %-24s %-24s %-24s  %s" $master_a $master_b $master_m [describe $found]]
+          if {[worst_distortion $found] < [lindex $flavour_best 1] - 0.05} {
+            set flavour_best [list [list $master_a $master_b $master_m] [worst_distortion $found]]
+          }
         }
       }
     }
   }
-  if {[lindex $flavour_best 1] <= $select_limit - $select_guard} {
-    foreach inst [list $gate_a $gate_b $merge] master_name [lindex $flavour_best 0] {
-      $inst swapMaster [$db findMaster $master_name]
-      $inst setDoNotTouch 1
-    }
-    set after [stage_distortion]
-    puts $report [format "chosen    %-24s %-24s %-24s  %s" {*}[lindex $flavour_best 0] [describe $after]]
-    close $report
-    puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
-    puts [format "select_balance: flavours swapped in place, %s, %s (worst %.2f ps)" [join [lindex $flavour_best 0] " "] [describe $after] [worst_distortion $after]]
-    global_route -end_incremental
-    write_db $build_dir/$output.odb
-    exit
+  keep_stage [lindex $flavour_best 0]
+  set after [stage_distortion]
+  puts $report [format "chosen    %-24s %-24s %-24s  %s" {*}[lindex $flavour_best 0] [describe $after]]
+  close $report
+  puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
+  puts [format "select_balance: kept %s, %s (worst %.2f ps)" [join [lindex $flavour_best 0] " "] [describe $after] [worst_distortion $after]]
+  if {[worst_distortion $after] > $select_limit} {
+    puts [format "select_balance: MISS, the stage is %.2f ps over its %.1f ps limit" [expr {[worst_distortion $after] - $select_limit}] $select_limit]
   }
-  puts [format "select_balance: the best flavour swap leaves %.2f ps, so the sizes are swept" [lindex $flavour_best 1]]
+  foreach inst [list $gate_a $gate_b $merge] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        error "select_balance: net [$net getName] lost its wires"
+      }
+    }
+  }
+  write_db $build_dir/$output.odb
+  exit
 }
 
 # Best gate for each clock under each merge NAND, then the best merge.
@@ -218,16 +245,6 @@ close $report
 puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
 puts [format "select_balance: chosen %s, %s (worst %.2f ps)" [join $best " "] [describe $after] [worst_distortion $after]]
 
-# On the routed block a change costs a patch route, so the built cells stay
-# while they meet the limit with the guard to spare.
-if {$routed && [worst_distortion $before] <= $select_limit - $select_guard} {
-  foreach inst [list $gate_a $gate_b $merge] master_name $built {
-    $inst swapMaster [$db findMaster $master_name]
-  }
-  set changed {}
-  puts [format "select_balance: the built stage meets %.1f ps with %.1f ps to spare" $select_limit $select_guard]
-}
-
 if {[llength $changed] == 0} {
   global_route -end_incremental
   puts "select_balance: the built cells are kept"
@@ -243,10 +260,6 @@ foreach inst $changed {
 puts "select_balance: [llength $changed] cells changed, $cleared nets rerouted"
 global_route -end_incremental
 
-if {$routed} {
-  route_and_check $build_dir/reports/[file tail $output]
-} else {
-  estimate_parasitics -global_routing
-  puts [format "select_balance: after the global patch %s (worst %.2f ps)" [describe [stage_distortion]] [worst_distortion [stage_distortion]]]
-}
+estimate_parasitics -global_routing
+puts [format "select_balance: after the global patch %s (worst %.2f ps)" [describe [stage_distortion]] [worst_distortion [stage_distortion]]]
 write_db $build_dir/$output.odb

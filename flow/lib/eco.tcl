@@ -52,11 +52,14 @@ if {$misses == 0 && $electrical == 0} {
 
 # Each net's pins and their cells' places, to find the nets that repair
 # touches.
+# The flavours of a cell (_L, _R, _SL) share footprint and pins, so the
+# signature leaves the flavour out.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
+    regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:$footprint"
   }
   return [lsort $pins]
 }
@@ -81,16 +84,39 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
+legalize_changed $masters
+
+# The router keeps the old wires of a changed net unless they are removed.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+
 # A hold miss at an output port whose path is a forwarded clock (ctl_clk_out
 # in shift) is out of repair_timing's reach, since it buffers no clock net.
 # Its port buffer then takes the next slower flavour (SLVT to LVT, LVT to
-# RVT), which keeps footprint and pins, while that improves the port.
+# RVT), which keeps footprint and pins, while that improves the port. This
+# comes after the incremental global route, which drops a swapped cell's
+# wires.
 proc port_hold_slack {port} {
   set ends [find_timing_paths -path_delay min -to $port]
   if {[llength $ends] == 0} {
     return ""
   }
-  return [sta::time_sta_ui [get_property [lindex $ends 0] slack]]
+  # get_property gives the slack in the SDC's unit, ps.
+  return [get_property [lindex $ends 0] slack]
 }
 set slower {_SL _L _L _R}
 foreach port [get_ports -quiet [all_outputs]] {
@@ -99,10 +125,15 @@ foreach port [get_ports -quiet [all_outputs]] {
     continue
   }
   set driver {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
-    set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
   }
-  if {$driver eq "" || $driver eq "NULL"} {
+  if {$driver eq ""} {
     continue
   }
   set name [[$driver getMaster] getName]
@@ -124,25 +155,6 @@ foreach port [get_ports -quiet [all_outputs]] {
   }
 }
 
-legalize_changed $masters
-
-# The router keeps the old wires of a changed net unless they are removed.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-puts "eco: $touched nets rerouted"
-global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -155,8 +167,20 @@ if {$touched > 0} {
   route_and_check $build_dir/reports/$eco_output
 } else {
   puts "eco: no net changed, the routed wires are kept"
-  if {![design_is_routed]} {
-    error "nets left unrouted"
+  # design_is_routed needs the router's state, which this session has not
+  # built, so the database is read: every signal net with two or more pins
+  # keeps its wire.
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr open_nets
+    }
+  }
+  if {$open_nets > 0} {
+    error "$open_nets nets without wires"
   }
 }
 report_design_area
