@@ -396,8 +396,11 @@ top-check-shift-bad: $(TOP_BUILD)/3_3_place.odb
 	  grep -m3 "has clocks" $(TOP_BUILD)/logs/check_shift_bad.log; echo "the clock count refused the released enable as expected"; \
 	fi
 
+# The top's run writes its figures to runs/signoff.csv (--record), whose
+# record check then holds later runs to them: the top's figures change with
+# each routed database, and the committed record is the closing run's.
 top-signoff: $(TOP_BUILD)/6_final.gds
-	signoff run signoff/fulmar_dpd.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fulmar_dpd.toml -j $(SIGNOFF_JOBS) --record
 
 top-clean:
 	rm -rf $(TOP_BUILD)
