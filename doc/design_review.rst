@@ -161,7 +161,7 @@ make target. Where no run exists yet, the table says so.
        budget, re-derived from SS Liberty with the derate, is 441 ps.
      - ``make lane-clock-report`` (lane share, run lane_route_1) and
        ``make flat-timing`` at SS and FF in both rate modes (insertion, ctl_clk,
-       skew and DAC spread, runs top_route_1 and top_route_2)
+       skew and DAC spread, runs top_route_1, top_route_2 and top_route_3)
    * - DR12
      - A rate switch, or a flush by the level watch, restarts the FIFO at a
        level that can differ by a word. The loop delay through the FIFO moves,
@@ -205,13 +205,15 @@ make target. Where no run exists yet, the table says so.
        with a zero hold budget missed at registers later than the mean
        (run top_route_1).
      - High
-     - Hold is repaired in ``shift`` at FF and SS before routing, and again
-       at FF on the routed top, beside rate A. Buffering was chosen over a
-       delay on scan_clk into the obs_clk tree, because 105 of the 120
-       misses were port paths that such a delay does not reach.
-     - The top's sign-off slack in ``shift`` and ``make flat-timing`` in
-       ``shift``. Open: run top_route_2, without its ECO rounds, passes at
-       SS and TT and misses by 21.4 ps at FF
+     - Hold is repaired in ``shift`` at FF and SS after the tree, again at
+       FF on the global route's wires, and at FF on the routed top, beside
+       rate A. Buffering was chosen over a delay on scan_clk into the
+       obs_clk tree, because 105 of the 120 misses were port paths that such
+       a delay does not reach.
+     - The top's sign-off slack in ``shift``: passes in run top_route_3.
+       ``make flat-timing`` in ``shift``: passes at SS and fails at FF on
+       ``ctl_clk_out`` (-25.7 ps, run top_route_3), whose port reference
+       differs between the block view and flat timing
    * - DR16
      - The tree builder moved the select stage's NAND3 70 um from its input
        NANDs. The clk_a NAND then drove that wire with a rise 20 ps slower
@@ -219,11 +221,15 @@ make target. Where no run exists yet, the table says so.
        SS, 4.4 ps of distortion against the 3 ps allowed (run top_route_1).
      - Medium
      - The NAND3 is put back beside the input NANDs after the tree, and the
-       three NANDs are sized on the routed top with its extracted wires for
-       the least distortion at SS and FF (stage 5_5_select).
+       three NANDs are sized on the global route's wires (stage
+       5_1_select), and their LVT and SLVT flavours chosen on the routed top
+       with its extracted wires (stage 5_5_select), for the least distortion
+       at SS and FF.
      - ``make sim-switch-netlist`` at SS and FF and the stage's own table
-       of candidates. Open: the stage has not run in the flow, and the
-       sweep on run top_route_2 needs sizes below x1 to reach 1.87 ps
+       of candidates. Open: in run top_route_3 the sizes chosen on the
+       global route's wires and the flavours chosen on the routed top leave
+       4.37 ps at FF (1.63 ps at SS); the sweep on run top_route_2 needed
+       sizes below x1 to reach 1.87 ps
    * - DR17
      - The routed lane needs 205.1 ps from its ``clk`` pin to its registers,
        over the 184 ps of the insertion budget's lane rows, while the whole

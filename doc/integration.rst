@@ -178,7 +178,7 @@ Sum           3%          1.40%
 
 The analysis takes the SRAM power from estimates (3 mW for each 128 x 64
 bank, 1.5 mW for the 64 x 64 FIFO and 5 mW for the 256 x 128 delay line).
-The sign-off power check gives 171.1 mW for the block (run top_route_1), and
+The sign-off power check gives 171.6 mW for the block (run top_route_3), and
 12.5 mW at TT with the workload activity for the lane alone (run
 lane_route_1).
 
@@ -221,6 +221,13 @@ held to 100 ps over lanes and spine, and DAC is the spread of the 512
 tiles capture on one PLL edge. The spine's registers arrive earliest and the
 lanes west of the keep-out latest. The SRAM clock pins see 476.1 ps at SS and
 313.9 ps at FF in ``rate_a``. Skew is not judged in ``shift``.
+
+Flat timing on the databases of run top_route_3, whose views ``make
+handoff`` collects, gives a latest arrival of 473.7 ps (``rate_a``) and
+475.7 ps (``rate_b``) at SS and 333.1 and 335.6 ps at FF, ctl_clk 444.7 and
+446.7 ps at SS, skew 76.8 ps at SS and 80.3 ps at FF, and a DAC spread of
+33.8 ps; the earliest arrivals and the obs_clk figures of that run are not
+in its record.
 
 Inside the lane the arrival from its ``clk`` pin is 178.5 to 205.1 ps at SS
 and 111.7 to 135.8 ps at FF, with 8.9 ps of output register spread at SS
@@ -389,23 +396,24 @@ and ``scan_out`` sampled before the next rising edge.
 8.1 Sign-off state
 ==================
 
-The lane gives SIGNOFF PASS (run lane_route_1). The block does not. Its
-views come from run top_route_1, whose sign-off run passed 27 checks and
-failed shift timing and one port buffer. The flow now repairs shift hold
-before routing, and run top_route_2, signed off without its ECO rounds, left
-the misses below. The open items are given with their figures.
+The lane gives SIGNOFF PASS (runs lane_route_1 and top_route_3). The block
+is not signed off. In run top_route_3 (flow of commit c44f1ee) its sign-off
+run passes every check of the design in ``rate_a``, ``rate_b`` and
+``shift`` (setup +16.2 ps, hold +5.5 ps, power 171.6 mW), and ``make
+handoff`` collected the views of both levels from that run. Two targets of
+the requirements are missed, and one view is incomplete:
 
 ========================  ==================================================================
 Item                      Figure and effect
 ========================  ==================================================================
-Shift hold                -21.4 ps at FF on the observation FIFO's pointer synchronizers
-                          (top_route_2; -161.9 ps at SS in top_route_1). Shift timing is
-                          not signed off.
-``scan_out[32]``          Output hold -7.6 ps at FF in ``shift`` (top_route_2), with its
-                          port buffer in place
-Rate-mode hold            -1.8 ps at FF on 2 endpoints inside the block (top_route_2)
-Slew                      7 pins over the 320 ps limit at SS, worst 372 ps (top_route_2)
-Select distortion         5.70 ps at FF at the clock select output (top_route_2), against 3 ps
+Flat timing, shift        ``ctl_clk_out`` output hold -25.7 ps at FF in flat timing
+                          (top_route_3); the block's own sign-off passes it at +11.2 ps,
+                          because its port reference counts the lanes at their clock pins
+                          and flat timing counts the lanes' flops. The tester's sampling
+                          of ``ctl_clk_out`` in shift is affected; rate modes are not.
+Select distortion         4.37 ps at FF, 1.63 ps at SS at the clock select output
+                          (top_route_3), against 3 ps
+Rate-mode block Liberty   See section 8.2
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
 
@@ -415,8 +423,8 @@ Insertion budget), and the lane meets it with 205.1 ps at SS.
 8.2 Limits of the views
 =======================
 
-The points below apply to the views of runs lane_route_1 and top_route_1 as
-collected.
+The points below apply to the views of runs lane_route_1 and top_route_3
+as collected.
 
 * The SRAMs have a typical Liberty only, and the block's timing uses it at
   every corner under a 10% derate. The block's Liberty views and every SRAM
@@ -435,6 +443,6 @@ collected.
   port that the design uses.
 * The delay from clk_a to ``ctl_clk_out`` and the mean core_clk arrival that
   the budgets count from are not in the run records.
-* ``make handoff`` has been checked on the outputs of runs lane_route_1 and
-  top_route_1 by running its collection script. The full target, with the
-  layout stages before it, has not run.
+* ``make handoff`` ran as a step of ``make signoff`` on the databases of run
+  top_route_3, after both levels had been built from an empty build; it
+  collected 18 files of each level, 9 of them marked as estimates.

@@ -23,11 +23,14 @@ lane_route_1  dpd_lane    4f2c96f  GDS, sign-off  +11.7           0         +6.7
 top_try_1     fulmar_dpd  472d7f1  GDS, sign-off  -9.3            -16.7     -384.7     0         0 / 0         56,494 um2 design
 top_grt_2     fulmar_dpd  472d7f1  global route   -1.8            -5.2      +5.6       0         n/a           56,622 um2 design
 top_route_1   fulmar_dpd  c5ba99f  GDS, sign-off  +6.6            0         +2.6       0         0 / 0         56,203 um2 design
+top_route_3   fulmar_dpd  c44f1ee  GDS, sign-off  +16.2           0         +5.5       0         0 / 0         56,393 um2 design
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 The records are ``lane_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``
-``lane_route_1.rst``, ``top_grt_1.rst``, ``top_try_1.rst``, ``top_grt_2.rst`` and
-``top_route_1.rst``. The hold of top_route_1 is that of the rate modes, and
+``lane_route_1.rst``, ``top_grt_1.rst``, ``top_try_1.rst``, ``top_grt_2.rst``,
+``top_route_1.rst``, ``clean_run_1.rst``, ``top_route_2.rst`` and
+``top_route_3.rst``. The hold of top_route_3 is the worst over its three
+modes, as sign-off recorded it. The hold of top_route_1 is that of the rate modes, and
 its shift hold misses by 161.9 ps.
 Run top_try_1 routed the tree of top_grt_1 with later stages and is a
 development run, not the committed flow's result. ``signoff.csv`` holds the figures of the last

@@ -106,8 +106,10 @@ global_route -end_incremental
 
 # A hold miss at an output port whose path is a forwarded clock (ctl_clk_out
 # in shift) is out of repair_timing's reach, since it buffers no clock net.
-# Its port buffer then takes the next slower flavour (SLVT to LVT, LVT to
-# RVT), which keeps footprint and pins, while that improves the port. This
+# Its port buffer then takes the next slower flavour, SLVT to LVT, which
+# keeps footprint and pins, while that improves the port. RVT is not used,
+# since every clock-path cell is LVT or SLVT (specification, Insertion
+# budget); the round of commit c44f1ee did swap such a buffer to RVT. This
 # comes after the incremental global route, which drops a swapped cell's
 # wires.
 proc port_hold_slack {port} {
@@ -118,7 +120,7 @@ proc port_hold_slack {port} {
   # get_property gives the slack in the SDC's unit, ps.
   return [get_property [lindex $ends 0] slack]
 }
-set slower {_SL _L _L _R}
+set slower {_SL _L}
 foreach port [get_ports -quiet [all_outputs]] {
   set slack [port_hold_slack $port]
   if {$slack eq "" || $slack >= 0} {
