@@ -357,9 +357,9 @@ Tables, accumulators, registers and counters keep their values. The 6.0 ns
 minimum covers the enable handshake of the select stage, 5.56 ns with both
 clocks (Fulmar-DPD specification, section 4.2). A faster change can enable
 clk_a and clk_b together. No core_clk pulse is shorter than 440 ps. The switch
-simulation on the SDF-annotated netlists of run top_route_1 measured at least
-440.1 ps at SS and 441.0 ps at FF at the select stage output, and at least
-428.5 ps at the lane ``clk`` pins, with every table entry and register
+simulation on the SDF-annotated netlists of run top_route_3 measured at least
+443.1 ps at SS and 440.6 ps at FF at the select stage output, and at least
+424.1 ps at the lane ``clk`` pins, with every table entry and register
 unchanged.
 
 ---------------------------------------------------------------------------

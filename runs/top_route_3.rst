@@ -155,7 +155,9 @@ scan-shift-top             PASS     396 s     36 chains, 51,106 flops, 0 mismatc
 scan-enable-bad            PASS     2 s
 sim-fourstate, -bad        PASS     30 s
 sim-switch, -bad           PASS     60 s      RTL
-sim-switch-netlist         SWITCH_NET
+sim-switch-netlist         PASS     1,666 s   select output 443.1 ps (SS), 440.6 ps (FF);
+                                              lane clk pins at least 424.1 ps (SS),
+                                              426.5 ps (FF); tables and registers intact
 =========================  =======  ========  ============================================
 
 The four rows (``fulmar_dpd:slack:hold/shift/*``,

@@ -51,7 +51,7 @@ uncertainties.
 | SLVT share | at most 35% | 4.46% over both levels (8,391 of 188,271 cells; lane 4.15%) | top_route_3 |
 | Static IR drop | lane 1%, top 2% | lane 0.50%; top 0.90% (VDD), 0.88% (VSS) | lane_route_1, top_route_3 |
 | Clock select distortion | at most 3 ps, SS and FF | 4.37 ps (clk_b, FF), 1.63 ps at SS | top_route_3 |
-| A to B to A switch, narrowest core_clk pulse | at least 440 ps | SWITCH_FIGURE | make sim-switch, top_route_3 |
+| A to B to A switch, narrowest core_clk pulse | at least 440 ps | 444.4 ps in RTL; on the routed netlists with SDF 443.1 ps (SS) and 440.6 ps (FF) at the select output, lane clk pins at least 424.1 ps | make sim-switch, top_route_3 |
 | Scan shift through every chain | no mismatch | 36 chains, 51106 flops, 0 mismatches | top_route_3 |
 | Coverage, lines / branches | at least 90% | lane 100% / 100%, top 98.8% / 98.6% | make coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 30/30, 20/20 | make mutants |
@@ -138,7 +138,7 @@ ends with a line `ci: N passed, N failed`.
 | `make coverage`, `make scan-enable-bad` | Coverage of both levels; the scan_en window's failing cases |
 | `make sim-switch-netlist` | The switch simulation on the final netlists with SDF at SS and FF |
 | `make handoff`, `make handoff-bad` | Both levels' views in `build/handoff` with a manifest, and its failing case |
-| `make signoff` | Both levels to GDS, their sign-off runs, the hand-off and every own script (hours, not in CI) |
+| `make signoff` | Both levels to GDS, their sign-off runs (the top's with `--record`, which rewrites `runs/signoff.csv`), the hand-off and every own script (about 4 hours from an empty build, not in CI) |
 
 Work in `build/`, which should be a link to a folder under `/var/cache` so
 that results survive a new checkout. Every stage is redone when the content of
