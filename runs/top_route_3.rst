@@ -145,7 +145,7 @@ top-check-shift-bad        PASS     18 s      a released clk_a enable is refused
 top-handoff, handoff       PASS     406 s     18 files a level, 9 estimates
 handoff-bad                PASS     1 s
 top-signoff                FAIL     1,783 s   every check of the design passed; slack,
-                                              electrical and record failed on four pending
+                                              electrical and record failed on five pending
                                               rows that matched nothing (see below)
 flat-timing                FAIL     716 s     shift at FF, ctl_clk_out -25.7 ps (section 4)
 flat-timing-bad            PASS     246 s
@@ -158,7 +158,11 @@ sim-switch, -bad           PASS     60 s      RTL
 sim-switch-netlist         PASS     1,666 s   select output 443.1 ps (SS), 440.6 ps (FF);
                                               lane clk pins at least 424.1 ps (SS),
                                               426.5 ps (FF); tables and registers intact
+sim-switch-netlist-bad     PASS     288 s     a 30 ps slower NAND arc fails at 415.8 ps
 =========================  =======  ========  ============================================
+
+The run ended with ``ci: 23 passed, 2 failed`` (top-signoff and
+flat-timing).
 
 The four rows (``fulmar_dpd:slack:hold/shift/*``,
 ``fulmar_dpd:slack:output_hold/shift/*``, ``fulmar_dpd:slack:hold/rate_*/FF``,
