@@ -380,12 +380,25 @@ distortion from the pins to the stage output at SS and at FF, which leaves 1.4
 ps of margin. The switch simulation measures the pulses at the stage output on
 the SDF-annotated netlist.
 
-The distortion depends on the wires at the stage as much as on its cells, so
-the NAND3 stays beside the input NANDs after the clock tree is built, and the
-three NANDs are sized last on the routed top. Each LVT and SLVT size of the
-NAND3 is tried with each size of the input NANDs, timed with the extracted
-wires at SS and FF, and the set with the least distortion on both clocks is
-kept.
+The distortion depends on the edges at the stage as much as on its cells.
+The clk_a and clk_b pins sit beside the PLL keep-out, about 80 um of M4 and
+M5 from the stage above it, and that wire slows the edge at the input NANDs
+to about 48 ps at FF. A NAND2 with one input held high switches at a
+threshold well away from mid-supply, so such an edge gives it a rise about
+10 ps slower than its fall. Each pin therefore has a strong buffer (BUFx16f)
+at the port to drive the wire, and a second buffer (BUFx6f) beside the input
+NAND, whose two inverters treat both edges alike, so that the NANDs see
+sharp edges. The NAND3 stays beside the input NANDs after the clock tree is
+built.
+
+The NANDs and the buffers ahead of them are sized on the globally routed
+top, with the global route's wires estimated again after every swap. Each
+size of the NAND3 (x1 and x2, LVT and SLVT) is tried with each size of the
+input NANDs (x1 to x2) and each flavour of their buffers, timed at SS and
+FF, and the set with the least distortion on both clocks is kept. On the
+routed top only the LVT and SLVT flavours of the chosen sizes are tried
+again with the extracted wires, because a flavour swap keeps the footprint
+and the wires.
 
 4.2 Switch sequence
 ===================
@@ -433,6 +446,15 @@ both directions at one core period, with no exception. ctl_clk is also
 forwarded to the ``ctl_clk_out`` port on the west edge for the AXI master, and
 the AXI ports are timed against that port. The master therefore sees the
 block's own ctl_clk phase, and it stops with the block during a rate switch.
+
+The port branch leaves a ctl_clk leaf through a delay cell (HB4xp67, LVT)
+and the port buffer, so ctl_clk_out leaves the block about 36 ps (FF) to 73
+ps (SS) after the leaf. In ``shift`` the port carries scan_clk and is timed
+as data against the mean register arrival, with a hold budget of -20 ps.
+Flat timing counts the lanes' own flops in that mean, which puts it about 37
+ps later at FF than the block's view does, so without the delay the port
+would miss its hold in flat timing. The rate modes give the delay up from
+the AXI output hold, which counts from ctl_clk_out.
 
 4.4 obs_clk and scan_clk
 ========================

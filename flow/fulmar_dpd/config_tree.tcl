@@ -59,6 +59,14 @@ set tie_high_pin        TIEHIx1_ASAP7_75t_L/H
 set tie_low_pin         TIELOx1_ASAP7_75t_L/L
 set port_buffer         BUFx4_ASAP7_75t_L
 
+# Pin buffers of clk_a and clk_b, the buffers ahead of their select NANDs,
+# and the delay cell of the ctl_clk_out port branch (LVT or SLVT, as on
+# every clock path)
+set clock_pin_buffer    BUFx16f_ASAP7_75t_SL
+set select_input_buffer BUFx6f_ASAP7_75t_L
+set select_input_nands  {clk_a u_clock.u_select.u_nand_a clk_b u_clock.u_select.u_nand_b}
+set forward_delay_cell  HB4xp67_ASAP7_75t_L
+
 # Hold is repaired 10 ps past zero, because flat timing across the lanes
 # reads 4 to 6 ps worse than the lane models. The SRAM inputs need a few
 # buffers each for their 50 ps hold at every corner.

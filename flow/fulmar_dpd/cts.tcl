@@ -199,6 +199,27 @@ foreach entry $held {
 }
 
 # ----------------------------------------------------------------------------
+# Forwarded clock delay
+# ----------------------------------------------------------------------------
+
+# ctl_clk_out carries scan_clk in shift, where it is timed as data against
+# the mean register arrival. Flat timing counts the lanes' own flops in that
+# mean, which puts it about 37 ps later at FF than the block's sign-off does
+# (run top_route_3), and the port missed its hold there by 29 ps with an
+# LVT port buffer. A delay cell ahead of the port buffer moves the port
+# edge 36 ps later at FF, which the rate modes' AXI output hold (+52 ps at
+# FF) can give up.
+lassign [$forward_buffer getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+set forward_delay [insert_buffer -buffer_cell $forward_delay_cell -load_pins [get_pins [$forward_buffer getName]/A] \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name ctl_clk_out_delay -net_name ctl_clk_out_delayed]
+# A dont_touch cell is skipped by later global connections, so its supply
+# pins are joined first.
+global_connect
+[sta::sta_to_db_inst $forward_delay] setDoNotTouch 1
+
+# ----------------------------------------------------------------------------
 # Lane tree
 # ----------------------------------------------------------------------------
 
@@ -284,6 +305,23 @@ foreach port {clk_a clk_b} {
   insert_buffer -buffer_cell $port_buffer -load_pins $registers \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
     -buffer_name ${port}_synchronizer_clock -net_name ${port}_synchronizer_clock
+}
+
+# The clk_a and clk_b pins sit beside the PLL keep-out, 80 um of wire from
+# the select stage above it, and the edge at the first NANDs took 48 ps at
+# FF. A NAND turns so slow an edge into a rise 10 ps slower than its fall,
+# and most of the stage's distortion came from there (run top_route_3).
+# A strong buffer at each pin drives the wire, and a buffer beside the
+# NAND, whose two inverters treat both edges alike, gives it a sharp edge.
+dict for {port nand} $select_input_nands {
+  set buffer [insert_buffer -net $port -buffer_cell $clock_pin_buffer -location [port_location $port] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_pin]
+  set pin_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  $pin_net setSigType CLOCK
+  $pin_net setNonDefaultRule [[$block findNet $port] getNonDefaultRule]
+  set buffer [insert_buffer -load_pins [get_pins $nand/A] -buffer_cell $select_input_buffer \
+    -location [location_of $nand] -buffer_name ${port}_select_buffer -net_name ${port}_select]
+  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
 }
 
 # ----------------------------------------------------------------------------

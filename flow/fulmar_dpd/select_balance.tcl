@@ -2,11 +2,11 @@
 # select_balance.tcl    Clock select cells sized for equal clock edges
 # ----------------------------------------------------------------------------
 
-# The distortion of the select stage depends on its NAND sizes and on the
-# wires at its pins. The sizes are chosen on the globally routed block
-# (PARASITICS=global), where a change costs no detailed route, and the
-# routed block with its extracted wires chooses among the flavours of those
-# sizes, which keep the wires. The stage keeps its cells while it is within
+# The distortion of the select stage depends on the sizes of its NANDs and
+# of the buffers ahead of them, and on the wires at their pins. The sizes
+# are chosen on the globally routed block (PARASITICS=global), where a
+# change costs no detailed route, and the routed block with its extracted
+# wires chooses among the flavours of those sizes, which keep the wires. The stage keeps its cells while it is within
 # select_guard of its 3 ps limit.
 # Both corners share this session, which is safe here because only port
 # clocks are traced, up to the stage output.
@@ -52,8 +52,14 @@ if {!$routed} {
 # Fall delay minus rise delay from each clock pin to the stage output, in
 # ps, for each clock and corner. The stage has two inverting levels, so an
 # output rise follows a pin rise.
+# A swap drops the estimated parasitics of the nets at the swapped cell, which
+# then read as bare pins, so the global route's wires are estimated again
+# before each reading. The extracted wires of the routed block survive a swap.
 proc stage_distortion {} {
-  global select_output_pin balance_corners
+  global select_output_pin balance_corners routed
+  if {!$routed} {
+    estimate_parasitics -global_routing
+  }
   sta::delays_invalid
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $select_output_pin] vertices] 0]
@@ -98,10 +104,8 @@ proc describe {found} {
 # ----------------------------------------------------------------------------
 
 # The specification allows LVT and SLVT cells only in the stage. Each input
-# NAND acts on its own clock alone, so the two are swept together under
-# every output NAND. Sizes below x1 are tried too, although timing repair
-# keeps them out: on run top_route_2 only they brought the stage within
-# 3 ps (1.87 ps, against 4.43 ps with x1 and x2 cells).
+# NAND and the buffer ahead of it act on their own clock alone, so both
+# clocks are swept together under every output NAND.
 set gate_a [$block findInst u_clock.u_select.u_nand_a]
 set gate_b [$block findInst u_clock.u_select.u_nand_b]
 set merge  [$block findInst [lindex [split $select_output_pin /] 0]]
@@ -110,20 +114,31 @@ foreach inst [list $gate_a $gate_b $merge] {
     error "select_balance: a select stage NAND is missing"
   }
 }
+proc input_buffer {gate} {
+  set driver [[[$gate findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "select_balance: no buffer drives [$gate getName]/A"
+  }
+  return [$driver getInst]
+}
+set buffer_a [input_buffer $gate_a]
+set buffer_b [input_buffer $gate_b]
+set stage [list $gate_a $gate_b $merge $buffer_a $buffer_b]
+
 # The stage before routing marks its choice dont_touch, which would also
 # stop this stage's swaps, so the mark is lifted here and set again on what
 # is written.
-foreach inst [list $gate_a $gate_b $merge] {
+foreach inst $stage {
   $inst setDoNotTouch 0
 }
 
 set gate_masters  {}
 set merge_masters {}
 foreach vt {L SL} {
-  foreach size {xp33 xp5 xp67 x1 x1p5 x2} {
+  foreach size {x1 x1p5 x2} {
     lappend gate_masters NAND2${size}_ASAP7_75t_$vt
   }
-  foreach size {xp33 x1 x2} {
+  foreach size {x1 x2} {
     lappend merge_masters NAND3${size}_ASAP7_75t_$vt
   }
 }
@@ -132,7 +147,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set built [list [[$gate_a getMaster] getName] [[$gate_b getMaster] getName] [[$merge getMaster] getName]]
+set built [lmap inst $stage {[$inst getMaster] getName}]
 
 # An incremental global route drops the wires of a swapped cell, so the
 # routed block runs without one.
@@ -143,52 +158,60 @@ if {!$routed} {
 set before [stage_distortion]
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/[file tail $output]_select.rpt w]
-puts $report [format "as built  %-24s %-24s %-24s  %s" {*}$built [describe $before]]
+set row_format "%-9s %-23s %-23s %-23s %-20s %-20s  %s"
+puts $report [format $row_format "as built" {*}$built [describe $before]]
 
-# On the routed block only the LVT and SLVT flavours of the built sizes are
-# tried: the two share a footprint and pins, so a swap needs no new wires,
-# whereas a new size needs a patch route, which reruns the router over the
-# whole block (about 50 minutes on the top). The best flavour set is kept,
-# and a stage still over its limit is reported as such.
+# LVT and SLVT flavours of a cell share its footprint and pins
 proc flavours {master} {
   regsub {_(L|SL)$} $master {} base
   return [list ${base}_L ${base}_SL]
 }
-proc keep_stage {names} {
-  global gate_a gate_b merge db block build_dir output
-  foreach inst [list $gate_a $gate_b $merge] master_name $names {
+proc set_stage {names} {
+  global stage db
+  foreach inst $stage master_name $names {
     $inst swapMaster [$db findMaster $master_name]
-    $inst setDoNotTouch 1
   }
 }
+
+# On the routed block only the LVT and SLVT flavours of the built sizes are
+# tried, because a new size needs a patch route, which reruns the router
+# over the whole block (about 50 minutes on the top). The best flavour set
+# is kept, and a stage still over its limit is reported as such.
 if {$routed} {
-  set flavour_best [list $built [worst_distortion $before]]
+  set best [list $built [worst_distortion $before]]
   if {[worst_distortion $before] > $select_limit - $select_guard} {
-    foreach master_a [flavours [lindex $built 0]] {
-      foreach master_b [flavours [lindex $built 1]] {
-        foreach master_m [flavours [lindex $built 2]] {
-          foreach inst [list $gate_a $gate_b $merge] master_name [list $master_a $master_b $master_m] {
-            $inst swapMaster [$db findMaster $master_name]
-          }
-          set found [stage_distortion]
-          puts $report [format "flavour   %-24s %-24s %-24s  %s" $master_a $master_b $master_m [describe $found]]
-          if {[worst_distortion $found] < [lindex $flavour_best 1] - 0.05} {
-            set flavour_best [list [list $master_a $master_b $master_m] [worst_distortion $found]]
-          }
+    set sets {{}}
+    foreach master $built {
+      set longer {}
+      foreach partial $sets {
+        foreach flavour [flavours $master] {
+          lappend longer [concat $partial [list $flavour]]
         }
+      }
+      set sets $longer
+    }
+    foreach names $sets {
+      set_stage $names
+      set found [stage_distortion]
+      puts $report [format $row_format flavour {*}$names [describe $found]]
+      if {[worst_distortion $found] < [lindex $best 1] - 0.05} {
+        set best [list $names [worst_distortion $found]]
       }
     }
   }
-  keep_stage [lindex $flavour_best 0]
+  set_stage [lindex $best 0]
+  foreach inst $stage {
+    $inst setDoNotTouch 1
+  }
   set after [stage_distortion]
-  puts $report [format "chosen    %-24s %-24s %-24s  %s" {*}[lindex $flavour_best 0] [describe $after]]
+  puts $report [format $row_format chosen {*}[lindex $best 0] [describe $after]]
   close $report
   puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
-  puts [format "select_balance: kept %s, %s (worst %.2f ps)" [join [lindex $flavour_best 0] " "] [describe $after] [worst_distortion $after]]
+  puts [format "select_balance: kept %s, %s (worst %.2f ps)" [join [lindex $best 0] " "] [describe $after] [worst_distortion $after]]
   if {[worst_distortion $after] > $select_limit} {
     puts [format "select_balance: MISS, the stage is %.2f ps over its %.1f ps limit" [expr {[worst_distortion $after] - $select_limit}] $select_limit]
   }
-  foreach inst [list $gate_a $gate_b $merge] {
+  foreach inst $stage {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
@@ -200,29 +223,32 @@ if {$routed} {
   exit
 }
 
-# Best gate for each clock under each merge NAND, then the best merge.
+# Best input NAND and buffer flavour for each clock under each merge NAND,
+# then the best merge.
 set best_worst [worst_distortion $before]
 set best $built
+set buffer_masters [flavours [lindex $built 3]]
 foreach merge_master $merge_masters {
-  $merge swapMaster [$db findMaster $merge_master]
   set best_a {}
   set best_b {}
   foreach gate_master $gate_masters {
-    $gate_a swapMaster [$db findMaster $gate_master]
-    $gate_b swapMaster [$db findMaster $gate_master]
-    set found [stage_distortion]
-    puts $report [format "candidate %-24s %-24s %-24s  %s" $gate_master $gate_master $merge_master [describe $found]]
-    foreach {clock slot} {clk_a best_a clk_b best_b} {
-      set value [tcl::mathfunc::max {*}[lmap {corner time} [dict get $found $clock] {expr {abs($time)}}]]
-      if {[llength [set $slot]] == 0 || $value < [lindex [set $slot] 1]} {
-        set $slot [list $gate_master $value]
+    foreach buffer_master $buffer_masters {
+      set names [list $gate_master $gate_master $merge_master $buffer_master $buffer_master]
+      set_stage $names
+      set found [stage_distortion]
+      puts $report [format $row_format candidate {*}$names [describe $found]]
+      foreach {clock slot} {clk_a best_a clk_b best_b} {
+        set value [tcl::mathfunc::max {*}[lmap {corner time} [dict get $found $clock] {expr {abs($time)}}]]
+        if {[llength [set $slot]] == 0 || $value < [lindex [set $slot] 2]} {
+          set $slot [list $gate_master $buffer_master $value]
+        }
       }
     }
   }
-  set worst [tcl::mathfunc::max [lindex $best_a 1] [lindex $best_b 1]]
+  set worst [tcl::mathfunc::max [lindex $best_a 2] [lindex $best_b 2]]
   if {$worst < $best_worst - 0.05} {
     set best_worst $worst
-    set best [list [lindex $best_a 0] [lindex $best_b 0] $merge_master]
+    set best [list [lindex $best_a 0] [lindex $best_b 0] $merge_master [lindex $best_a 1] [lindex $best_b 1]]
   }
 }
 
@@ -232,15 +258,15 @@ foreach merge_master $merge_masters {
 
 # The chosen cells stay out of later repair, which would size them for delay.
 set changed {}
-foreach inst [list $gate_a $gate_b $merge] master_name $best {
-  $inst swapMaster [$db findMaster $master_name]
+set_stage $best
+foreach inst $stage master_name $best {
   $inst setDoNotTouch 1
   if {[dict get $masters [$inst getName]] ne $master_name} {
     lappend changed $inst
   }
 }
 set after [stage_distortion]
-puts $report [format "chosen    %-24s %-24s %-24s  %s" {*}$best [describe $after]]
+puts $report [format $row_format chosen {*}$best [describe $after]]
 close $report
 puts [format "select_balance: as built %s (worst %.2f ps)" [describe $before] [worst_distortion $before]]
 puts [format "select_balance: chosen %s, %s (worst %.2f ps)" [join $best " "] [describe $after] [worst_distortion $after]]
