@@ -42,7 +42,10 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: $misses corners with a timing miss, $electrical slew or load misses"
 if {$misses == 0 && $electrical == 0} {
   puts "eco: no miss, the routed block is kept"
+  # The copy keeps the input's date, which is older than this stage's stamp,
+  # so make would run the round again at every call. It is dated now.
   file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
+  file mtime $build_dir/$eco_output.odb [clock seconds]
   exit
 }
 
