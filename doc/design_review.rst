@@ -9,7 +9,7 @@ Fulmar-DPD design review
 The plan of Fulmar-DPD was reviewed against the Fulmar-DPD requirements before
 design work, by reviewers who had no part in it. Each fault was shown with a
 failing case worked step by step. The plan was then fixed, and a second review
-of the fixed plan found three more faults (DR12 to DR14). DR15 to DR17 came
+of the fixed plan found three more faults (DR12 to DR14). DR15 to DR18 came
 from the routed top and its sign-off runs. No limit of the requirements was
 eased. A finding stays open until the test or run that covers it exists and
 passes.
@@ -210,26 +210,27 @@ make target. Where no run exists yet, the table says so.
        rate A. Buffering was chosen over a delay on scan_clk into the
        obs_clk tree, because 105 of the 120 misses were port paths that such
        a delay does not reach.
-     - The top's sign-off slack in ``shift``: passes in run top_route_3.
-       ``make flat-timing`` in ``shift``: passes at SS and fails at FF on
-       ``ctl_clk_out`` (-25.7 ps, run top_route_3), whose port reference
-       differs between the block view and flat timing
+     - The top's sign-off slack in ``shift`` and ``make flat-timing`` in
+       ``shift`` at SS and FF, both passing in run clean_run_2 (the
+       ``ctl_clk_out`` port is DR18)
    * - DR16
      - The tree builder moved the select stage's NAND3 70 um from its input
        NANDs. The clk_a NAND then drove that wire with a rise 20 ps slower
        than its fall, and the stage output's low phase came to 440.1 ps at
        SS, 4.4 ps of distortion against the 3 ps allowed (run top_route_1).
+       With the NAND3 back in place, run top_route_3 still read 4.37 ps at
+       FF. Its input NANDs saw 48 ps edges at FF after 80 um of wire from
+       the pins, and the sizing stage had read its candidates with the
+       swapped cells' wires missing.
      - Medium
-     - The NAND3 is put back beside the input NANDs after the tree, and the
-       three NANDs are sized on the global route's wires (stage
-       5_1_select), and their LVT and SLVT flavours chosen on the routed top
-       with its extracted wires (stage 5_5_select), for the least distortion
-       at SS and FF.
-     - ``make sim-switch-netlist`` at SS and FF and the stage's own table
-       of candidates. Open: in run top_route_3 the sizes chosen on the
-       global route's wires and the flavours chosen on the routed top leave
-       4.37 ps at FF (1.63 ps at SS); the sweep on run top_route_2 needed
-       sizes below x1 to reach 1.87 ps
+     - The NAND3 is put back beside the input NANDs after the tree. Each
+       clock pin gets a BUFx16f at the port and a BUFx6f beside its input
+       NAND, so that the NANDs see sharp edges. The NANDs and the buffers'
+       flavours are chosen on the global route's wires, estimated again
+       after every swap (stage 5_1_select), and their LVT and SLVT flavours
+       again on the routed top (stage 5_5_select).
+     - The stage's table of candidates on the routed top (0.96 ps at
+       most, run clean_run_2) and ``make sim-switch-netlist`` at SS and FF
    * - DR17
      - The routed lane needs 205.1 ps from its ``clk`` pin to its registers,
        over the 184 ps of the insertion budget's lane rows, while the whole
@@ -239,6 +240,22 @@ make target. Where no run exists yet, the table says so.
        385 ps for the top, with 600 ps unchanged.
      - ``make lane-clock-report`` (205.1 ps against 215 ps) and ``make
        flat-timing`` (485.4 ps against 600 ps, run top_route_1)
+
+   * - DR18
+     - In ``shift`` ``ctl_clk_out`` carries scan_clk and is timed as data
+       against the mean register arrival. The block's sign-off counts the
+       spine's registers in that mean, and flat timing the lanes' flops as
+       well, about 37 ps later at FF. The port met its hold in the block's
+       sign-off (+11.2 ps) and missed it in flat timing (-25.7 ps, run
+       top_route_3).
+     - Medium
+     - A delay cell (HB4xp67, LVT) ahead of the port buffer moves the port
+       edge about 36 ps later at FF. The rate modes give it up from the AXI
+       output hold, which counts from ``ctl_clk_out`` and had 52 ps at FF.
+     - ``make flat-timing`` in ``shift`` at FF and the top's sign-off in all
+       three modes (worst shift hold at FF +6.7 ps flat and +48.6 ps or more
+       on the port in sign-off,
+       run clean_run_2)
 
 ---------------------------------------------------------------------------
 2 Checked and found sound

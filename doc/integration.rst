@@ -26,7 +26,7 @@ rebuilt from a later run.
 ``make handoff`` copies the views of both levels into ``build/handoff``, one
 folder for each level, with a manifest that gives every file's SHA-256, the
 commit and whether the tree was clean, and the run that made the views
-(``make handoff HANDOFF_RUN=top_route_1``). The views and their use are
+(``make handoff HANDOFF_RUN=clean_run_2``). The views and their use are
 listed below.
 
 ==============================  ========  ==========================================================
@@ -78,7 +78,9 @@ SRAM instances.
 ============
 
 Both outlines are rectangles. The sizes below are read from the abstracts of
-runs lane_route_1 (lane) and top_route_1 (block).
+runs lane_route_1 (lane) and top_route_1 (block). The floorplan, pin and
+grid scripts have not changed since run top_route_1, and run clean_run_2
+has the same outlines and pins.
 
 ============  ====================  ============  ==========================================
 Level         Size (um)             Area (um2)    Placement in the block
@@ -96,7 +98,7 @@ Pins of the block sit on three edges, 0.2 um deep, and none on the east
 edge. North and south pins are on M5 and lie straight above or below the lane
 pin that they feed. West pins are on M4 at a 0.144 um pitch, from y = 151.884
 to 177.516 um, within the strip above the lanes. The pin groups are listed
-below for run top_route_1.
+below for run top_route_1, and they are the same in run clean_run_2.
 
 =====  =====  =====  ===============================================================
 Edge   Layer  Pins   Ports
@@ -118,14 +120,17 @@ south edge, all on M5 (run lane_route_1).
 
 The keep-out is 60 um wide and 40 um deep, from x = 193.104 to 253.104 um and
 y = 0 to 40 um. It holds no cells, and M1 to M6 are blocked over it in the
-block's layout. The final layout of run top_route_1 has no signal wire over
+block's layout. The final layout of run clean_run_2 has no signal wire over
 the keep-out on any layer. Only the block's M7 supply straps cross it. Note
 that the abstract obstructs M1 to M7 over the whole outline, keep-out
 included, so a chip flow that places the PLL in the notch must cut the
 obstruction there.
 
 clk_a, scan_clk and clk_b enter on the south edge on M5 beside the keep-out,
-as given below. The clock select stage is placed just north of the keep-out.
+as given below. Each of clk_a and clk_b drives one BUFx16f (SLVT) placed at
+the pin, so the chip's clock source sees one buffer input and a short wire.
+The clock select stage is placed just north of the keep-out, about 80 um of
+wire from the pins.
 
 =========  ==============  ==========================================
 Pin        x (um, centre)  Position
@@ -172,13 +177,13 @@ on top of the figures below.
 Level         Share       Measured          Run
 ============  ==========  ================  ==============
 dpd_lane      1%          0.50%             lane_route_1
-fulmar_dpd    2%          0.90% VDD, VSS    top_route_1
+fulmar_dpd    2%          0.90% VDD         clean_run_2
 Sum           3%          1.40%
 ============  ==========  ================  ==============
 
 The analysis takes the SRAM power from estimates (3 mW for each 128 x 64
 bank, 1.5 mW for the 64 x 64 FIFO and 5 mW for the 256 x 128 delay line).
-The sign-off power check gives 171.6 mW for the block (run top_route_3), and
+The sign-off power check gives 171.7 mW for the block (run clean_run_2), and
 12.5 mW at TT with the workload activity for the lane alone (run
 lane_route_1).
 
@@ -199,18 +204,19 @@ are given in the Fulmar-DPD interface, section 2.
 
 The chip balances its clock sources against the arrival of core_clk at the
 block's registers, measured from the clk_a or clk_b pin. The figures below
-come from flat timing over both levels (run top_route_1), with the lanes and
-the block read from their netlists and SPEF. All times are in ps.
+come from flat timing over both levels (``make flat-timing`` in run
+clean_run_2), with the lanes and the block read from their netlists and
+SPEF. All times are in ps.
 
 =======  ======  ========  ========  =======  =======  ======  =====
 Mode     Corner  Earliest  Latest    ctl_clk  obs_clk  Skew    DAC
 =======  ======  ========  ========  =======  =======  ======  =====
-rate_a   SS      355.1     484.4     450.7    111.9    65.3    34.2
-rate_a   FF      219.8     331.5     307.3    69.3     73.5    30.3
-rate_b   SS      357.6     485.4     451.6    111.9    65.3    34.2
-rate_b   FF      221.8     332.8     308.6    69.3     73.5    30.3
-shift    SS      148.5     524.9     n/a      n/a      346.4   34.2
-shift    FF      97.9      365.0     n/a      n/a      247.1   30.3
+rate_a   SS      350.1     490.5     491.6    112.2    73.7    30.4
+rate_a   FF      229.6     347.7     337.7    69.5     76.8    27.1
+rate_b   SS      359.4     500.4     501.5    112.2    73.7    30.4
+rate_b   FF      236.5     354.8     344.8    69.5     76.8    27.1
+shift    SS      98.0      512.9     n/a      n/a      392.4   30.4
+shift    FF      61.3      352.2     n/a      n/a      276.8   27.1
 =======  ======  ========  ========  =======  =======  ======  =====
 
 Earliest and Latest are the core_clk arrivals over every register (scan_clk
@@ -219,15 +225,9 @@ insertion, held to 700 ps. obs_clk is measured from the obs_clk pin. Skew is
 held to 100 ps over lanes and spine, and DAC is the spread of the 512
 ``dac_data`` output registers of all lanes, held to 80 ps because the DAC
 tiles capture on one PLL edge. The spine's registers arrive earliest and the
-lanes west of the keep-out latest. The SRAM clock pins see 476.1 ps at SS and
-313.9 ps at FF in ``rate_a``. Skew is not judged in ``shift``.
-
-Flat timing on the databases of run top_route_3, whose views ``make
-handoff`` collects, gives a latest arrival of 473.7 ps (``rate_a``) and
-475.7 ps (``rate_b``) at SS and 333.1 and 335.6 ps at FF, ctl_clk 444.7 and
-446.7 ps at SS, skew 76.8 ps at SS and 80.3 ps at FF, and a DAC spread of
-33.8 ps; the earliest arrivals and the obs_clk figures of that run are not
-in its record.
+lanes west of the keep-out latest. The SRAM clock pins see 471.4 ps at SS
+and 325.2 ps at FF in ``rate_a``. Skew is not judged in ``shift``. The
+hand-off views of ``make handoff`` come from the same databases.
 
 Inside the lane the arrival from its ``clk`` pin is 178.5 to 205.1 ps at SS
 and 111.7 to 135.8 ps at FF, with 8.9 ps of output register spread at SS
@@ -238,13 +238,16 @@ and 111.7 to 135.8 ps at FF, with 8.9 ps of output register spread at SS
 
 ``ctl_clk_out`` is ctl_clk, core_clk divided by 2 in a toggle register,
 forwarded to the west edge for the AXI master. Its duty cycle is 50%, and
-each rising edge comes with a rising edge of core_clk. It is held high while
+each rising edge follows a rising edge of core_clk. The port branch leaves
+a ctl_clk leaf through a delay cell and the port buffer, so the port edge
+comes about 36 ps (FF) to 73 ps (SS) after the block's ctl_clk registers. It is held high while
 core_rst_n and ctl_rst_n are both asserted and restarts with a full low
 phase, so the first reset after power-up sets its phase. It holds its level
 while core_clk stops during a rate switch. The AXI budgets count from its
 edge at the block pin (section 5), so the master must run on
-``ctl_clk_out`` and not on a divided copy of its own. The delay from clk_a
-to ``ctl_clk_out`` is not in the run records.
+``ctl_clk_out`` and not on a divided copy of its own. Its edge leaves the
+block pin about 587 ps after the clk_a pin at SS and 388 ps at FF, late
+with the 5% derate (sign-off's ``rate_a`` hold reports, run clean_run_2).
 
 ---------------------------------------------------------------------------
 5 Port budgets
@@ -356,10 +359,13 @@ A band plan change is made with ``rate_sel`` alone, while the block runs:
 Tables, accumulators, registers and counters keep their values. The 6.0 ns
 minimum covers the enable handshake of the select stage, 5.56 ns with both
 clocks (Fulmar-DPD specification, section 4.2). A faster change can enable
-clk_a and clk_b together. No core_clk pulse is shorter than 440 ps. The switch
-simulation on the SDF-annotated netlists of run top_route_3 measured at least
-443.1 ps at SS and 440.6 ps at FF at the select stage output, and at least
-424.1 ps at the lane ``clk`` pins, with every table entry and register
+clk_a and clk_b together. No pulse at the clock select stage output, where
+core_clk is generated, is shorter than 440 ps. The clock tree then narrows the
+pulses by its own duty-cycle distortion, as seen at the lane ``clk`` pins
+below. The switch
+simulation on the SDF-annotated netlists of run clean_run_2 measured at least
+443.7 ps at SS and 444.4 ps at FF at the select stage output, and at least
+425.8 ps (SS) at the lane ``clk`` pins, with every table entry and register
 unchanged.
 
 ---------------------------------------------------------------------------
@@ -370,7 +376,7 @@ The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``,
 shifted by scan_clk at 100 MHz with ``scan_mode`` at 1 and ``scan_en`` at 1.
 ``scan_mode`` is static during test, and it selects scan_clk and passes each
 reset pin straight to its registers. The chains are listed below from the
-chain files of runs lane_route_1 and top_route_1.
+chain files of run clean_run_2.
 
 ===========  ===================  =======  ======  ======================================
 Bits         Chains               Length   Pins    Output
@@ -385,7 +391,7 @@ Every flip-flop is an ASAP7 SDFH cell with only the inverting output QN, so
 each cell inverts the shifted bit, and a chain of odd length delivers its
 pattern inverted. The tester must invert the expected data of chains 32 and
 35. The chains hold 51,106 flip-flops, and the longest takes 14.6 us to load.
-The scan shift simulation on the routed netlists of run top_route_1 passed
+The scan shift simulation on the routed netlists of run clean_run_2 passed
 through every chain with ``scan_in`` driven at the falling edge of scan_clk
 and ``scan_out`` sampled before the next rising edge.
 
@@ -396,35 +402,27 @@ and ``scan_out`` sampled before the next rising edge.
 8.1 Sign-off state
 ==================
 
-The lane gives SIGNOFF PASS (runs lane_route_1 and top_route_3). The block
-is not signed off. In run top_route_3 (flow of commit c44f1ee) its sign-off
-run passes every check of the design in ``rate_a``, ``rate_b`` and
-``shift`` (setup +16.2 ps, hold +5.5 ps, power 171.6 mW), and ``make
-handoff`` collected the views of both levels from that run. Two targets of
-the requirements are missed, and one view is incomplete:
+Both levels are signed off. In run clean_run_2, one ``make signoff`` from a
+clean checkout of commit 26c4ff0, the lane and the block give SIGNOFF PASS,
+the block in ``rate_a``, ``rate_b`` and ``shift`` (setup +20.9 ps, hold
++5.7 ps, power 171.7 mW), flat timing passes every mode and corner, and
+``make handoff`` collected the views of both levels from that run. Two items
+stay open, and neither is a sign-off check.
 
 ========================  ==================================================================
-Item                      Figure and effect
+Item                      Effect
 ========================  ==================================================================
-Flat timing, shift        ``ctl_clk_out`` output hold -25.7 ps at FF in flat timing
-                          (top_route_3); the block's own sign-off passes it at +11.2 ps,
-                          because its port reference counts the lanes at their clock pins
-                          and flat timing counts the lanes' flops. The tester's sampling
-                          of ``ctl_clk_out`` in shift is affected; rate modes are not.
-Select distortion         4.37 ps at FF, 1.63 ps at SS at the clock select output
-                          (top_route_3), against 3 ps
 Rate-mode block Liberty   See section 8.2
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
 
-The lane's insertion share is now 215 ps of the 600 ps budget (specification,
+The lane's insertion share is 215 ps of the 600 ps budget (specification,
 Insertion budget), and the lane meets it with 205.1 ps at SS.
 
 8.2 Limits of the views
 =======================
 
-The points below apply to the views of runs lane_route_1 and top_route_3
-as collected.
+The points below apply to the views of run clean_run_2 as collected.
 
 * The SRAMs have a typical Liberty only, and the block's timing uses it at
   every corner under a 10% derate. The block's Liberty views and every SRAM
@@ -436,13 +434,12 @@ as collected.
   observation port, core_rst_n, obs_rst_n and ``rate_sel`` only. They give no
   arc for ``up_data``, ``dac_data``, the AXI ports or the scan ports, whose
   clocks (core_clk and ``ctl_clk_out``) are generated inside the block. The
-  clock-tree latency that these views give for clk_a is about 39 ps at SS,
-  far below the core_clk insertion of section 4.2. Chip timing of these ports must use
-  the budgets of section 5, or flat timing with the netlists and SPEF of both
-  levels. The ``shift`` views, on the port clock scan_clk, have arcs on every
-  port that the design uses.
-* The delay from clk_a to ``ctl_clk_out`` and the mean core_clk arrival that
-  the budgets count from are not in the run records.
-* ``make handoff`` ran as a step of ``make signoff`` on the databases of run
-  top_route_3, after both levels had been built from an empty build; it
-  collected 18 files of each level, 9 of them marked as estimates.
+  clock-tree latency that these views give for clk_a is about 60 ps at SS,
+  far below the core_clk insertion of section 4.2. Chip timing of these
+  ports must use the budgets of section 5, or flat timing with the netlists
+  and SPEF of both levels. The ``shift`` views, on the port clock scan_clk,
+  have arcs on every port that the design uses.
+* The mean core_clk arrival that the budgets count from is not in the run
+  records.
+* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_2. It
+  collected 18 files of each level, 9 of the block's marked as estimates.

@@ -102,7 +102,7 @@ Clock        Source                          rate_a       rate_b       shift
 ===========  ==============================  ===========  ===========  ===========
 core_clk     Clock select stage output       888.9 ps     1333.3 ps    scan_clk
 ctl_clk      core_clk divided by 2           1777.8 ps    2666.7 ps    scan_clk
-ctl_clk_out  ctl_clk, forwarded to a port    1777.8 ps    2666.7 ps    none
+ctl_clk_out  ctl_clk, forwarded to a port    1777.8 ps    2666.7 ps    scan_clk
 obs_clk      Port, asynchronous              1777.8 ps    2666.7 ps    scan_clk
 scan_clk     Port                            none         none         10 ns
 ===========  ==============================  ===========  ===========  ===========
@@ -119,8 +119,9 @@ known phase (section 7.1). A reset of one domain alone leaves it running.
 
 The clock select stage follows ``rate_sel`` after synchronizing it. A change of
 rate stops core_clk for a few cycles and restarts it on the other clock, and
-ctl_clk and ctl_clk_out hold their level meanwhile. No high or low phase of
-core_clk is shorter than 440 ps during the change, and no register, table or
+ctl_clk and ctl_clk_out hold their level meanwhile. No high or low phase at
+the clock select stage output, where core_clk is generated, is shorter than
+440 ps during the change, and no register, table or
 accumulator is reset by it. ``STATUS.rate`` shows the new rate once the change
 has reached the core domain. The inputs of the clock select stage must obey the
 rules below.

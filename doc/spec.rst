@@ -391,14 +391,14 @@ NAND, whose two inverters treat both edges alike, so that the NANDs see
 sharp edges. The NAND3 stays beside the input NANDs after the clock tree is
 built.
 
-The NANDs and the buffers ahead of them are sized on the globally routed
-top, with the global route's wires estimated again after every swap. Each
-size of the NAND3 (x1 and x2, LVT and SLVT) is tried with each size of the
-input NANDs (x1 to x2) and each flavour of their buffers, timed at SS and
-FF, and the set with the least distortion on both clocks is kept. On the
-routed top only the LVT and SLVT flavours of the chosen sizes are tried
-again with the extracted wires, because a flavour swap keeps the footprint
-and the wires.
+The NANDs are sized, and the flavour of the buffer beside each input NAND
+chosen, on the globally routed top, with the global route's wires estimated
+again after every swap. Each size of the NAND3 (x1 and x2, LVT and SLVT) is
+tried with each size of the input NANDs (x1 to x2) and each flavour of
+their buffers, timed at SS and FF, and the set with the least distortion on
+both clocks is kept. On the routed top only the LVT and SLVT flavours of the
+chosen cells are tried again with the extracted wires, because a flavour
+swap keeps the footprint and the wires. The pin buffers keep their size.
 
 4.2 Switch sequence
 ===================
@@ -497,20 +497,21 @@ The routed design came out above both estimates, so the split between the
 two levels is set from the measured path. The top's share runs from the clk_a
 or clk_b pin to a lane's ``clk`` pin, and the lane's share from its ``clk``
 pin to its registers, root gate included, both late with the derate at SS.
-The following table gives the shares and the figures of runs top_route_1
-(flat timing) and lane_route_1 (lane clock report).
+The following table gives the shares and the figures of run clean_run_2
+(flat timing and the lane clock report). The top's figure is the flat
+insertion less the lane's.
 
 ==========================================  ===========  ===============
 Share, late with derate at SS               Budget (ps)  Measured (ps)
 ==========================================  ===========  ===============
-Pin to the lane ``clk`` pin (top)           385          303.1
+Pin to the lane ``clk`` pin (top)           385          295.3
 Lane ``clk`` pin to its registers (lane)    215          205.1
-Pin to the farthest lane register (flat)    600          485.4
+Pin to the farthest lane register (flat)    600          500.4
 ==========================================  ===========  ===============
 
 The lane's 5,840 sinks need about 21 ps more than the 184 ps of the two lane
-rows of the estimate, and the top's trunk about 45 ps more than its three
-rows. The path remains 114.6 ps inside the limit. The lane's clock report
+rows of the estimate, and the top's trunk and pin buffers more than its
+three rows. The path remains 99.6 ps inside the limit. The lane's clock report
 holds the lane to 215 ps, and flat timing holds the whole path to 600 ps.
 
 With RVT clock cells the same path came to 595 ps, and 625 ps with the derate, which is
@@ -605,7 +606,8 @@ fakeregfile_64x64    8.36 x 28.0     West end of the strip, next to the observat
 
 The engine logic lies between the delay line and the banks, between the
 observation select above and the commit bus. The clock generation cluster is at
-the foot of the column, just north of the keep-out and next to the clock pins,
+the foot of the column, just north of the keep-out and about 80 um of wire from
+the clock pins,
 and the register interface is at the top of the column. The 35 um strip is set
 by the 28 um FIFO macro and the west pins.
 
@@ -735,8 +737,8 @@ Left for forwarding mux, 24-bit add and wiring      572.1
 
 The forwarding mux is a 2:1 select whose control comes from registers, and the
 24-bit add with saturation is about ten gate levels. Both are estimated well
-under 572 ps in LVT at SS. These figures rest on the typical-only SRAM model
-and are estimates until the routed timing replaces them.
+under 572 ps in LVT at SS. These figures rest on the typical-only SRAM model,
+so they remain estimates after routing too.
 
 8.3 Lane port budgets
 =====================
@@ -801,7 +803,9 @@ size is corrected to about 17,000 cells, and the lane is not padded. The
 spine maps to about 24,800 cells, and the update engine synthesized by itself
 takes about 13,700 of them, most of which are the pending table with its
 decode, its 128:1 read and the picker. The spine is above its plan of 16,000
-cells and within the specification's cell limit of 32,000 for the top.
+cells and within the specification's cell limit of 32,000 for the top. The
+frozen RTL synthesizes to 22,267 top cells in sign-off's count (run
+top_route_3).
 
 ---------------------------------------------------------------------------
 11 Protocol models
