@@ -315,7 +315,7 @@ top-handoff: $(TOP_HANDOFF)/fulmar_dpd.lef $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF)/fu
 	ls -l $(TOP_HANDOFF)
 
 $(TOP_BUILD)/handoff.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef top-force
-	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/views.tcl $(foreach mode,$(TOP_MODES),$(TOP_FLOW)/$(mode).sdc),)
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/views.tcl $(TOP_FLOW)/model.tcl $(foreach mode,$(TOP_MODES),$(TOP_FLOW)/$(mode).sdc),)
 
 $(TOP_HANDOFF)/fulmar_dpd.lef: $(TOP_BUILD)/handoff.stamp
 	@mkdir -p $(@D)
