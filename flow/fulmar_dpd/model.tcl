@@ -21,7 +21,8 @@ set model_forwarded_clock  ctl_clk_out
 # delays are nominal (a lane model written with and without a late 1.5 and
 # early 0.5 cell derate came out identical), so the divider's annotation is
 # taken without derates too, and the chip applies its own. The SDC's 5 fF on
-# the outputs would be counted into every output arc on top of the arc's
-# own load (a lane model written without it read 9.9 ps less at 2.88 fF,
-# the slope times 5 fF).
+# the outputs would be counted into every output arc on top of the table's
+# own load: a rate_a model of this block written with it read 7.7 to 17.9
+# ps later at SS (4.0 to 8.0 ps at FF) at the smallest load of the tables.
+# A lane model comes out the same with or without it.
 set model_left_out {set_driving_cell set_timing_derate set_load}
