@@ -26,8 +26,11 @@ rebuilt from a later run.
 ``make handoff`` copies the views of both levels into ``build/handoff``, one
 folder for each level, with a manifest that gives every file's SHA-256, the
 commit and whether the tree was clean, and the run that made the views
-(``make handoff HANDOFF_RUN=clean_run_2``). The views and their use are
-listed below.
+(``make handoff HANDOFF_RUN=NAME``, the commit by default, as in run
+clean_run_3, whose manifest names commit e28b77e). The views of release 1.0 come
+from run clean_run_2, and those of run clean_run_3 differ from them in the
+block's Liberty views (section 1.4) and in the block's routed wires
+(section 8.1). The views and their use are listed below.
 
 ==============================  ========  ==========================================================
 File                            Count     Use
@@ -37,7 +40,7 @@ LEVEL.gds                       1         Layout for the chip's stream-out. The 
 LEVEL.lef                       1         Abstract for chip placement and routing, with pins and
                                           obstructions
 LEVEL_MODE_CORNER.lib           9         Timing model for each mode (rate_a, rate_b, shift) at SS,
-                                          TT and FF (see section 8.2 for its limits)
+                                          TT and FF (section 1.4, and section 8.2 for its limits)
 LEVEL.v                         1         Routed netlist. The block's netlist instantiates the lane
                                           as a cell, so flat timing and simulation read both.
 LEVEL_CORNER.spef               3         Extracted parasitics of the level's own wires
@@ -56,9 +59,12 @@ which every ``u_lane_n`` instance is read from them.
 The corners are those of the kit's standard cells: SS (0.63 V, 100 C), TT and
 FF. ASAP7 ships one set of extraction rules, so the three SPEF files of a
 level come from one extraction and are identical, which the manifest marks.
-The Liberty views are written one mode and corner at a time from the mode's
-SDC without its ``set_driving_cell``, because the model would otherwise
-count the port driver into every arc.
+The Liberty views are written one mode and corner at a time, because with
+several corners loaded the fast view would get the slow corner's
+clock-to-output. Each is written from the mode's SDC without its
+``set_driving_cell``, because the model would otherwise count the port
+driver into every arc. The block's views also leave out the SDC's derates
+and output loads (section 1.4).
 
 1.3 Constraints
 ===============
@@ -69,6 +75,125 @@ The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off tools, whose
 ``-clock`` and ``-reference_pin``, at a register near the mean arrival.
 Every SDC applies 5% early and late derates to cells and nets, and 10% to the
 SRAM instances.
+
+1.4 Timing models
+=================
+
+Each Liberty view is one cell with the level's pins, written by OpenSTA's
+``write_timing_model`` from the routed database and its SPEF. It gives the
+clock-tree latency of each clock pin, setup and hold arcs on the inputs and
+clock-to-output arcs on the outputs, each against a clock pin of the cell.
+
+The lane's views relate every arc to its ``clk`` pin.
+
+The block's registers run on clocks generated inside it: core_clk behind the
+select stage, ctl_clk behind the divide-by-two register and ``ctl_clk_out``
+at its port. A model relates arcs only to clocks defined on ports, so the
+block's views of ``rate_a`` and ``rate_b`` are written with those clocks
+folded onto the mode's source clock, clk_a in ``rate_a`` and clk_b in
+``rate_b``:
+
+* The arcs of ``up_data``, ``dac_data`` and the scan ports count from the
+  source clock's edge at its pin, through the select stage and the clock
+  tree, and the source clock's pin carries the whole insertion as its
+  latency (458.7 ps for a rising edge at SS in ``rate_a``, given as the pin's
+  ``max_clock_tree_path``).
+* The AXI arcs count from the source clock's edge as well, but their
+  registers run on ctl_clk, which takes every second rising edge of it. The
+  chip defines a generated clock on the block's ``ctl_clk_out`` pin,
+  divided by 2 from the source clock at the block's clock pin, runs the AXI
+  master on it, and gives the AXI paths between that clock and the source
+  clock a multicycle of 2 for setup and 1 for hold, counted in source clock
+  periods (``-end`` for AXI inputs, ``-start`` for AXI outputs), as the
+  block's own SDC times them against ``ctl_clk_out`` (section 5.2). No
+  chip-level session with these constraints was run here.
+* ``ctl_clk_out`` has one arc, from the source clock's rising edge. Its rise
+  delay is that of the forwarded clock's rising edge, and its fall delay
+  that of its falling edge, each counted from the source clock edge that
+  makes it (549.4 ps rising and
+  600.1 ps falling at SS in ``rate_a``, at 2.88 fF). The generated clock above takes its
+  edges from this arc.
+* The divide-by-two register passes no clock in the timer. While the model
+  is written, the gate that follows it in the clock path is fed from the
+  register's clock, with the register's delay annotated on it
+  (``flow/lib/views.tcl``), and this is checked against the times through
+  the register within 0.05 ps.
+
+The ``shift`` views need no fold, since scan_clk reaches every register
+from its port. ``write_timing_model`` writes nominal delays: a lane view
+written with a late cell derate of 1.5 and an early one of 0.5 came out the
+same as the lane's hand-off view, so the chip applies its own on-chip
+variation, and the SRAMs' extra 10% in the block's SDC is not in the views
+(lane database of run clean_run_3). The block's views are written without the SDC's derates, so that the
+divider's annotation is nominal too. Output arcs are tables in the load
+that the chip gives the pin. The block's SDC puts 5 fF on every output, and
+a block view written with it kept read 7.7 to 17.9 ps later on its output
+arcs at SS (4.0 to 8.0 ps at FF) at the tables' smallest load, the 5 fF counted on top of the table's
+load, so the block's views leave it out. A lane view comes out the same
+with and without the lane SDC's 5 fF, and the lane's ``out_data[0]`` arc at
+2.88 fF, 276.7 ps rising at SS, is within 0.4 ps of the netlist's 277.1 ps
+at that load (databases of run clean_run_3).
+
+``make handoff-model-check`` compares each of the block's nine views with
+the routed netlist that it was written from
+(``scripts/check_block_model.tcl`` and ``check_block_model.py``). Both sides
+get the same port environment: zero input and output delays against the
+port clock of the mode (obs_clk for the observation ports and chain 32 in
+the rate modes), ideal input edges, 5 fF on each output and no derate, with
+the netlist read with its SPEF and the lanes' views. Setup on every input
+and output, hold on every input and the forwarded clock's latest arrival
+must agree within 3 ps. The figures below are from run clean_run_3, in ps, the
+model's figure minus the netlist's at the worst port.
+
+======  ======  ============  =============  ==========  ==============
+Mode    Corner  Input setup   Output setup   Input hold  ctl_clk_out
+======  ======  ============  =============  ==========  ==============
+rate_a  SS      -0.75         +2.61          -0.39       -0.31
+rate_a  TT      -0.41         +2.41          -0.26       -0.26
+rate_a  FF      -0.29         +2.62          +0.19       -0.22
+rate_b  SS      -0.75         +2.61          -0.39       -0.32
+rate_b  TT      -0.41         +2.40          -0.26       -0.26
+rate_b  FF      -0.29         +2.62          +0.19       -0.22
+shift   SS      -0.01         +2.71          0.00        n/a
+shift   TT      +0.01         +2.34          -0.01       n/a
+shift   FF      -0.01         +2.43          0.00        n/a
+======  ======  ============  =============  ==========  ==============
+
+Each session judges 1,903 figures: setup and hold of 657 inputs (658 in
+``shift``, where ``scan_en`` is free), setup of 587 outputs and, in the rate
+modes, both edges of ``ctl_clk_out``. Output hold is reported below, and 30
+figures are constrained on neither side (ports held by case analysis and
+unused AXI bits). A positive setup difference is a model slack
+above the netlist's. ``make handoff-model-check-bad`` removes the arcs of
+``s_axi_rdata[5]`` from the ``rate_a`` SS view and slows ``dac_data[7]`` by
+10 ps, and the check fails on both.
+
+A Liberty arc gives one delay for a load and an input slew, and
+``write_timing_model`` takes it from the latest analysis through the block.
+The netlist's earliest analysis is faster: by about 20 ps at SS on every
+``dac_data`` pin alike, and by up to 180 ps on the AXI outputs. The model's
+earliest output times are therefore later than the netlist's, which makes
+hold at the chip look better than it is. The check reports this difference
+and fails only where the model would be earlier:
+
+==================  ==============  ==============  ==============  ==============
+Outputs             rate_a SS       rate_a FF       shift SS        shift FF
+==================  ==============  ==============  ==============  ==============
+``dac_data``        +20.0..+20.4    +12.0..+12.4    +17.0..+17.4    +11.5..+11.8
+``scan_out``        +17.6..+41.4    +9.9..+24.3     +14.6..+38.1    +9.4..+23.4
+AXI outputs         +37.8..+180.2   +21.2..+93.5    +35.3..+43.6    +21.5..+27.7
+``ctl_clk_out``     +36.4, +36.8    +21.7, +23.1    n/a             n/a
+==================  ==============  ==============  ==============  ==============
+
+The figures are the model's earliest arrival minus the netlist's, in ps,
+over the ports of each group (the rising and the falling edge for
+``ctl_clk_out``); ``rate_b`` reads within 0.5 ps of ``rate_a``. The
+largest are on ``s_axi_rresp[1]`` in the rate modes and on
+``scan_out[34]``.
+
+Chip-level hold on the block's outputs and on ``ctl_clk_out``'s earliest
+edge is therefore judged with flat timing of the netlists and SPEF of both
+levels, or with these differences subtracted (section 8.2).
 
 ---------------------------------------------------------------------------
 2 Outline and pins
@@ -402,17 +527,32 @@ and ``scan_out`` sampled before the next rising edge.
 8.1 Sign-off state
 ==================
 
-Both levels are signed off. In run clean_run_2, one ``make signoff`` from a
-clean checkout of commit 26c4ff0, the lane and the block give SIGNOFF PASS,
+Release 1.0 is signed off: in run clean_run_2, one ``make signoff`` from a
+clean checkout of commit 26c4ff0, the lane and the block gave SIGNOFF PASS,
 the block in ``rate_a``, ``rate_b`` and ``shift`` (setup +20.9 ps, hold
-+5.7 ps, power 171.7 mW), flat timing passes every mode and corner, and
-``make handoff`` collected the views of both levels from that run. Two items
-stay open, and neither is a sign-off check.
++5.7 ps, power 171.7 mW), flat timing passed every mode and corner, and
+``make handoff`` collected the views of both levels. Its block Liberty
+views of ``rate_a`` and ``rate_b`` lack the arcs of section 1.4.
+
+Run clean_run_3, one ``make signoff`` from a clean checkout of commit
+e28b77e, wrote the views that section 1.4 describes, and
+``make handoff-model-check`` passed in every mode and corner. Its block is
+not signed off: sign-off fails one item, 64.5 ps of clock slew at TT on the
+clock pin of ``u_spine.u_reg_axi.write_word[3]`` against 60 ps, after a
+detailed route that came out slightly different from run clean_run_2's.
+Setup (+23.3 ps), hold (+6.3 ps), flat timing in every mode and corner and
+the other 27 sign-off checks pass. The views of run clean_run_3 serve chip
+integration work; the databases that a chip is built from are those of a
+run that passes.
 
 ========================  ==================================================================
 Item                      Effect
 ========================  ==================================================================
-Rate-mode block Liberty   See section 8.2
+Clock slew, one pin       Run clean_run_3 is not signed off (pending, row
+                          ``fulmar_dpd:clocks:slew/*/TT``)
+Block Liberty, hold       The earliest output times of the block's views are later than
+                          the netlist's (section 1.4). Chip hold on the block's outputs
+                          needs flat timing or the differences given there
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
 
@@ -422,24 +562,23 @@ Insertion budget), and the lane meets it with 205.1 ps at SS.
 8.2 Limits of the views
 =======================
 
-The points below apply to the views of run clean_run_2 as collected.
+The points below apply to the views of run clean_run_3 as collected.
 
 * The SRAMs have a typical Liberty only, and the block's timing uses it at
   every corner under a 10% derate. The block's Liberty views and every SRAM
   path (the engine add after a 218 ps read) are therefore estimates, and the
-  manifest marks them.
+  manifest marks them. The views are nominal, so the SRAMs' 10% is not in
+  them (section 1.4).
 * The SRAMs are abstracts on this kit, so their GDS cells are empty and DRC
   and LVS do not see inside them.
-* The block's Liberty views of ``rate_a`` and ``rate_b`` hold arcs for the
-  observation port, core_rst_n, obs_rst_n and ``rate_sel`` only. They give no
-  arc for ``up_data``, ``dac_data``, the AXI ports or the scan ports, whose
-  clocks (core_clk and ``ctl_clk_out``) are generated inside the block. The
-  clock-tree latency that these views give for clk_a is about 60 ps at SS,
-  far below the core_clk insertion of section 4.2. Chip timing of these
-  ports must use the budgets of section 5, or flat timing with the netlists
-  and SPEF of both levels. The ``shift`` views, on the port clock scan_clk,
-  have arcs on every port that the design uses.
+* Each arc of a Liberty view gives the latest analysis through the block.
+  The netlist's earliest arrivals at the block's outputs and at
+  ``ctl_clk_out`` are earlier, by up to the figures of section 1.4, which
+  the views do not show.
+* The rate-mode views relate the AXI arcs to the source clock, and the chip
+  needs the generated clock and multicycles of section 1.4 to time them.
+  That set of constraints was not run at chip level here.
 * The mean core_clk arrival that the budgets count from is not in the run
   records.
-* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_2. It
+* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_3. It
   collected 18 files of each level, 9 of the block's marked as estimates.
