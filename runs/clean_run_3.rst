@@ -141,7 +141,10 @@ finds only these two clock pins above 45 ps. The flow's ECO rounds judge
 slew against the 320 ps limit of the data pins, so they found no miss. The item is in ``signoff/pending``
 (``fulmar_dpd:clocks:slew/*/TT``) with the cures to try: a clock-pin slew
 check and repair in the ECO stage, and a smaller leaf cluster in the tree
-stage.
+stage. With that row, ``signoff run signoff/fulmar_dpd.toml --only clocks``
+on the run's databases (its own output folder) printed ``SIGNOFF PARTIAL
+fulmar_dpd (not signed off): 0 passed; open: clocks``, so the row names
+the failing items.
 
 4 The block's Liberty views against its netlist
 ===============================================
