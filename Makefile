@@ -85,7 +85,7 @@ ci-top-early: top-synth
 # project's own scripts and their failing cases. Every step runs, and the
 # last line counts them.
 SIGNOFF_STEPS := lane-gds lane-views lane-signoff lane-clock-report lane-clock-report-bad \
-                 top-gds top-check-shift-bad top-handoff handoff handoff-bad \
+                 top-gds top-check-shift-bad top-eco-clock-bad top-handoff handoff handoff-bad \
                  handoff-model-check handoff-model-check-bad top-signoff \
                  flat-timing flat-timing-bad slvt-share slvt-share-bad \
                  scan-shift-lane scan-shift-lane-bad scan-shift-top scan-enable-bad \

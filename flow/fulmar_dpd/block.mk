@@ -45,7 +45,7 @@ TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
         top-route top-eco top-final top-gds top-handoff top-report top-signoff \
-        top-cts-report top-grt-report top-picture top-early top-check-bad top-check-shift-bad top-clean
+        top-cts-report top-grt-report top-picture top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -213,7 +213,10 @@ $(TOP_BUILD)/select_grt.stamp: $(TOP_BUILD)/5_1_timing.odb top-force
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_select.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/route_detail.tcl,)
 
-$(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
+$(TOP_BUILD)/eco_clock.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco_clock.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_2_clock.odb $(TOP_BUILD)/5_2_clock.spef top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
 
 $(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_eco.spef top-force
@@ -246,8 +249,14 @@ $(TOP_BUILD)/%_extract.stamp: $(TOP_BUILD)/%.odb top-force
 $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%_extract.stamp
 	CORNERS=SS STAGE=$* $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$*_extract.log flow/lib/extract.tcl
 
+# The first round reads register clock-pin slew at TT, sign-off's corner for
+# it, and splits a leaf net with a pin over its target; the timing rounds
+# after it see the new buffers.
+$(TOP_BUILD)/5_2_clock.odb: $(TOP_BUILD)/eco_clock.stamp
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=TT ECO_INPUT=5_route ECO_OUTPUT=5_2_clock $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_clock.log flow/lib/eco_clock.tcl
+
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco_ss.stamp
-	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ECO_INPUT=5_route ECO_OUTPUT=5_2_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_eco.log flow/lib/eco.tcl
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ECO_INPUT=5_2_clock ECO_OUTPUT=5_2_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_eco.log flow/lib/eco.tcl
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco_ff.stamp
 	THREADS=$(TOP_ROUTE_THREADS) CORNERS=FF ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/lib/eco.tcl
@@ -394,6 +403,17 @@ top-check-shift-bad: $(TOP_BUILD)/3_3_place.odb
 	  echo "the clock count passed a register with two clocks"; exit 1; \
 	else \
 	  grep -m3 "has clocks" $(TOP_BUILD)/logs/check_shift_bad.log; echo "the clock count refused the released enable as expected"; \
+	fi
+
+# The clock-pin slew check of the first ECO round must refuse the routed
+# top against a 30 ps limit at TT, half of sign-off's.
+top-eco-clock-bad: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef
+	@if THREADS=4 CORNERS=TT ECO_INPUT=5_route ECO_OUTPUT=eco_clock_bad ECO_CLOCK_CHECK_LIMIT=30 $(TOP_BLOCK) \
+	    $(TOP_OPENROAD) flow/lib/eco_clock.tcl > $(TOP_BUILD)/logs/eco_clock_bad.log 2>&1; then \
+	  echo "the clock-pin slew check passed a 30 ps limit"; exit 1; \
+	else \
+	  grep -m1 "clock pins over" $(TOP_BUILD)/logs/eco_clock_bad.log || { echo "the clock-pin slew check stopped for another reason"; exit 1; }; \
+	  echo "the clock-pin slew check refused the 30 ps limit as expected"; \
 	fi
 
 # The top's run writes its figures to runs/signoff.csv (--record), whose
