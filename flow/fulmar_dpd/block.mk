@@ -210,7 +210,10 @@ TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_TREE_SETTINGS) $(TOP_FLOW)/block_con
 $(TOP_BUILD)/select_grt.stamp: $(TOP_BUILD)/5_1_timing.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/select_balance.tcl flow/lib/patch.tcl,)
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_select.odb top-force
+$(TOP_BUILD)/clock_grt.stamp: $(TOP_BUILD)/5_1_select.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco_clock.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_clock.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/route_detail.tcl,)
 
 $(TOP_BUILD)/eco_clock.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef top-force
@@ -237,8 +240,14 @@ $(TOP_BUILD)/5_1_select.odb: $(TOP_BUILD)/select_grt.stamp
 	PARASITICS=global BALANCE_INPUT=5_1_timing BALANCE_OUTPUT=5_1_select $(TOP_BLOCK) $(TOP_OPENROAD) \
 	  -log $(TOP_BUILD)/logs/5_1_select.log $(TOP_FLOW)/select_balance.tcl
 
+# Register clock-pin slew at TT on the global route's wires: a leaf net with
+# a pin over the lower target of this round is split before detailed routing.
+$(TOP_BUILD)/5_1_clock.odb: $(TOP_BUILD)/clock_grt.stamp
+	PARASITICS=global THREADS=6 CORNERS=TT ECO_INPUT=5_1_select ECO_OUTPUT=5_1_clock $(TOP_BLOCK) $(TOP_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/5_1_clock.log flow/lib/eco_clock.tcl
+
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
-	ROUTE_INPUT=5_1_select CORNERS=SS THREADS=$(TOP_ROUTE_THREADS) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
+	ROUTE_INPUT=5_1_clock CORNERS=SS THREADS=$(TOP_ROUTE_THREADS) $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/lib/route_detail.tcl
 
 # Extraction drops the router's patches, so it never writes the database.
 # Make would delete a pattern rule's stamp as an intermediate file.

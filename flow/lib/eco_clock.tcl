@@ -8,11 +8,17 @@
 # clean_run_3 failed on one pin (64.5 ps) at the far end of a leaf net whose
 # 14 registers spanned about 100 um from a driver near one end, with the
 # same detailed route that read 54.5 ps on another machine. This round
-# reads the routed block's extracted wires at TT, and splits each leaf net
-# with a pin over the target: a buffer at the centre of the slow pins takes
-# the loads that lie nearer to it than to the net's driver. The round runs
-# right after detailed routing, so that the timing rounds after it see the
-# new buffers.
+# reads the block's wires at TT, and splits each leaf net with a pin over
+# the target: a buffer at the centre of the slow pins takes the loads that
+# lie nearer to it than to the net's driver.
+#
+# It runs twice. On the globally routed block (PARASITICS=global), ahead of
+# detailed routing, it splits the nets at a lower target, since a split
+# there costs no detailed route. On the routed block, with its extracted
+# wires, it splits what is still over the target and routes the patch; the
+# router then reroutes the whole block (about as long as the first route on
+# run clean_run_3's database), so this round is the safety net. The timing
+# rounds after it see the new buffers.
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/patch.tcl
@@ -29,6 +35,17 @@ set clock_pin_slew_limit  60
 set clock_pin_slew_target 50
 set clock_split_buffer    BUFx16f_ASAP7_75t_SL
 
+# On the global route's wires, the worst pin of run clean_run_3 read
+# 50.4 ps, and 64.5 ps once routed and extracted, as the router took that
+# net onto M2 to M4 where the estimate has M5; no other pin read more than
+# 44.3 ps estimated or 32.9 ps extracted. The target there leaves those
+# 14 ps and 4 ps more under the limit.
+set global_slew_target    42
+set global [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global"}]
+if {$global} {
+  set clock_pin_slew_target $global_slew_target
+}
+
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 
@@ -40,7 +57,11 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc_strict $constraints
-read_spef $build_dir/$eco_input.spef
+if {$global} {
+  estimate_parasitics -global_routing
+} else {
+  read_spef $build_dir/$eco_input.spef
+}
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew
@@ -134,10 +155,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set dbu [$block getDbUnitsPerMicron]
+set split_master [[ord::get_db] findMaster $clock_split_buffer]
+if {$split_master eq "NULL"} {
+  error "eco_clock: no master $clock_split_buffer"
+}
+set split_input  A
+set split_output Y
 
 global_route -start_incremental
 set split 0
-set added {}
 set rerouted {}
 dict for {net_name slow_pins} $slow_nets {
   set net [get_nets -of_objects [lindex $slow_pins 0]]
@@ -171,35 +197,24 @@ dict for {net_name slow_pins} $slow_nets {
     error "eco_clock: every load of $net_name lies nearer the slow pins than its driver; a split would only move the driver"
   }
   incr split
-  set buffer_name eco_clock_buffer_$split
-  set new_net_name eco_clock_net_$split
   set x [expr {double([lindex $centre 0]) / $dbu}]
   set y [expr {double([lindex $centre 1]) / $dbu}]
-  insert_buffer -buffer_cell $clock_split_buffer -net $net -load_pins $moved -location [list $x $y] \
-    -buffer_name $buffer_name -net_name $new_net_name
-  # insert_buffer appends a number to the names that it is given, so the
-  # new cell is the one cell that is not in the list of masters.
-  set buffer ""
-  foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]] && [lsearch -exact $added [$inst getName]] < 0} {
-      if {$buffer ne ""} {
-        error "eco_clock: insert_buffer added more than one cell"
-      }
-      set buffer $inst
-    }
+  # The split is made in the database, whose changes the timer follows.
+  # (insert_buffer stopped with a floating-point error in the detailed
+  # placer on the globally routed block.)
+  set buffer [odb::dbInst_create $block $split_master eco_clock_buffer_$split]
+  if {$buffer eq "NULL"} {
+    error "eco_clock: no cell eco_clock_buffer_$split could be made"
   }
-  if {$buffer eq ""} {
-    error "eco_clock: insert_buffer added no cell on $net_name"
-  }
-  lappend added [$buffer getName]
-  set new_net ""
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set new_net [$iterm getNet]
-    }
-  }
-  if {$new_net eq "" || $new_net eq "NULL"} {
-    error "eco_clock: $buffer_name drives no net"
+  $buffer setLocation [lindex $centre 0] [lindex $centre 1]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block eco_clock_net_$split]
+  [$buffer findITerm $split_input] connect $db_net
+  [$buffer findITerm $split_output] connect $new_net
+  foreach pin $moved {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $new_net
   }
   $new_net setSigType CLOCK
   puts [format "eco_clock: %s split, %d of %d loads onto %s (%s) at (%.1f, %.1f) um, net %s" $net_name \
@@ -211,6 +226,7 @@ dict for {net_name slow_pins} $slow_nets {
 }
 
 legalize_changed $masters
+global_connect
 
 # The router keeps the old wires of a changed net unless they are removed.
 foreach net $rerouted {
@@ -220,6 +236,18 @@ foreach net $rerouted {
   }
 }
 global_route -end_incremental
+if {$global} {
+  # No wires yet: the incremental global route has given the new nets their
+  # guides, and the estimate reads them.
+  report_design_area
+  write_db $build_dir/$eco_output.odb
+  estimate_parasitics -global_routing
+  set slow [slow_clock_pins $clock_pin_slew_target]
+  puts [format "eco_clock: after the split, worst %.1f ps at %s on the global route, %d pins over %.0f ps" \
+    $::worst_clock_slew $::worst_clock_pin [llength $slow] $clock_pin_slew_target]
+  exit
+}
+
 route_and_check $build_dir/reports/$eco_output
 report_design_area
 write_db $build_dir/$eco_output.odb
