@@ -27,10 +27,11 @@ rebuilt from a later run.
 folder for each level, with a manifest that gives every file's SHA-256, the
 commit and whether the tree was clean, and the run that made the views
 (``make handoff HANDOFF_RUN=NAME``, the commit by default, as in run
-clean_run_3, whose manifest names commit e28b77e). The views of release 1.0 come
-from run clean_run_2, and those of run clean_run_3 differ from them in the
-block's Liberty views (section 1.4) and in the block's routed wires
-(section 8.1). The views and their use are listed below.
+clean_run_4, whose manifest names commit 7ad20ab). The views of release 1.1
+come from run clean_run_4, and those of release 1.0 from run clean_run_2;
+they differ in the block's Liberty views (section 1.4) and in the block's
+routed wires and two clock buffers (section 8.1). The views and their use
+are listed below.
 
 ==============================  ========  ==========================================================
 File                            Count     Use
@@ -142,21 +143,21 @@ port clock of the mode (obs_clk for the observation ports and chain 32 in
 the rate modes), ideal input edges, 5 fF on each output and no derate, with
 the netlist read with its SPEF and the lanes' views. Setup on every input
 and output, hold on every input and the forwarded clock's latest arrival
-must agree within 3 ps. The figures below are from run clean_run_3, in ps, the
+must agree within 3 ps. The figures below are from run clean_run_4, in ps, the
 model's figure minus the netlist's at the worst port.
 
 ======  ======  ============  =============  ==========  ==============
 Mode    Corner  Input setup   Output setup   Input hold  ctl_clk_out
 ======  ======  ============  =============  ==========  ==============
-rate_a  SS      -0.75         +2.61          -0.39       -0.31
-rate_a  TT      -0.41         +2.41          -0.26       -0.26
-rate_a  FF      -0.29         +2.62          +0.19       -0.22
-rate_b  SS      -0.75         +2.61          -0.39       -0.32
-rate_b  TT      -0.41         +2.40          -0.26       -0.26
-rate_b  FF      -0.29         +2.62          +0.19       -0.22
-shift   SS      -0.01         +2.71          0.00        n/a
-shift   TT      +0.01         +2.34          -0.01       n/a
-shift   FF      -0.01         +2.43          0.00        n/a
+rate_a  SS      -0.75         +2.70          -0.40       -0.40
+rate_a  TT      -0.41         +2.52          -0.26       -0.34
+rate_a  FF      -0.29         +2.72          +0.20       -0.30
+rate_b  SS      -0.75         +2.71          -0.39       -0.40
+rate_b  TT      -0.41         +2.52          -0.26       -0.34
+rate_b  FF      -0.29         +2.71          +0.20       -0.31
+shift   SS      +0.01         +2.81          0.00        n/a
+shift   TT      -0.01         +2.47          -0.01       n/a
+shift   FF      -0.01         +2.52          0.00        n/a
 ======  ======  ============  =============  ==========  ==============
 
 Each session judges 1,903 figures: setup and hold of 657 inputs (658 in
@@ -185,8 +186,10 @@ AXI outputs         +37.8..+180.2   +21.2..+93.5    +35.3..+43.6    +21.5..+27.7
 ``ctl_clk_out``     +36.4, +36.8    +21.7, +23.1    n/a             n/a
 ==================  ==============  ==============  ==============  ==============
 
-The figures are the model's earliest arrival minus the netlist's, in ps,
-over the ports of each group (the rising and the falling edge for
+The figures are from run clean_run_3 (run clean_run_4 reads its largest at
++178.8 ps at SS and +93.7 ps at FF on ``s_axi_rresp[1]``, and +36.2 ps on
+``ctl_clk_out``; its groups were not tabulated). They are the model's
+earliest arrival minus the netlist's, in ps, over the ports of each group (the rising and the falling edge for
 ``ctl_clk_out``); ``rate_b`` reads within 0.5 ps of ``rate_a``. The
 largest are on ``s_axi_rresp[1]`` in the rate modes and on
 ``scan_out[34]``.
@@ -527,29 +530,27 @@ and ``scan_out`` sampled before the next rising edge.
 8.1 Sign-off state
 ==================
 
-Release 1.0 is signed off: in run clean_run_2, one ``make signoff`` from a
-clean checkout of commit 26c4ff0, the lane and the block gave SIGNOFF PASS,
-the block in ``rate_a``, ``rate_b`` and ``shift`` (setup +20.9 ps, hold
-+5.7 ps, power 171.7 mW), flat timing passed every mode and corner, and
-``make handoff`` collected the views of both levels. Its block Liberty
-views of ``rate_a`` and ``rate_b`` lack the arcs of section 1.4.
+Release 1.1 is signed off: in run clean_run_4, one ``make signoff`` from a
+clean checkout of commit 7ad20ab, the lane and the block gave SIGNOFF PASS,
+the block in ``rate_a``, ``rate_b`` and ``shift`` (setup +23.8 ps, hold
++0.24 ps at FF, clock-pin slew 38.75 ps at TT, power 171.7 mW), flat timing
+passed every mode and corner, ``make handoff-model-check`` passed in every
+mode and corner, and ``make handoff`` collected the views of both levels.
+Against release 1.0 (run clean_run_2, commit 26c4ff0), its block has the
+Liberty views of section 1.4 and two more clock buffers
+(``eco_clock_buffer_1`` and ``eco_clock_buffer_2``), which split two leaf
+nets of the block's tree so that no register clock pin exceeds sign-off's
+60 ps at TT; run clean_run_3 had missed that limit at one pin.
 
-Run clean_run_3, one ``make signoff`` from a clean checkout of commit
-e28b77e, wrote the views that section 1.4 describes, and
-``make handoff-model-check`` passed in every mode and corner. Its block is
-not signed off: sign-off fails one item, 64.5 ps of clock slew at TT on the
-clock pin of ``u_spine.u_reg_axi.write_word[3]`` against 60 ps, after a
-detailed route that came out slightly different from run clean_run_2's.
-Setup (+23.3 ps), hold (+6.3 ps), flat timing in every mode and corner and
-the other 27 sign-off checks pass. The views of run clean_run_3 serve chip
-integration work; the databases that a chip is built from are those of a
-run that passes.
+The block's hold margin at FF is small in release 1.1: +0.24 ps on the
+scan hop into ``u_spine.u_obs_fifo.u_read.upper_half[9]`` (+0.2 ps in flat
+timing). Chip-level timing of the block's inside uses its netlist and SPEF
+as delivered; the margin matters only if the chip times the block with
+other parasitics or derates than sign-off's.
 
 ========================  ==================================================================
 Item                      Effect
 ========================  ==================================================================
-Clock slew, one pin       Run clean_run_3 is not signed off (pending, row
-                          ``fulmar_dpd:clocks:slew/*/TT``)
 Block Liberty, hold       The earliest output times of the block's views are later than
                           the netlist's (section 1.4). Chip hold on the block's outputs
                           needs flat timing or the differences given there
@@ -562,7 +563,7 @@ Insertion budget), and the lane meets it with 205.1 ps at SS.
 8.2 Limits of the views
 =======================
 
-The points below apply to the views of run clean_run_3 as collected.
+The points below apply to the views of run clean_run_4 as collected.
 
 * The SRAMs have a typical Liberty only, and the block's timing uses it at
   every corner under a 10% derate. The block's Liberty views and every SRAM
@@ -580,5 +581,5 @@ The points below apply to the views of run clean_run_3 as collected.
   That set of constraints was not run at chip level here.
 * The mean core_clk arrival that the budgets count from is not in the run
   records.
-* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_3. It
+* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_4. It
   collected 18 files of each level, 9 of the block's marked as estimates.

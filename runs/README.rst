@@ -28,6 +28,7 @@ top_route_2   fulmar_dpd  95091a6  GDS, sign-off  +12.0 (flow)    0         -21.
 top_route_3   fulmar_dpd  c44f1ee  GDS, sign-off  +16.2           0         +5.5       0         0 / 0         56,393 um2 design
 clean_run_2   both        26c4ff0  GDS, sign-off  +20.9           0         +5.7       0         0 / 0         56,447 um2 design
 clean_run_3   both        e28b77e  GDS, sign-off  +23.3           0         +6.3       0         0 / 0         56,447 um2 design
+clean_run_4   both        7ad20ab  GDS, sign-off  +23.8           0         +0.24      0         0 / 0         56,447 um2 design
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -35,7 +36,10 @@ top_route_3 and clean_run_2 is the worst over the three modes, as sign-off
 recorded it, and clean_run_2 is one ``make signoff`` from a clean checkout,
 whose routed top its record calls top_route_4. clean_run_3 is the same on a
 replaced machine at a later commit; its top fails sign-off's clock slew
-limit at one pin, and its hold is the worst over the three modes too. The hold of top_route_1 is that of the rate modes, and
+limit at one pin, and its hold is the worst over the three modes too.
+clean_run_4 is the same at commit 7ad20ab, whose flow splits leaf nets with
+a slow clock pin; it is release 1.1, and its hold (FF, every mode) is the
+worst over the three modes. The hold of top_route_1 is that of the rate modes, and
 its shift hold misses by 161.9 ps.
 Run top_try_1 routed the tree of top_grt_1 with later stages and is a
 development run, not the committed flow's result. ``signoff.csv`` holds the figures of the last
