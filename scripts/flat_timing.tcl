@@ -246,6 +246,31 @@ report_checks -path_delay min -group_path_count 3 -digits 1 -fields {slew cap fa
 report_clock_properties
 sta::redirect_file_end
 
+# Hold slack of every endpoint under a window (ps), on request, for the
+# derivation of the hold margins (specification, Hold margins)
+set hold_dump [setting FLAT_HOLD_DUMP]
+if {$hold_dump ne ""} {
+  set window [setting FLAT_HOLD_WINDOW 30]
+  set output [open $hold_dump w]
+  puts $output "endpoint,endpoint_cell,startpoint,startpoint_cell,launch,capture,slack"
+  foreach path [find_timing_paths -path_delay min -slack_max $window -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set row {}
+    foreach pin [list [get_property $path endpoint] [get_property $path startpoint]] {
+      if {[get_property $pin is_port]} {
+        lappend row "port:[get_full_name $pin]" port
+      } else {
+        lappend row [get_full_name $pin] [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+      }
+    }
+    foreach clock [list [get_property $path startpoint_clock] [get_property $path endpoint_clock]] {
+      lappend row [expr {$clock eq "" ? "none" : [get_property $clock name]}]
+    }
+    lappend row [format %.2f [get_property $path slack]]
+    puts $output [join $row ,]
+  }
+  close $output
+}
+
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------

@@ -4,6 +4,10 @@
 
 set top              fulmar_dpd
 set build_dir        build/fulmar_dpd
+# A scratch copy of the stages may run in another folder.
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+  set build_dir $::env(TOP_BUILD_DIR)
+}
 set view_dir         $build_dir/views
 set constraints      flow/fulmar_dpd/rate_a.sdc
 set corners          {SS FF}
