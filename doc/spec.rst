@@ -522,6 +522,33 @@ held within 100 ps over lanes and top, and the 512 DAC output registers within
 80 ps, in both rate modes. The project's insertion and skew scripts measure
 these on flat timing at SS and FF.
 
+4.6 SRAM clocks
+===============
+
+Every SRAM input needs 50 ps of hold at every corner, and the registers that
+feed an SRAM sit on leaves of the register tree. Each SRAM therefore gets a
+clock buffer of its own, placed at its clock pins, and fed from the net of
+the tree above its leaf whose clock arrives closest to a set advance ahead of
+the leaf. The advance is set per SRAM from the hold that its inputs lacked at
+FF and the setup that they had at SS on run repeat_run_1, where the SRAMs
+were clocked with their leaf. The following table gives the figures and the
+advance.
+
+====================================  ===========  ===========  ===========
+SRAM                                  Hold at FF   Setup at SS  Advance at
+                                      (ps)         (ps)         SS (ps)
+====================================  ===========  ===========  ===========
+Delay line (fakeram_256x128)          -49.2        167.9        90
+Engine banks (fakeregfile_128x64)     -5.1 to      69.8 to      50
+                                      -22.8        88.7
+Observation FIFO read port            -10.1        312.0        50
+====================================  ===========  ===========  ===========
+
+The figures are the worst input of each SRAM after the tree, before hold
+repair, with its typical-only model under the SDC's derate. The advance
+comes in steps of one tree level, so the one reached is the level closest
+to it.
+
 ---------------------------------------------------------------------------
 5 Resets
 ---------------------------------------------------------------------------
@@ -567,6 +594,13 @@ is 14.6 us per load at 10 ns. The chains are cut from the placed flip-flops
 in vertical slices, so each lane chain covers about one phase column, and both
 ends of every chain are at the north edge. The flow writes the shift order of
 each chain to a chain file for the scan shift simulation.
+
+Once the clock tree is built, each chain is reordered so that the flops on
+one leaf of the tree follow each other. Every chain keeps its flops and its
+ports, and the leaves keep the order in which the placed chain first reached
+them. A hop between two leaves meets their skew in hold, and on run
+repeat_run_1 every scan hop under the hold margin joined two leaves. The
+flow writes the chain file again after the reordering.
 
 ---------------------------------------------------------------------------
 7 Floorplan
@@ -766,6 +800,44 @@ obs_code, obs_index       450          675          -20
 ========================  ===========  ===========  ===========
 
 The output hold of -20 ps comes from the 20 ps hold of the DAC tiles.
+
+8.4 Hold margins
+================
+
+Hold is repaired three times on each level: after the clock tree, after
+global routing, and on the routed block. The routed repair is the last
+change to the database, and it repairs every endpoint to the routed margin.
+That margin is the specification's floor of 2 ps plus the spread between
+the flow's FF hold on the routed block and the hold that sign-off and flat
+timing read there. The earlier repairs add to it the loss of their stage,
+the 99th percentile of what an endpoint's FF hold slack lost between that
+stage and the routed block, on the endpoints that no later stage repaired.
+The remaining endpoints, about one in a hundred, are left to the routed
+repair. Each margin is rounded up to the next half picosecond. The hold
+uncertainty of the SDC (8 ps) is part of every slack and is not counted
+again. The following table gives the derivation from run repeat_run_1.
+
+==========================================  ===========  ===========
+Figure (ps)                                 Lane         Top
+==========================================  ===========  ===========
+Floor, sign-off and flat timing             2.0          2.0
+Flow to sign-off, routed, FF                0.0          3.7
+Lane alone to flat timing, routed, FF       0.0          n/a
+Routed margin                               2.0          6.0
+Loss after the tree, 99th percentile        4.2          6.6
+Tree margin                                 6.5          13.0
+Loss after global routing, 99th percentile  4.3          4.6
+Global route margin                         6.5          11.0
+==========================================  ===========  ===========
+
+The lane's flow and sign-off both read +6.67 ps on its worst endpoint, and
+flat timing reads every lane endpoint within 0.01 ps of the lane alone in
+rate A. The top's spread between flow and sign-off is that of run
+top_route_1 (-1.1 ps in the flow, +2.6 ps in sign-off). The lane repairs
+one margin after both stages, the larger of its two. The margins of
+release 1.1 (10 ps after the tree at both levels and 14 ps after global
+routing at the top) were stacked without a derivation, and the routed
+repair then worked only on endpoints below zero.
 
 ---------------------------------------------------------------------------
 9 Cell mix

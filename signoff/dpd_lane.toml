@@ -114,3 +114,15 @@ input_ns  = [0.0, 4.0]
 name      = ["out_data*", "obs_code*", "obs_index*", "scan_out*"]
 modes     = ["shift"]
 output_ns = [-0.02, 4.0]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Power below release 1.1's 12.49 mW, with the same workload (specification,
+# Hold margins). The other goal of the release, hold repair cells at half of
+# release 1.1's 2,652 or fewer, has no figure in sign-off: the run record
+# counts them from the routed database.
+[[goal]]
+figure = "power_mw"
+max    = 12.48

@@ -140,3 +140,15 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [-0.02, 4.0]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Power below release 1.1's 171.70 mW, with the same workload (specification,
+# Hold margins). The other goal of the release, hold repair cells at half of
+# release 1.1's 7,226 or fewer, has no figure in sign-off: the run record
+# counts them from the routed database.
+[[goal]]
+figure = "power_mw"
+max    = 171.6

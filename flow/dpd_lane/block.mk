@@ -61,7 +61,7 @@ $(LANE_BUILD)/place.stamp: $(LANE_BUILD)/3_place_global.odb lane-force
 # From the clock tree on, stages run on eight threads.
 LANE_OPENROAD_8 = BLOCK_CONFIG=$(LANE_FLOW)/config.tcl openroad -threads 8 -no_init -no_splash -exit
 
-LANE_TREE_LIBRARY  := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/report_tree.tcl
+LANE_TREE_LIBRARY  := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/report_tree.tcl flow/lib/scan.tcl
 LANE_TREE_SETTINGS := $(LANE_FLOW)/config.tcl $(LANE_FLOW)/rate_a.sdc $(LANE_FLOW)/repair.sdc
 
 $(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/3_place.odb lane-force
@@ -224,6 +224,11 @@ lane-clock-report-bad: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef
 # The run keeps its default folder, where the top's levels check reads it.
 lane-signoff: $(LANE_BUILD)/6_final.gds
 	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
+
+# Hold repair cells of the routed lane
+.PHONY: lane-hold-count
+lane-hold-count:
+	SIDE=count DATABASE=$(LANE_BUILD)/6_final.odb BLOCK_CONFIG=$(LANE_FLOW)/config.tcl openroad -threads 1 -no_init -no_splash -exit flow/lib/report_hold.tcl
 
 lane-clean:
 	rm -rf $(LANE_BUILD)

@@ -4,6 +4,10 @@
 
 set top              dpd_lane
 set build_dir        build/dpd_lane
+# A scratch copy of the stages may run in another folder.
+if {[info exists ::env(LANE_BUILD_DIR)]} {
+  set build_dir $::env(LANE_BUILD_DIR)
+}
 set constraints      flow/dpd_lane/rate_a.sdc
 
 # ----------------------------------------------------------------------------
@@ -76,11 +80,12 @@ set slew_margin      20
 set cap_margin       20
 
 # Setup is repaired 30 ps past zero, because the extracted lane read 34 ps
-# worse than its global route on the reset fan-out. Hold is repaired 10 ps
-# past zero, because hold inside the lane reads 4 to 6 ps worse on flat
-# timing at the top than alone.
+# worse than its global route on the reset fan-out. Hold is repaired after
+# the tree and after global routing to the routed margin plus the 99th
+# percentile of what a stage's hold slack lost by routing (specification,
+# Hold margins).
 set setup_margin     30
-set hold_margin      10
+set hold_margin      6.5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -95,6 +100,8 @@ set route_slack_floor -15
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
+# The routed lane is repaired to the specification's floor of 2 ps, since
+# sign-off and flat timing read its hold as the flow does (Hold margins).
 set eco_setup_margin 5
 set eco_hold_margin  2
 

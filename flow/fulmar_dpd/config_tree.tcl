@@ -53,6 +53,11 @@ set lane_branch_y       158.0
 # Clock pins of the SRAMs, moved onto the register tree after the build
 set sram_clock_pins     {clk rclk wclk}
 
+# How far (ps at SS) each SRAM is clocked ahead of the leaf that it joins,
+# from the hold that its inputs lacked at FF and the setup that they had at
+# SS on run repeat_run_1 (specification, SRAM clocks)
+set sram_clock_advance  {u_spine.u_align_delay.u_memory.u_macro 90 default 50}
+
 # Tie cells, and the buffer of the test ports that are constant in the
 # rate modes
 set tie_high_pin        TIEHIx1_ASAP7_75t_L/H
@@ -67,27 +72,18 @@ set select_input_buffer BUFx6f_ASAP7_75t_L
 set select_input_nands  {clk_a u_clock.u_select.u_nand_a clk_b u_clock.u_select.u_nand_b}
 set forward_delay_cell  HB4xp67_ASAP7_75t_L
 
-# Hold is repaired 10 ps past zero, because flat timing across the lanes
-# reads 4 to 6 ps worse than the lane models. The SRAM inputs need a few
-# buffers each for their 50 ps hold at every corner.
+# Hold is repaired after the tree and again after global routing, each time
+# to the routed margin (eco_hold_margin) plus the 99th percentile of what
+# that stage's hold slack lost by detailed routing at FF on run
+# repeat_run_1, 6.6 ps after the tree and 4.6 ps after global routing,
+# rounded up to the next half picosecond (specification, Hold margins). The
+# sessions after global routing repair FF hold again, because the SS repairs
+# of global routing speed up paths that the tree's FF sessions saw before.
 set setup_margin        10
-set hold_margin         10
+set hold_margin         13
 set slew_margin         20
 set cap_margin          20
-
-# After global routing, hold is repaired again at FF in both modes, timed on
-# the global route's wires, and rate A setup and slew once more at SS.
-# Routing moved FF hold against the tree sessions' figures on run
-# top_route_2: rate A from +9.6 ps to -1.8 ps in sign-off (11.4 ps lost),
-# shift from +6.2 ps to -21.4 ps (27.6 ps lost, on the observation FIFO
-# pointers, whose obs_clk and core_clk branches both carry scan_clk in
-# shift), after the SS repairs of global routing had sped up paths that no
-# FF session saw again. Larger margins in the tree sessions instead were
-# tried: 18 ps in rate A at FF put 3,956 endpoints under the margin and
-# stopped at 5,756 buffers (RSZ-0060). The margin after global routing
-# keeps 4 ps over hold_margin for the wires that detailed routing still
-# changes.
-set grt_hold_margin     14
+set grt_hold_margin     11
 
 # The last session after global routing repairs slew again after the hold
 # buffers, with a wider margin: on run top_route_2 seven pins repaired at

@@ -4,6 +4,7 @@
 
 source flow/fulmar_dpd/session.tcl
 source flow/lib/report_tree.tcl
+source flow/lib/scan.tcl
 source flow/fulmar_dpd/config_tree.tcl
 
 load_top_database $build_dir/3_3_place.odb
@@ -606,8 +607,43 @@ for {set step 0} {$step < $max_pad_buffers} {incr step} {
 # ----------------------------------------------------------------------------
 
 # An SRAM's clock pins load a leaf like a dozen flops, 96 ps of slew at its
-# registers. Each SRAM gets a copy of its leaf driver, fed from the driver's
-# input and placed at its clock pins, so that it is clocked with the leaf.
+# registers. Each SRAM gets a copy of its leaf driver, placed at its clock
+# pins and fed from the net of the tree above the leaf whose clock arrives
+# closest to the SRAM's advance ahead of the leaf (specification, SRAM
+# clocks), because the SRAM inputs need 50 ps of hold.
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+proc tree_tap {leaf_input advance} {
+  sta::worst_slack_cmd max
+  set target [expr {[clock_arrival [driver_pin $leaf_input]] - $advance}]
+  set best $leaf_input
+  set best_error [expr {abs($advance)}]
+  set net $leaf_input
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set pin [driver_pin $net]
+    if {$pin eq ""} {
+      break
+    }
+    set error [expr {abs([clock_arrival $pin] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
 set sram_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
@@ -626,6 +662,9 @@ foreach inst [$block getInsts] {
         set input [$iterm getNet]
       }
     }
+    set advance [expr {[dict exists $sram_clock_advance [$inst getName]] ? [dict get $sram_clock_advance [$inst getName]] : [dict get $sram_clock_advance default]}]
+    set leaf_input $input
+    set input [tree_tap $leaf_input $advance]
     set buffer [odb::dbInst_create $block [$driver_inst getMaster] sram_clock_$sram_count]
     set net [odb::dbNet_create $block sram_clock_net_$sram_count]
     $net setSigType CLOCK
@@ -650,8 +689,8 @@ foreach inst [$block getInsts] {
     }
     $buffer setLocation [expr {int($x)}] [expr {int($pin_y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on %s beside %s, fed from %s" [$inst getName] [$buffer getName] \
-      [$driver_inst getName] [$input getName]]
+    puts [format "cts: %s on %s beside %s, fed from %s (leaf input %s, advance %s ps)" [$inst getName] [$buffer getName] \
+      [$driver_inst getName] [$input getName] [$leaf_input getName] $advance]
     incr sram_count
   }
 }
@@ -669,6 +708,7 @@ foreach iterm [[$divider_output getNet] getITerms] {
 }
 
 detailed_placement
+scan_order_by_leaf $build_dir/scan_chains.txt $scan_avoid_last
 write_db $build_dir/4_1_tree.odb
 
 # ----------------------------------------------------------------------------

@@ -44,8 +44,8 @@ if {$corners eq "SS" && $hold_mode eq "rate_a"} {
 puts "$::env(HOLD_OUTPUT): hold margin $hold_margin ps"
 # A first round can stop (RSZ-0064) with short scan hops still open, so a
 # second round is run, as at global route.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
+repair_hold $hold_margin $setup_margin
 # The last session after global routing repairs slew once more, since hold
 # buffers drive wires of their own.
 if {$after_grt && $corners eq "SS" && $hold_mode eq "rate_a"} {
@@ -58,7 +58,22 @@ detailed_placement
 if {$after_grt} {
   global_route -end_incremental
 } else {
+  # Mirroring broke a tie between two stacked clock pad buffers one way or
+  # the other from one run to the next (R0 or MY, 0.6 um of HPWL), and the
+  # routed top came out different. Clock cells keep their orientation.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   optimize_mirroring
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 global_connect

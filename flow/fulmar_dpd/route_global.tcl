@@ -44,8 +44,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # The first hold repair can stop (RSZ-0064) with short scan hops still
 # open, so a second round is run.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 

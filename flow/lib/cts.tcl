@@ -5,6 +5,7 @@
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/report_tree.tcl
+source flow/lib/scan.tcl
 source $::env(BLOCK_CONFIG)
 set_thread_count $threads
 
@@ -93,6 +94,7 @@ clock_tree_synthesis \
   -balance_levels
 
 detailed_placement
+scan_order_by_leaf $build_dir/scan_chains.txt $scan_avoid_last
 
 # ----------------------------------------------------------------------------
 # Constraints on the tree
@@ -111,7 +113,8 @@ estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+write_db $build_dir/4_2_setup.odb
+repair_hold $hold_margin $setup_margin
 
 detailed_placement
 optimize_mirroring

@@ -55,6 +55,26 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# Hold repair also takes the RVT delay cells, which the *xp* bar keeps from
+# every other repair. repair_timing picks the one cell with the most delay
+# for its area, HB4xp67, which overshoots the few picoseconds that most
+# endpoints lack. Deficits over the long cell's delay are therefore repaired
+# first with it, and the rest with HB1xp67, which has a BUFx2's delay on
+# four fifths of its area.
+set hold_long_cell  HB4xp67_ASAP7_75t_R
+set hold_short_cell HB1xp67_ASAP7_75t_R
+set hold_long_delay 30
+
+proc repair_hold {hold_margin setup_margin} {
+  global hold_long_cell hold_short_cell hold_long_delay
+  unset_dont_use $hold_long_cell
+  repair_timing -hold -hold_margin [expr {$hold_margin - $hold_long_delay}] -setup_margin $setup_margin
+  set_dont_use $hold_long_cell
+  unset_dont_use $hold_short_cell
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $hold_short_cell
+}
+
 # Clock wires are estimated on M5, not the platform's 51 ohm/um average.
 proc set_wire_models {} {
   global platform_dir

@@ -38,7 +38,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
 
 global_route -start_incremental
 detailed_placement

@@ -205,3 +205,186 @@ proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_la
   }
   close $handle
 }
+
+# ----------------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Once the tree is built, each chain is reordered so that its flops on one
+# leaf net follow each other: a hop between two leaves meets their skew,
+# and every hop under the hold margin on runs repeat_run_1 and hold_run_1
+# joined two leaves. The leaves keep the order in which the chain first
+# reached them, each flop stays in its chain, and the chain file is written
+# again from the database.
+
+# Flop whose SI a scan net feeds, through buffers, or NULL
+proc scan_next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set found [scan_next_flop $output]
+        if {$found ne "NULL"} {
+          return $found
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Net that feeds a chain's first SI, past the scan input's port buffers
+proc scan_chain_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $net
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_chain_input [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+# Pin that the chain's last QN drives toward the scan output: the input of
+# the first port buffer, or the port itself
+proc scan_chain_output {block output_port} {
+  set target [$block findBTerm $output_port]
+  set net [$target getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set target [[$driver getInst] findITerm A]
+    set net [$target getNet]
+  }
+  return $target
+}
+
+proc scan_trace_chain {block input_port} {
+  set order {}
+  set net [[$block findBTerm $input_port] getNet]
+  while {1} {
+    set flop [scan_next_flop $net]
+    if {$flop eq "NULL"} {
+      break
+    }
+    lappend order $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $order
+}
+
+proc scan_order_by_leaf {chain_file avoid_last} {
+  set block [ord::get_db_block]
+  set handle [open $chain_file]
+  set headers [lsearch -all -inline -regexp [split [read $handle] "\n"] {^chain }]
+  close $handle
+  set output [open $chain_file w]
+  set hops_before 0
+  set hops_after 0
+  foreach header $headers {
+    if {![regexp {^chain (\d+) length (\d+) input (\S+) output (\S+)$} $header -> chain length input_port output_port]} {
+      error "scan: cannot read the chain file line $header"
+    }
+    set order [scan_trace_chain $block $input_port]
+    if {[llength $order] != $length} {
+      error "scan: chain $chain traces to [llength $order] flops, the chain file says $length"
+    }
+
+    set leaves {}
+    set previous ""
+    foreach flop $order {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf $flop
+      if {$previous ne "" && $leaf ne $previous} {
+        incr hops_before
+      }
+      set previous $leaf
+    }
+    set order [concat {*}[dict values $leaves]]
+
+    # A chain must not end on a synchronizer's first stage.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $order $index]
+      set allowed 1
+      foreach pattern $avoid_last {
+        if {[string match $pattern [$candidate getName]]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        set order [concat [lreplace $order $index $index] [list $candidate]]
+        break
+      }
+    }
+
+    # Port buffers stay, so the chain is joined behind the input's and ahead
+    # of the output's.
+    set previous [scan_chain_input [[$block findBTerm $input_port] getNet]]
+    set output_pin [scan_chain_output $block $output_port]
+    set previous_leaf ""
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      set old [$si getNet]
+      $si disconnect
+      $si connect $previous
+      scan_remove_idle_buffers $old
+      set previous [scan_net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr hops_after
+      }
+      set previous_leaf $leaf
+    }
+    set old [$output_pin getNet]
+    $output_pin disconnect
+    $output_pin connect $previous
+    scan_remove_idle_buffers $old
+
+    puts $output "chain $chain length [llength $order] input $input_port output $output_port"
+    foreach flop $order {
+      puts $output "  [$flop getName]"
+    }
+  }
+  close $output
+  puts "scan: hops between leaves $hops_before before and $hops_after after ordering by leaf"
+}
+
+# Buffers left without a load by the new order, and their nets
+proc scan_remove_idle_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    scan_remove_idle_buffers $input
+  }
+}
