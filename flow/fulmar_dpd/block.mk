@@ -57,7 +57,7 @@ top-place:     $(TOP_BUILD)/3_3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_4_eco.odb
+top-eco:       $(TOP_BUILD)/5_5_eco.odb
 top-final:     $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 top-gds:       $(TOP_BUILD)/6_final.gds
 
@@ -222,16 +222,16 @@ $(TOP_BUILD)/eco_clock.stamp: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef
 $(TOP_BUILD)/eco_ss.stamp: $(TOP_BUILD)/5_2_clock.odb $(TOP_BUILD)/5_2_clock.spef top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
 
-$(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_eco.spef top-force
-	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
-
-$(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef top-force
-	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/shift.sdc flow/lib/eco.tcl flow/lib/patch.tcl,)
-
-$(TOP_BUILD)/select.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef top-force
+$(TOP_BUILD)/select.stamp: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_eco.spef top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/select_balance.tcl flow/lib/patch.tcl,)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_5_select.odb top-force
+$(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_3_select.odb $(TOP_BUILD)/5_3_select.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/shift.sdc flow/lib/eco.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_5_eco.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
 
 # The select stage's NANDs are sized first on the global route's wires,
@@ -267,23 +267,25 @@ $(TOP_BUILD)/5_2_clock.odb: $(TOP_BUILD)/eco_clock.stamp
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco_ss.stamp
 	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ECO_INPUT=5_2_clock ECO_OUTPUT=5_2_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_eco.log flow/lib/eco.tcl
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco_ff.stamp
-	THREADS=$(TOP_ROUTE_THREADS) CORNERS=FF ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/lib/eco.tcl
-
-# The last round repairs shift hold at FF, where scan_en and the test ports
-# are timed; it keeps the database when shift has no miss.
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco_shift.stamp
-	THREADS=$(TOP_ROUTE_THREADS) MODE=shift CORNERS=FF ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_4_eco.log flow/lib/eco.tcl
-
 # The select stage is checked again on the routed wires, and its NANDs are
 # sized again only if it is then near its limit (specification, Clock
-# select stage).
-$(TOP_BUILD)/5_5_select.odb: $(TOP_BUILD)/select.stamp
-	THREADS=$(TOP_ROUTE_THREADS) BALANCE_INPUT=5_4_eco BALANCE_OUTPUT=5_5_select $(TOP_BLOCK) $(TOP_OPENROAD) \
-	  -log $(TOP_BUILD)/logs/5_5_select.log $(TOP_FLOW)/select_balance.tcl
+# select stage). It comes ahead of the hold rounds, since it changes the
+# clock.
+$(TOP_BUILD)/5_3_select.odb: $(TOP_BUILD)/select.stamp
+	THREADS=$(TOP_ROUTE_THREADS) BALANCE_INPUT=5_2_eco BALANCE_OUTPUT=5_3_select $(TOP_BLOCK) $(TOP_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/5_3_select.log $(TOP_FLOW)/select_balance.tcl
+
+# The last two rounds repair hold at FF to the routed margin, rate A first,
+# then shift, where scan_en and the test ports are timed. Each keeps the
+# database when its mode has no endpoint under the margin.
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco_ff.stamp
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=FF ECO_INPUT=5_3_select ECO_OUTPUT=5_4_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_4_eco.log flow/lib/eco.tcl
+
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/eco_shift.stamp
+	THREADS=$(TOP_ROUTE_THREADS) MODE=shift CORNERS=FF ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_5_eco.log flow/lib/eco.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
-	CORNERS=SS FINAL_INPUT=5_5_select $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
+	CORNERS=SS FINAL_INPUT=5_5_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -378,6 +380,47 @@ top-report:
 	    $(TOP_FLOW)/report_corner.tcl || exit 1; \
 	done
 	@grep -h "^$(TOP_REPORT_STAGE)" $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE)_SS.rpt $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE)_FF.rpt
+
+# Hold repair by cause: for each session that repairs hold, the endpoints
+# under its margin before it and the cells that it added, one mode and
+# corner a session, joined by class into reports/hold/SESSION.txt. A field
+# gives session, input, mode, corner, parasitics and the margin's name.
+TOP_HOLD_REPORTS := 4_3_hold:4_2_setup:rate_a:FF:placement:hold_margin \
+                    4_4_hold:4_3_hold:shift:FF:placement:hold_margin \
+                    4_5_hold:4_4_hold:shift:SS:placement:hold_margin \
+                    4_cts:4_5_hold:rate_a:SS:placement:hold_margin \
+                    5_1_hold_rate:5_1_grt:rate_a:FF:global:grt_hold_margin \
+                    5_1_hold_shift:5_1_hold_rate:shift:FF:global:grt_hold_margin \
+                    5_1_timing:5_1_hold_shift:rate_a:SS:global:grt_hold_margin
+top_hold_report_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(TOP_HOLD_REPORTS))))
+TOP_HOLD_DIR := $(TOP_BUILD)/reports/hold
+TOP_HOLD_RUN  = $(TOP_BLOCK) THREADS=4 MODE=$(call top_hold_report_field,$*,3) CORNERS=$(call top_hold_report_field,$*,4) \
+                PARASITICS=$(call top_hold_report_field,$*,5) MARGIN=$(call top_hold_report_field,$*,6) \
+                openroad -threads 4 -no_init -no_splash -exit
+
+.PHONY: top-hold-report top-hold-count
+top-hold-count:
+	SIDE=count DATABASE=$(TOP_BUILD)/6_final.odb $(TOP_BLOCK) openroad -threads 1 -no_init -no_splash -exit flow/lib/report_hold.tcl
+
+
+top-hold-report: $(foreach report,$(TOP_HOLD_REPORTS),$(TOP_HOLD_DIR)/$(firstword $(subst :, ,$(report))).txt)
+	@cat $^
+
+# The reports read finished databases and never rebuild them.
+.SECONDARY: $(foreach report,$(TOP_HOLD_REPORTS),$(foreach side,before added,$(TOP_HOLD_DIR)/$(firstword $(subst :, ,$(report)))_$(side).csv))
+
+$(TOP_HOLD_DIR)/%_before.csv:
+	@mkdir -p $(@D)
+	SIDE=before DATABASE=$(TOP_BUILD)/$(call top_hold_report_field,$*,2).odb OUT=$@ \
+	  $(TOP_HOLD_RUN) -log $(TOP_HOLD_DIR)/$*_before.log flow/lib/report_hold.tcl
+
+$(TOP_HOLD_DIR)/%_added.csv: $(TOP_HOLD_DIR)/%_before.csv
+	SIDE=after DATABASE=$(TOP_BUILD)/$*.odb OUT=$@ BEFORE_CELLS=$<.cells BEFORE_LIST=$< \
+	  $(TOP_HOLD_RUN) -log $(TOP_HOLD_DIR)/$*_added.log flow/lib/report_hold.tcl
+
+$(TOP_HOLD_DIR)/%.txt: $(TOP_HOLD_DIR)/%_added.csv
+	python3 flow/lib/hold_classes.py --session $* --before $(TOP_HOLD_DIR)/$*_before.csv --after $< \
+	  --slack $<.slack --endpoints $(TOP_HOLD_DIR)/$*_endpoints.csv > $@
 
 # Picture of the most advanced stage
 TOP_PICTURE_STAGE = $(firstword $(foreach stage,6_final 5_1_grt 4_cts,$(if $(wildcard $(TOP_BUILD)/$(stage).odb),$(stage))))

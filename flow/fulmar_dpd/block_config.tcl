@@ -50,11 +50,11 @@ set route_slack_floor -15
 set repair_constraints $constraints
 set eco_setup_margin 5
 
-# Sign-off extracts its own wires and times early paths with smaller loads
-# than late ones, and the flow reads one SPEF. On run top_route_1 the two
-# read FF hold 3.7 ps apart (-1.1 in the flow, +2.6 in sign-off), so the
-# margin covers that spread either way.
-set eco_hold_margin  5
+# The routed top is repaired to the specification's floor of 2 ps plus the
+# spread between the flow's FF hold and sign-off's, which extracts its own
+# wires: 3.7 ps on run top_route_1, rounded up (specification, Hold
+# margins).
+set eco_hold_margin  6
 
 # Fillers of every flavour, since a gap takes the implant of its neighbours
 set filler_masters   {}
@@ -62,7 +62,3 @@ foreach vt {L R SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# A scratch copy of the stages may run in another folder.
-if {[info exists ::env(TOP_BUILD_DIR)]} {
-  set build_dir $::env(TOP_BUILD_DIR)
-}

@@ -31,10 +31,15 @@ foreach corner $repair_corners {
 # Misses to repair
 # ----------------------------------------------------------------------------
 
+# Hold counts as missed under the routed margin, not only below zero, since
+# this is the last repair that the block's hold gets.
 set misses 0
 foreach corner [sta::scenes] {
   set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  puts [format "eco: %s setup WNS %.2f ps, hold WNS %.2f ps against a margin of %s ps" $corner $setup $hold $eco_hold_margin]
+  if {$setup < 0 || $hold < $eco_hold_margin} {
     incr misses
   }
 }
@@ -85,7 +90,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_hold $eco_hold_margin $eco_setup_margin
 
 legalize_changed $masters
 
@@ -97,10 +102,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    clear_net_wire $net
     incr touched
   }
 }
@@ -165,9 +167,8 @@ foreach port [get_ports -quiet [all_outputs]] {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# A detailed route reruns the router over the whole block, so a round that
-# left every net's pins and places as they were (a flavour swap at most)
-# keeps its wires.
+# A round that left every net's pins and places as they were (a flavour swap
+# at most) keeps its wires without a patch route.
 if {$touched > 0} {
   route_and_check $build_dir/reports/$eco_output
 } else {

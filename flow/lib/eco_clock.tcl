@@ -230,10 +230,7 @@ global_connect
 
 # The router keeps the old wires of a changed net unless they are removed.
 foreach net $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  clear_net_wire $net
 }
 global_route -end_incremental
 if {$global} {

@@ -22,8 +22,56 @@ proc legalize_changed {masters} {
   check_placement -verbose
 }
 
+# Wire length (um) of the given nets, from their routed segments
+proc wire_length {nets} {
+  set block [ord::get_db_block]
+  set itr    [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set total 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {![$shape isVia]} {
+          incr total [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+        }
+      }
+    }
+  }
+  return [expr {$total / double([$block getDbUnitsPerMicron])}]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Removes a net's routed wire, so that the router connects its pins afresh,
+# and keeps its length for the round's record.
+set ::patch_cleared_length 0
+proc clear_net_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set ::patch_cleared_length [expr {$::patch_cleared_length + [wire_length [list $net]]}]
+  odb::dbWire_destroy $wire
+  return 1
+}
+
 # Removes the routed wires of every signal net on a cell and returns their
-# count, so that the router connects the cell's pins afresh.
+# count.
 proc clear_wires {inst} {
   set cleared 0
   foreach iterm [$inst getITerms] {
@@ -31,40 +79,189 @@ proc clear_wires {inst} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+    incr cleared [clear_net_wire $net]
   }
   return $cleared
 }
 
-# The router can stop on a pin without an access point (DRT-1231) on a cell
-# beside the patch whose nets were not rerouted. The error carries only its
-# number, so the router's output is kept in a file to find the pin. That
-# cell's wires are removed and the route is run again, at most three times.
-proc route_patch {report} {
-  set block [ord::get_db_block]
-  set output [file rootname $report]_route.log
-  for {set attempt 1} {1} {incr attempt} {
-    # tee expands its command as a list without substitution, so the
-    # command is built with its values.
-    if {![catch {tee -file $output [list detailed_route -output_drc $report -verbose 1]} message]} {
-      return
+# The detailed router reroutes every net of a block that it is given,
+# routed or not, since it takes the global route's guides afresh (a patch of
+# 38 nets on the lane rewired all 19,519 others). Every routed net is
+# therefore held while a patch is routed: it is made special, with a copy of
+# its wiring as special wires, which the router keeps as fixed shapes, and
+# its own wire and guides are set aside. The router then routes only the
+# nets without wires. Pin access is found first with every net as it was,
+# because the router's own pin access step stops with a segmentation fault
+# when it writes access points for pins of special nets.
+proc hold_routed_nets {} {
+  set itr    [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set held {}
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
     }
-    set handle [open $output]
-    set text [read $handle]
-    close $handle
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      error $message
+    set special [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
     }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "patch: DRT-1231 on $pin, whose cell is not in the block"
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
     }
-    puts "patch: DRT-1231 on $pin, [clear_wires $inst] wires of [$inst getName] removed, routing again"
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $guides]
   }
+  return $held
+}
+
+proc release_held_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire guides
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    foreach fields $guides {
+      lassign $fields layer via_layer box congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+}
+
+# Violations in the router's report, each as the list of signal nets that
+# it names
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    error "patch: the router wrote no violation report $report"
+  }
+  set violations {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set nets {}
+    foreach source $sources {
+      if {![regsub {^net:} $source {} name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $name
+      }
+    }
+    lappend violations $nets
+  }
+  close $handle
+  return $violations
+}
+
+# Routes the nets without wires, holding the others, and records the round:
+# nets rerouted, time, and the wire length of those nets and of the block.
+# A held wire can stand where a new cell's pin needs room, which the router
+# cannot mend. After a few iterations, the nets named in what is left are
+# released from the hold and routed again with the patch, a few times.
+set patch_route_iterations 4
+set patch_route_attempts   4
+
+proc route_patch {report} {
+  global patch_route_iterations patch_route_attempts
+  set open {}
+  foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open $net
+    }
+  }
+  set block_before [expr {[wire_length [signal_nets]] + $::patch_cleared_length}]
+  set start [clock seconds]
+  pin_access
+  set rerouted [dict create]
+  foreach net $open {
+    dict set rerouted [$net getName] 1
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    set held [hold_routed_nets]
+    puts "patch: attempt $attempt, [llength $held] routed nets held"
+    set failed [catch {detailed_route -no_pin_access -output_drc $report -droute_end_iter $patch_route_iterations -verbose 1} message]
+    release_held_nets $held
+    if {$failed} {
+      error "patch: detailed_route failed: $message"
+    }
+    # A violation that names no net of the patch lies between held wires and
+    # the grid or a cell, which were clean as routed and are restored as
+    # they were: the hold makes them special wires, which the router checks
+    # by other rules. It is counted and left. The held nets in any other
+    # violation are released.
+    set named {}
+    set left 0
+    foreach nets [violation_nets $report] {
+      set patch [lmap name $nets {expr {[dict exists $rerouted $name] ? $name : [continue]}}]
+      if {[llength $patch] == 0} {
+        incr left
+        continue
+      }
+      foreach name $nets {
+        dict set named $name 1
+      }
+    }
+    set named [dict keys $named]
+    puts "patch: attempt $attempt left [expr {$left + [llength $named]}] violations, $left between held wires alone"
+    if {[llength $named] == 0} {
+      break
+    }
+    if {$attempt == $patch_route_attempts} {
+      error "patch: violations left after $attempt attempts on [llength $named] nets"
+    }
+    foreach name $named {
+      set net [[ord::get_db_block] findNet $name]
+      if {[dict exists $rerouted $name]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      } else {
+        clear_net_wire $net
+        dict set rerouted $name 1
+      }
+    }
+    puts "patch: [llength $named] nets in violations released"
+  }
+  set routed {}
+  foreach name [dict keys $rerouted] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      error "patch: $name left without a wire"
+    }
+    lappend routed $net
+  }
+  set block_after [wire_length [signal_nets]]
+  set record [open [file rootname $report]_nets.rpt w]
+  foreach name [dict keys $rerouted] {
+    puts $record $name
+  }
+  close $record
+  puts [format "patch: %d nets rerouted in %d s, their wire %.1f um before and %.1f um after, block %.1f um before and %.1f um after" \
+    [llength $routed] [expr {[clock seconds] - $start}] $::patch_cleared_length [wire_length $routed] $block_before $block_after]
 }
 
 # Routes the patch and checks it: antennas, open nets and supplies.
