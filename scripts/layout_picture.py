@@ -80,7 +80,7 @@ def read_lefs(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] in ("SITE", "MACRO") and len(words) > 1 and kind is None:
+                if words[0] in ("SITE", "MACRO") and len(words) == 2 and kind is None:
                     kind, name = words[0], words[1]
                     if kind == "MACRO":
                         masters[name] = {"class": "", "size": None}
@@ -235,6 +235,10 @@ def group_box(prefix, members, masters, dbu):
         region.insert(component_box(component, masters, dbu))
     islands = sorted(region.sized(grow).merged().each(), key=lambda polygon: polygon.area(), reverse=True)
     return islands[0].bbox().enlarged(-grow, -grow)
+
+
+def count(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
 
 
 def bus_of(name):
@@ -420,6 +424,8 @@ class Picture:
 
 
 def draw(args):
+    if os.path.exists(args.out):
+        os.remove(args.out)
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef")
     lefs = [os.path.join(kit, "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(kit, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
@@ -502,9 +508,14 @@ def draw(args):
     macro_boxes = {name: component_box(component, masters, dbu) for name, component in macros.items()}
     order = sorted(macro_boxes, key=lambda name: (macro_boxes[name].left, -macro_boxes[name].top))
     tags = {f"M{number}": name for number, name in enumerate(order, 1)}
+    counts = [count(pin_count, "signal pin"), count(len(partitions), "partition"), count(len(groups), "group"),
+              count(len(macros), "macro"), count(len(keepouts), "keep-out")]
+    if any(component["halo"] for component in macros.values()):
+        counts.append("macro halos as in the DEF")
+    elif macros and args.halo:
+        counts.append(f"macro halo {args.halo:g} um")
     key = [(TEXT, f"{title}, die {die_width:.2f} x {die_height:.2f} um"),
-           (TEXT, f"{pin_count} signal pins, {len(partitions)} partitions, {len(groups)} groups, "
-                  f"{len(macros)} macros, {len(keepouts)} keep-outs, routing in grey")]
+           (TEXT, ", ".join(counts) + ", routing in grey")]
     for tag, name in tags.items():
         component = macros[name]
         key.append((MACRO_LINE, f"{tag} {name} ({component['master']}, "

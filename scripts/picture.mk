@@ -34,6 +34,7 @@ PICTURE_TOP_SRAMS = $(call picture_setting,flow/fulmar_dpd/config.tcl,sram_maste
 PICTURE_TOP_HALO  = $(call picture_setting,flow/fulmar_dpd/config.tcl,macro_halo)
 
 PICTURE_TOP_MACROS = u_spine.u_align_delay.u_memory.u_macro \
+                     $(foreach bank,0 1 2 3,u_spine.u_engine.g_bank[$(bank)].u_bank.u_bank.u_macro) \
                      u_spine.u_obs_fifo.u_memory.u_macro
 
 top-picture:
@@ -41,7 +42,7 @@ top-picture:
 	$(call picture_def,build/fulmar_dpd/$(PICTURE_TOP_STAGE).odb,$(PICTURE_TOP_DEF),build/fulmar_dpd)
 	python3 scripts/layout_picture.py --def $(PICTURE_TOP_DEF) \
 	  --lef build/fulmar_dpd/views/dpd_lane.lef $(foreach master,$(PICTURE_TOP_SRAMS),--lef $(PICTURE_KIT_LEF)/$(master).lef) \
-	  $(foreach lane,$(PICTURE_TOP_LANES),--partition $(lane)) $(foreach macro,$(PICTURE_TOP_MACROS),--macro $(macro)) \
+	  $(foreach lane,$(PICTURE_TOP_LANES),--partition $(lane)) $(foreach macro,$(PICTURE_TOP_MACROS),--macro '$(macro)') \
 	  --halo $(PICTURE_TOP_HALO) --rows-label spine --keepout-label "PLL keep-out" \
 	  --width 1200 --title "fulmar_dpd, $(PICTURE_TOP_STAGE)" --out build/fulmar_dpd/reports/picture_$(PICTURE_TOP_STAGE).png
 
