@@ -633,14 +633,14 @@ def draw(args):
         box = db.Box(*corners)
         keepout_shapes.insert(box)
         metals = sorted((name for name in blocked if name != "placement"), key=lambda name: int(re.sub(r"\D", "", name) or 0))
-        what = []
+        lines = [args.keepout_label]
         if "placement" in blocked:
-            what.append("placement")
+            lines.append("placement")
         if metals:
-            what.append(metals[0] if len(metals) == 1 else f"{metals[0]}-{metals[-1]}")
+            lines.append(metals[0] if len(metals) == 1 else f"{metals[0]} to {metals[-1]}")
         x, y = pixels_x(box.center().x), pixels_y(box.center().y)
-        text(keepout_text, args.keepout_label, x, y + line / 2.0 + 1)
-        text(keepout_text, ", ".join(what), x, y - line / 2.0 - 1)
+        for index, string in enumerate(lines):
+            text(keepout_text, string, x, y + ((len(lines) - 1) / 2.0 - index) * (line + 1))
 
     # Rows (the standard-cell area), with the macros and halos it holds
     macro_region = db.Region([db.Polygon(box) for box in macro_boxes.values()])
