@@ -250,8 +250,9 @@ def bus_of(name):
 
 def pin_runs(layout, cell, die, pin_use, boxes, gap):
     # Pins by edge, then runs of one bus whose bits follow each other. A run
-    # ends at the side of a partition or group, unless its pins close up
-    # across it (the lane's controls straddle the channel between columns).
+    # ends at the side of a partition or group, unless its pins are closer
+    # than the gap across it (the lane's controls straddle the channel
+    # between two columns).
     pins = {}
     for layer_index in layout.layer_indexes():
         if not layout.get_info(layer_index).name.endswith(".PIN"):
@@ -486,7 +487,7 @@ def draw(args):
 
     # Scale, from the width or the height limit
     runs = pin_runs(source, source_cell, die, design["pin_use"],
-                    list(partitions.values()) + list(groups.values()), dbu)
+                    list(partitions.values()) + list(groups.values()), gap=dbu)
     labels = {edge: [{"run": run, "bus": run[0]["bus"], "text": run_text(run), "low": run[0]["low"], "high": run[-1]["high"]}
                      for run in edge_runs] for edge, edge_runs in runs.items()}
     side_width = {edge: (max((len(label["text"]) for label in labels[edge]), default=0) * advance + FAN + TICK + 8
