@@ -28,6 +28,7 @@ all: test
 -include tests/coverage.mk
 -include scripts/flat.mk
 -include scripts/handoff.mk
+-include scripts/picture.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working and in CI

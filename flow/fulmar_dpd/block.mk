@@ -45,7 +45,7 @@ TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
         top-route top-eco top-final top-gds top-handoff top-report top-signoff \
-        top-cts-report top-grt-report top-picture top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
+        top-cts-report top-grt-report top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -378,14 +378,6 @@ top-report:
 	    $(TOP_FLOW)/report_corner.tcl || exit 1; \
 	done
 	@grep -h "^$(TOP_REPORT_STAGE)" $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE)_SS.rpt $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE)_FF.rpt
-
-# Picture of the most advanced stage
-TOP_PICTURE_STAGE = $(firstword $(foreach stage,6_final 5_1_grt 4_cts,$(if $(wildcard $(TOP_BUILD)/$(stage).odb),$(stage))))
-
-top-picture:
-	STAGE=$(TOP_PICTURE_STAGE) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/def_$(TOP_PICTURE_STAGE).log $(TOP_FLOW)/def.tcl
-	klayout -zz -rd def=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def -rd out=$(TOP_BUILD)/reports/$(TOP_PICTURE_STAGE).png \
-	  -rd lef="$(TOP_VIEWS)/dpd_lane.lef" -r scripts/layout_picture.py
 
 # ----------------------------------------------------------------------------
 # Checks
