@@ -2,9 +2,9 @@
 .. top_route_3.rst    Both levels rebuilt from an empty build; top signed off
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+======================================================================
 Run top_route_3: both levels from an empty build, top routed and ECO'd
-=====================================================================
+======================================================================
 
 Both levels were built from an empty build folder in a fresh checkout, at
 the thread counts that the flow pins (6 for most stages, 8 for the lane from
@@ -110,12 +110,12 @@ therefore differs between the block view and the flat view by about 26 ps.
 Select stage distortion, traced with nominal delays on the extracted wires,
 in ps (fall minus rise at the stage output):
 
-==================================================  =====  =====  =====  =====
-Cells (clk_a NAND2, clk_b NAND2, NAND3)             a SS   a FF   b SS   b FF
-==================================================  =====  =====  =====  =====
+===================================================  =====  =====  =====  =====
+Cells (clk_a NAND2, clk_b NAND2, NAND3)              a SS   a FF   b SS   b FF
+===================================================  =====  =====  =====  =====
 after the grt stage: NAND2x1p5 SL, NAND2x2 SL, x2 L  +5.32  +5.31  +6.15  +6.37
 chosen flavours: NAND2x1p5 L, NAND2x2 L, NAND3x2 SL  +1.52  +3.89  +1.63  +4.37
-==================================================  =====  =====  =====  =====
+===================================================  =====  =====  =====  =====
 
 The stage misses its 3 ps at FF by 1.37 ps. The sizes chosen on the global
 route's wires gave 0.72 ps there, but the same estimate read 10.13 ps after
