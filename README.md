@@ -6,175 +6,73 @@ eight channels has its own lane partition (`dpd_lane`), which corrects four
 16-bit samples per cycle from a 128-entry table indexed by the sample's code
 and the code before it. The spine of the top level (`fulmar_dpd`) observes one
 channel at a time, aligns the observed samples with what was sent, and adapts
-that channel's table through a four-bank update engine. The Fulmar-DPD
+that channel's table through a four-bank update engine.
+
+The die is 446.15 x 182.52 um (81,431 um2). The eight lanes, each
+42.77 x 143.64 um, sit in a row on the south edge, four on each side of the
+TX PLL keep-out. The spine is a T, a strip along the north edge and a column
+above the keep-out, and it holds the six SRAM macros: the observation FIFO
+(fakeregfile_64x64), the delay line (fakeram_256x128) and the four banks of
+the update engine (fakeregfile_128x64). After routing in run clean_run_4 the
+design has 188,987 cells, 19,507 in each lane and 32,931 in the top. The
 specification, the interface, the design review and the integration notes
 are in `doc/`, and the run records in `runs/`.
 
-![Routed top level (run clean_run_4): eight lanes on the south edge, the PLL
-keep-out between lanes 3 and 4, the T-shaped spine with the macros in the
-column](runs/fulmar_dpd_route5.png)
+<img src="runs/fulmar_dpd.png" width="600" alt="Routed top level of run clean_run_4">
 
-Release 1.1, commit 7ad20ab, is **signed off**: one uninterrupted `make
-signoff` from a clean checkout of that commit with an empty build folder
-(run clean_run_4) built both levels to GDS, gave SIGNOFF PASS for the lane
-and for the top in rate_a, rate_b and shift, passed every own script and
-every failing case, and ended with `ci: 28 passed, 0 failed` after
-4.0 hours. Release 1.0 (commit 26c4ff0, run clean_run_2) stays signed
-off; release 1.1 adds the block's Liberty views with arcs on every port and
-their check against the routed netlist (commits e30c927 and e28b77e), and
-a clock-pin slew round that splits slow leaf nets of the top's clock tree
-(commits a256b07 and 1ecd52e).
-
-Run clean_run_3, of commit e28b77e, had failed the top's sign-off on one
-register clock pin (64.5 ps of slew at TT against 60 ps), at the far end of
-a leaf net that spanned about 100 um, after a detailed route that came out
-slightly different from run clean_run_2's. The flow now reads register
-clock-pin slew at TT on the global route's wires and splits a leaf net with
-a pin over 42 ps before detailed routing, and again on the routed block at
-50 ps. In run clean_run_4 the worst clock pin read 38.75 ps at TT.
-
-Two items stay open in `signoff/pending`, neither a sign-off check: each arc
-of the block's Liberty views holds one delay, so they put the earliest
-arrival at some outputs later than the netlist does (chip hold there needs
-flat timing), and the testbenches do not shift the scan chains, which the
-project's own scan shift simulation covers on the netlists.
+*Routed top level (run clean_run_4), with the eight lanes on the south edge
+and the PLL keep-out between lanes 3 and 4.*
 
 ## Targets and results
 
-The figures below come from run clean_run_4 (commit 7ad20ab, release 1.1)
-and run clean_run_2 (commit 26c4ff0, release 1.0), both one `make signoff`
-from a clean checkout; a row that names another source says so. Timing is
-at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties, and hold
-also at FF.
+Release 1.1 (commit 7ad20ab) is **signed off**. Run clean_run_4, one
+`make signoff` from a clean checkout of that commit with an empty build
+folder, gave SIGNOFF PASS for the lane and for the top in rate_a, rate_b and
+shift, and passed every own script and every failing case. The table gives
+each target against its measured figure and the run that made it. Timing is
+at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties, and hold also
+at FF.
 
-| Target | Limit | clean_run_4 (release 1.1) | clean_run_2 (release 1.0) |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (27 checks): SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR 0.50% | the same |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks) in rate_a, rate_b and shift, among them drc, lvs, routing, slack, electrical, ir, clocks (clock-pin slew 38.75 ps at TT of 60), power 171.7 mW, gatesim, mutants and equiv | SIGNOFF PASS (28 checks), clock-pin slew 54.5 ps |
-| core_clk, rate A, top | 888.9 ps, slack >= 0 | setup +23.8 ps, hold +0.24 ps (worst over the three modes, FF; see Weaknesses) | setup +20.9 ps, hold +5.7 ps |
-| Samples per cycle, each channel | at least 4 | 4 (fulmar_dpd_tb +test=workload) | 4 |
-| Updates retired per cycle, two offered | at least 1.8 | 2.000 (fulmar_dpd_tb +test=workload) | 2.000 |
-| Lane latency | at most 5 cycles | 5 (dpd_lane_tb, fulmar_dpd_tb) | 5 |
-| Lane cells | planned 24,000 | 17,047 after synthesis | the same |
-| Top logic cells | planned 16,000 (limit 32,000) | 22,267 after synthesis (sign-off's count) | the same |
-| Flat timing, both levels | slack >= 0 in every mode and corner | all six sessions pass, worst setup +11.7 ps (rate_a SS), worst hold +0.2 ps (FF, every mode) | all six pass, +11.7 ps and +6.7 ps |
-| Insertion, clk pin to any flop | at most 600 ps (ctl_clk 700 ps) | flat, SS: 500.8 ps, ctl_clk 526.5 ps; lane share 205.1 ps of its 215 ps | 500.4 ps, ctl_clk 501.5 ps; lane 205.1 ps |
-| Skew over lanes and top | 100 ps | flat: 74.2 ps at SS, 77.2 ps at FF | 73.7 ps, 76.8 ps |
-| DAC output registers | within 80 ps | flat: 30.4 ps at SS, 27.1 ps at FF | 30.4 ps, 27.1 ps |
-| SLVT share | at most 35% | 4.46% over both levels (8,420 of 188,987 cells; lane 4.15%) | 4.45% |
-| Static IR drop | lane 1%, top 2% | lane 0.50%; top 0.90% (VDD), 0.88% (VSS) | the same |
-| Clock select distortion | at most 3 ps, SS and FF | 0.96 ps (clk_a, SS), 0.46 ps at FF | the same |
-| A to B to A switch, narrowest pulse at the select stage output | at least 440 ps | 444.4 ps in RTL; on the routed netlists with SDF 443.7 ps (SS) and 444.4 ps (FF) at the select stage output | 443.7 ps (SS) and 444.4 ps (FF) |
-| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches (lane 4 chains, 5,840 flops) | 36 chains, 51,106 flops, 0 mismatches |
-| Coverage, lines / branches | at least 90% | lane 100% / 100%, top 98.8% / 98.6% (sign-off) | the same |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 30/30, 20/20; top 30/30, 20/20 (sign-off) | the same |
-| Block Liberty against the routed block (own check) | within 3 ps | all nine views pass: inputs within 0.75 ps, output setup within 2.81 ps, ctl_clk_out's latest edge within 0.40 ps; earliest output arrivals up to 178.8 ps later in the views than in the netlist (reported, row handoff_liberty) | not run (views without arcs on 1,188 pins) |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (27 checks), SS setup +11.7 ps, FF hold +6.7 ps, 0 DRC, IR drop 0.50% | clean_run_4 |
+| Sign-off, top | SIGNOFF PASS in rate_a, rate_b and shift | SIGNOFF PASS (28 checks), among them drc, lvs, routing, slack, electrical, ir, clocks, power (171.7 mW), gatesim, mutants and equiv | clean_run_4 |
+| Register clock-pin slew, top | at most 60 ps at TT (sign-off on this kit) | 38.75 ps | clean_run_4 |
+| core_clk, rate A, top | 888.9 ps, slack at least 0 | setup +23.8 ps, hold +0.24 ps (worst over the three modes, at FF, see Weaknesses) | clean_run_4 |
+| Samples per cycle, each channel | at least 4 | 4 (fulmar_dpd_tb +test=workload) | clean_run_4 |
+| Updates retired per cycle, two offered | at least 1.8 | 2.000 (fulmar_dpd_tb +test=workload) | clean_run_4 |
+| Lane latency | at most 5 cycles | 5 (dpd_lane_tb, fulmar_dpd_tb) | clean_run_4 |
+| Lane cells | planned 24,000 | 17,047 after synthesis | clean_run_4 |
+| Top logic cells | planned 16,000 (limit 32,000) | 22,267 after synthesis (sign-off's count) | clean_run_4 |
+| Die area | 81,431 um2 (frozen outline) | 81,431 um2, top design area 56,447 um2 (70%) | clean_run_4 |
+| Flat timing, both levels | slack at least 0 in every mode and corner | all six sessions pass, worst setup +11.7 ps (rate_a, SS), worst hold +0.2 ps (FF, every mode) | clean_run_4 |
+| Insertion, clock pin to any flop | at most 600 ps (ctl_clk 700 ps) | 500.8 ps flat at SS, ctl_clk 526.5 ps, lane share 205.1 ps of its 215 ps | clean_run_4 |
+| Skew over lanes and top | at most 100 ps | 74.2 ps at SS, 77.2 ps at FF (flat) | clean_run_4 |
+| DAC output registers | within 80 ps | 30.4 ps at SS, 27.1 ps at FF (flat) | clean_run_4 |
+| SLVT share | at most 35% | 4.46% over both levels (8,420 of 188,987 cells), lane 4.15% | clean_run_4 |
+| Static IR drop | lane 1%, top 2% | lane 0.50%, top 0.90% (VDD) and 0.88% (VSS) | clean_run_4 |
+| Clock select distortion | at most 3 ps, SS and FF | 0.96 ps (clk_a, SS), 0.46 ps at FF | clean_run_4 |
+| A to B to A switch, narrowest pulse at the select stage output | at least 440 ps | 444.4 ps in RTL, 443.7 ps (SS) and 444.4 ps (FF) on the routed netlists with SDF | clean_run_4 |
+| Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches (lane 4 chains, 5,840 flops) | clean_run_4 |
+| Coverage, lines and branches | at least 90% | lane 100% and 100%, top 98.8% and 98.6% (sign-off) | clean_run_4 |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (sign-off) | clean_run_4 |
+| Block Liberty against the routed block (own check) | within 3 ps | all nine views pass, inputs within 0.75 ps, output setup within 2.81 ps, ctl_clk_out's latest edge within 0.40 ps (earliest output arrivals are reported, see pending row handoff_liberty) | clean_run_4 |
 
-## RTL freeze and outline
-
-The RTL is frozen at commit 6a89b26; later RTL changes need a reason from a
-report, a review or a failing test. The lane's cell area after scan
-insertion, 3,216 um2, at 56% utilization gives by the floorplan formula of
-the specification (section 7.3) a lane core of 40.61 x 141.48 um, a lane of
-42.77 x 143.64 um and a die of 446.15 x 182.52 um, 81,431 um2, which is the
-die area target. After routing, the lane's cells cover 3,510 um2 of its core
-and the top's design area is 56,447 um2 (70%).
-
-## Closed and open
-
-Closed in this state:
-- Specification, interface, review table (DR1 to DR18) and integration
-  notes; two Murphi models (`make model`).
-- Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen.
-- Both benches, their mutants and coverage of both levels run in CI. A
-  write into a full observation FIFO is tested (`+test=fifo_full`).
-- Both levels routed to GDS with hand-off views and signed off in all three
-  modes by one `make signoff` from a clean checkout (run clean_run_4,
-  release 1.1; before it run clean_run_2, release 1.0). The top's ECO
-  rounds found no miss. Flat timing passes every mode and corner, including
-  `ctl_clk_out` in shift, whose port branch has a delay cell (DR18). The
-  clock select stage distorts the clock by 0.96 ps at most, after buffers
-  at the clock pins and beside the input NANDs (DR16).
-- Register clock-pin slew at TT, which sign-off limits to 60 ps on this
-  kit, is read by the flow on the global route's wires and split where a
-  pin is over 42 ps (two nets in run clean_run_4), and again after
-  detailed routing at 50 ps, with a check against 60 ps that stops the
-  flow (`flow/lib/eco_clock.tcl`; its failing case is
-  `make top-eco-clock-bad`). Worst pin 38.75 ps in run clean_run_4.
-- Every clock-path cell that a clock passes through is LVT or SLVT. A query
-  of the final databases of run clean_run_2 found RVT only in the tree
-  builder's dummy loads (20 in the top, 10 in each lane), which end the
-  tree and pass no clock; the two split buffers of run clean_run_4 are
-  SLVT.
-- Every layout stage is stamped by content. Run clean_run_4 rebuilt the
-  lane with the sign-off figures of runs clean_run_2 and clean_run_3, and
-  the top with the stage figures of run clean_run_3 up to the new stage.
-- The block's Liberty views of rate_a and rate_b have arcs on every port
-  that the design uses: the clocks generated inside the block are folded
-  onto clk_a or clk_b while the views are written, and `ctl_clk_out` has one
-  arc for both edges. `make handoff-model-check` holds each of the nine
-  block views to the routed netlist within 3 ps (setup of every port, input
-  hold, the forwarded clock's latest edge; runs clean_run_3 and
-  clean_run_4), and its failing case is refused.
-
-Open (with their reasons in `signoff/pending`):
-- Each arc of a Liberty view holds one delay, taken from the latest
-  analysis, so the block's views put the earliest arrival at its outputs
-  later than the netlist does (up to 178.8 ps at SS on the AXI outputs in
-  run clean_run_4; row handoff_liberty). Chip hold on the block's outputs
-  needs flat timing with the netlists and SPEF, or the differences listed
-  in the integration notes (section Timing models).
-- Neither bench shifts the scan chains, because scan is inserted after
-  synthesis. The own scan shift simulation covers them on the netlists (row
-  scan_in_bench).
-
-Weaknesses found and not changed:
-- Hold margin at FF: run clean_run_4 meets hold by +0.24 ps at FF (every
-  mode; +0.2 ps in flat timing), on the scan hop from
-  `u_spine.u_obs_fifo.u_read.upper_half[3]` to the SI pin of
-  `upper_half[9]`, the register that the clock-pin slew round moved onto
-  its own buffer, which now clocks it later. The flow's ECO rounds repair
-  hold only when a round finds a miss below zero (the 5 ps margin applies
-  once a round runs), so none repaired it. Repairing whenever a round finds
-  hold under its margin is the cure, which needs another full run.
-- The clock-pin slew round after detailed routing is a safety net that was
-  not seen to finish: tried on run clean_run_3's routed database, its patch
-  route rerouted the whole top, stopped on DRT-1231 at an untouched pin,
-  and its retry was still running when a 60-minute time-out ended it
-  (record of run clean_run_4, section 4). In run clean_run_4 it found
-  nothing to split.
-- The clock tree narrows the clock pulses that leave the select stage. On
-  the routed netlists the narrowest low phase at the lane `clk` pins is
-  425.7 ps at SS and 431.3 ps at FF in run clean_run_4 (425.8 ps and
-  431.4 ps in run clean_run_3). The specification holds the 440 ps limit
-  at the stage output, where core_clk is generated, and sign-off's pulse
-  width checks at the registers pass.
-- No clock-path slew limit is set in the SDC. Flat timing's largest clock
-  slew is 174.0 ps at SS at the top's ctl_clk relay buffer in the rate
-  modes, and 284.1 ps at SS at the scan_clk input of the observation
-  clock's scan mux (`u_clock.u_obs_scan_mux.merge/B`) in shift (run
-  clean_run_4). Neither is a register clock pin.
-
-## Releases
-
-Release 1.1 is commit 7ad20ab, the commit of run clean_run_4, which passed
-every step of `make signoff` from a clean checkout. Its record (stage
-times, both sign-off lines, the own scripts' results and the layout
-picture) is the record of run clean_run_4 in `runs/`, every target in the
-table above is met in it, and `runs/signoff.csv` holds its sign-off
-figures. Later commits change only records and documents.
-
-Release 1.0 is commit 26c4ff0, the commit of run clean_run_2. Its block
-Liberty views of rate_a and rate_b lack the arcs of the 1,188 pins timed
-against the block's internal clocks, as its pending list said.
+The outline was fixed at RTL freeze from the lane's cell area after scan
+insertion, 3,216 um2 at 56% utilization (run lane_place_1), by the floorplan
+formula of the specification (section 7.3). It gives a lane core of
+40.61 x 141.48 um. After routing, the lane's cells cover 3,510 um2 of its
+5,745 um2 core (run clean_run_4).
 
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
-lock, both benches, their mutants and coverage, the lane through global placement with
-the floorplan check and the early sign-off run, the check's failing case, the
-early run on the top's synthesized netlist and the four-state reset run, and
-ends with a line `ci: N passed, N failed`.
+lock, both benches, their mutants and coverage, the lane through global
+placement with the floorplan check and the early sign-off run, the check's
+failing case, the early run on the top's synthesized netlist and the
+four-state reset run, and ends with a line `ci: N passed, N failed`.
+
+The main targets of the Makefile are listed below.
 
 | Command | What it does |
 |---|---|
@@ -187,7 +85,7 @@ ends with a line `ci: N passed, N failed`.
 | `make top-gds`, `make top-handoff` | The top to GDS (about 2 hours), and its hand-off views |
 | `make top-report TOP_REPORT_STAGE=5_1_grt` | Timing and clock figures of a top stage, one corner a session |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing over both levels and its failing cases |
-| `make coverage`, `make scan-enable-bad` | Coverage of both levels; the scan_en window's failing cases |
+| `make coverage`, `make scan-enable-bad` | Coverage of both levels, and the scan_en window's failing cases |
 | `make sim-switch-netlist` | The switch simulation on the final netlists with SDF at SS and FF |
 | `make handoff`, `make handoff-bad` | Both levels' views in `build/handoff` with a manifest, and its failing case |
 | `make handoff-model-check`, `make handoff-model-check-bad` | The block's nine Liberty views against its routed netlist, and a damaged view that must fail |
@@ -198,10 +96,99 @@ Work in `build/`, which should be a link to a folder under `/var/cache` so
 that results survive a new checkout. Every stage is redone when the content of
 its inputs changes.
 
-## Tools
+The project needs the machine's `signoff` command, which is its sign-off,
+and only SIGNOFF PASS counts as signed off. It also needs Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and
+rumur (Debian package, for `make model` only). The ASAP7 platform of
+OpenROAD-flow-scripts is read in place from `$FLOW_HOME/platforms/asap7`.
 
-The project needs the machine's `signoff` command, which is its sign-off
-(only SIGNOFF PASS is signed off), and Yosys with `read_slang`, OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, KLayout, and rumur (Debian package, for
-`make model` only). The ASAP7 platform of OpenROAD-flow-scripts is read in
-place from `$FLOW_HOME/platforms/asap7`.
+## Releases
+
+The releases are given below. The record of each is the record of its run
+in `runs/`, which also keeps the history of the runs between them.
+
+| Release | Commit | Run | State |
+|---|---|---|---|
+| 1.1 | 7ad20ab | clean_run_4 | Signed off, every target in the table above met |
+| 1.0 | 26c4ff0 | clean_run_2 | Signed off, block Liberty views of rate_a and rate_b without arcs on the 1,188 pins timed against the block's internal clocks |
+
+Release 1.1 adds block Liberty views with arcs on every port, their check
+against the routed netlist, and a round that splits the slow leaf nets of
+the top's clock tree. `runs/signoff.csv` holds its sign-off figures.
+
+### Release 1.2
+
+Work on release 1.2 is in progress, and its figures will be entered here
+from its run.
+
+## Closed and open
+
+Closed in this state:
+- Specification, interface, review table (DR1 to DR18) and integration
+  notes, and two Murphi models (`make model`).
+- Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen at
+  commit 6a89b26. Later RTL changes need a reason from a report, a review
+  or a failing test.
+- Both benches, their mutants and coverage of both levels run in CI. A
+  write into a full observation FIFO is tested (`+test=fifo_full`).
+- Both levels routed to GDS with hand-off views and signed off in all three
+  modes by one `make signoff` from a clean checkout (run clean_run_4,
+  release 1.1). The top's ECO rounds found no miss. Flat timing passes
+  every mode and corner, including `ctl_clk_out` in shift, whose port
+  branch has a delay cell (DR18). The clock select stage distorts the clock
+  by 0.96 ps at most, after buffers at the clock pins and beside the input
+  NANDs (DR16).
+- Register clock-pin slew at TT, which sign-off limits to 60 ps on this
+  kit, is read by the flow on the global route's wires and split where a
+  pin is over 42 ps, and again after detailed routing at 50 ps, with a
+  check against 60 ps that stops the flow (`flow/lib/eco_clock.tcl`, whose
+  failing case is `make top-eco-clock-bad`). Run clean_run_4 split two
+  nets, and its worst pin read 38.75 ps.
+- Every clock-path cell that a clock passes through is LVT or SLVT. A
+  query of the final databases of run clean_run_2 found RVT only in the
+  tree builder's dummy loads, which end the tree and pass no clock, and the
+  two split buffers of run clean_run_4 are SLVT.
+- Every layout stage is stamped by the content of its inputs.
+- The block's Liberty views of rate_a and rate_b have arcs on every port
+  that the design uses. The clocks generated inside the block are folded
+  onto clk_a or clk_b while the views are written, and `ctl_clk_out` has
+  one arc for both edges. `make handoff-model-check` holds each of the nine
+  block views to the routed netlist within 3 ps (setup of every port, input
+  hold, the forwarded clock's latest edge), and its failing case is refused
+  (runs clean_run_3 and clean_run_4).
+
+Two rows stay open in `signoff/pending`, and neither is a sign-off check.
+They are given below with their reasons.
+
+| Row | Reason | Figure |
+|---|---|---|
+| handoff_liberty | Each arc of a Liberty view holds one delay, taken from the latest analysis, so the block's views put the earliest arrival at its outputs later than the netlist does. Chip hold on the block's outputs needs flat timing with the netlists and SPEF, or the differences listed in the integration notes (section Timing models). | Up to 178.8 ps at SS on the AXI outputs (run clean_run_4) |
+| scan_in_bench | Neither bench shifts the scan chains, because scan is inserted after synthesis. The project's own scan shift simulation covers them on the netlists. | 36 chains, 0 mismatches (run clean_run_4) |
+
+### Weaknesses
+
+These weaknesses were found and not changed:
+- Hold margin at FF. Run clean_run_4 meets hold by +0.24 ps at FF in every
+  mode (+0.2 ps in flat timing), on the scan hop from
+  `u_spine.u_obs_fifo.u_read.upper_half[3]` to the SI pin of
+  `upper_half[9]`. The clock-pin slew round moved that register onto its
+  own buffer, which now clocks it later than its neighbour. The flow's ECO rounds
+  repair hold only when a round finds a miss below zero (the 5 ps margin
+  applies once a round runs), so none repaired it. Repairing whenever a
+  round finds hold under its margin is the cure, which needs another full
+  run.
+- The clock-pin slew round after detailed routing is a safety net that was
+  not seen to finish. Tried on run clean_run_3's routed database, its patch
+  route rerouted the whole top, stopped on DRT-1231 at an untouched pin,
+  and its retry was still running when a 60-minute time-out ended it (run
+  clean_run_4, section 4). In run clean_run_4 it found nothing to split.
+- The clock tree narrows the clock pulses that leave the select stage. On
+  the routed netlists the narrowest low phase at the lane `clk` pins is
+  425.7 ps at SS and 431.3 ps at FF (run clean_run_4). The specification
+  holds the 440 ps limit at the stage output, where core_clk is generated,
+  and sign-off's pulse width checks at the registers pass.
+- No clock-path slew limit is set in the SDC. Flat timing's largest clock
+  slew is 174.0 ps at SS at the top's ctl_clk relay buffer in the rate
+  modes, and 284.1 ps at SS at the scan_clk input of the observation
+  clock's scan mux (`u_clock.u_obs_scan_mux.merge/B`) in shift (run
+  clean_run_4). Neither is a register clock pin.
