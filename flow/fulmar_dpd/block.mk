@@ -45,7 +45,7 @@ TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
         top-route top-eco top-final top-gds top-handoff top-report top-signoff \
-        top-cts-report top-grt-report top-picture top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
+        top-cts-report top-grt-report top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -402,7 +402,6 @@ TOP_HOLD_RUN  = $(TOP_BLOCK) THREADS=4 MODE=$(call top_hold_report_field,$*,3) C
 top-hold-count:
 	SIDE=count DATABASE=$(TOP_BUILD)/6_final.odb $(TOP_BLOCK) openroad -threads 1 -no_init -no_splash -exit flow/lib/report_hold.tcl
 
-
 top-hold-report: $(foreach report,$(TOP_HOLD_REPORTS),$(TOP_HOLD_DIR)/$(firstword $(subst :, ,$(report))).txt)
 	@cat $^
 
@@ -421,14 +420,6 @@ $(TOP_HOLD_DIR)/%_added.csv: $(TOP_HOLD_DIR)/%_before.csv
 $(TOP_HOLD_DIR)/%.txt: $(TOP_HOLD_DIR)/%_added.csv
 	python3 flow/lib/hold_classes.py --session $* --before $(TOP_HOLD_DIR)/$*_before.csv --after $< \
 	  --slack $<.slack --endpoints $(TOP_HOLD_DIR)/$*_endpoints.csv > $@
-
-# Picture of the most advanced stage
-TOP_PICTURE_STAGE = $(firstword $(foreach stage,6_final 5_1_grt 4_cts,$(if $(wildcard $(TOP_BUILD)/$(stage).odb),$(stage))))
-
-top-picture:
-	STAGE=$(TOP_PICTURE_STAGE) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/def_$(TOP_PICTURE_STAGE).log $(TOP_FLOW)/def.tcl
-	klayout -zz -rd def=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def -rd out=$(TOP_BUILD)/reports/$(TOP_PICTURE_STAGE).png \
-	  -rd lef="$(TOP_VIEWS)/dpd_lane.lef" -r scripts/layout_picture.py
 
 # ----------------------------------------------------------------------------
 # Checks

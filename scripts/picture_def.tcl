@@ -1,7 +1,6 @@
 # ----------------------------------------------------------------------------
-# def.tcl    DEF of a top stage for its layout picture
+# picture_def.tcl    DEF of a database for its floorplan picture
 # ----------------------------------------------------------------------------
 
-set stage $::env(STAGE)
-read_db build/fulmar_dpd/$stage.odb
-write_def build/fulmar_dpd/$stage.def
+read_db   $::env(LAYOUT)
+write_def $::env(DEF)
