@@ -228,7 +228,7 @@ make target. Where no run exists yet, the table says so.
        NAND, so that the NANDs see sharp edges. The NANDs and the buffers'
        flavours are chosen on the global route's wires, estimated again
        after every swap (stage 5_1_select), and their LVT and SLVT flavours
-       again on the routed top (stage 5_5_select).
+       again on the routed top (stage 5_3_select).
      - The stage's table of candidates on the routed top (0.96 ps at
        most, run clean_run_2) and ``make sim-switch-netlist`` at SS and FF
    * - DR17

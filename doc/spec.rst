@@ -807,37 +807,47 @@ The output hold of -20 ps comes from the 20 ps hold of the DAC tiles.
 Hold is repaired three times on each level: after the clock tree, after
 global routing, and on the routed block. The routed repair is the last
 change to the database, and it repairs every endpoint to the routed margin.
-That margin is the specification's floor of 2 ps plus the spread between
-the flow's FF hold on the routed block and the hold that sign-off and flat
-timing read there. The earlier repairs add to it the loss of their stage,
-the 99th percentile of what an endpoint's FF hold slack lost between that
-stage and the routed block, on the endpoints that no later stage repaired.
-The remaining endpoints, about one in a hundred, are left to the routed
-repair. Each margin is rounded up to the next half picosecond. The hold
-uncertainty of the SDC (8 ps) is part of every slack and is not counted
-again. The following table gives the derivation from run repeat_run_1.
+That margin is the specification's floor of 2 ps plus the largest spread
+measured between the flow's FF hold on the routed block and the hold that
+sign-off and flat timing read on the same endpoints. The earlier repairs add
+to it the loss of their stage, the 99th percentile of what an endpoint's FF
+hold slack lost between that stage and the routed block, on the endpoints
+that no later stage repaired. The remaining endpoints, about one in a
+hundred, are left to the routed repair. Each margin is rounded up to the
+next half picosecond. The hold uncertainty of the SDC (8 ps) is part of
+every slack and is not counted again. The following table gives the
+derivation.
 
 ==========================================  ===========  ===========
 Figure (ps)                                 Lane         Top
 ==========================================  ===========  ===========
 Floor, sign-off and flat timing             2.0          2.0
-Flow to sign-off, routed, FF                0.0          3.7
-Lane alone to flat timing, routed, FF       0.0          n/a
-Routed margin                               2.0          6.0
+Flow against sign-off, worst endpoint       0.00         0.004
+Flow against flat timing                    0.01         0.04
+Routed margin                               2.5          2.5
 Loss after the tree, 99th percentile        4.2          6.6
-Tree margin                                 6.5          13.0
+Tree margin                                 7.0          9.5
 Loss after global routing, 99th percentile  4.3          4.6
-Global route margin                         6.5          11.0
+Global route margin                         7.0          7.5
 ==========================================  ===========  ===========
 
-The lane's flow and sign-off both read +6.67 ps on its worst endpoint, and
-flat timing reads every lane endpoint within 0.01 ps of the lane alone in
-rate A. The top's spread between flow and sign-off is that of run
-top_route_1 (-1.1 ps in the flow, +2.6 ps in sign-off). The lane repairs
-one margin after both stages, the larger of its two. The margins of
-release 1.1 (10 ps after the tree at both levels and 14 ps after global
-routing at the top) were stacked without a derivation, and the routed
-repair then worked only on endpoints below zero.
+The losses are those of run repeat_run_1 at FF, over 5,609 lane and 4,135
+top endpoints after the tree and 5,975 and 5,146 after global routing. On
+that run the lane's flow and sign-off both read +6.67 ps on its worst
+endpoint, and the top's +0.38 and +0.376 ps. Flat timing read every lane
+endpoint within 0.01 ps of the lane alone in rate A (46,624 endpoints), and
+the top's worst endpoint 0.04 ps below its sign-off on run clean_run_4.
+The lane repairs one margin after both stages. Release 1.1 repaired 10 ps
+past zero after the tree at both levels and 14 ps after global routing at
+the top, margins stacked without a derivation, and its routed repair
+worked only on endpoints below zero.
+
+Release 1.2 has two goals against release 1.1, with the same workload:
+hold repair cells at each level at half of release 1.1's count or fewer
+(2,652 in the lane, 7,226 in the top), and power below release 1.1's
+(12.49 mW for the lane, 171.70 mW for the top). The power goals stand in
+the sign-off configurations. Sign-off has no figure for repair cells, so
+the run record counts them from the routed database.
 
 ---------------------------------------------------------------------------
 9 Cell mix

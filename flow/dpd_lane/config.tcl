@@ -85,7 +85,7 @@ set cap_margin       20
 # percentile of what a stage's hold slack lost by routing (specification,
 # Hold margins).
 set setup_margin     30
-set hold_margin      6.5
+set hold_margin      7
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -100,10 +100,11 @@ set route_slack_floor -15
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-# The routed lane is repaired to the specification's floor of 2 ps, since
-# sign-off and flat timing read its hold as the flow does (Hold margins).
+# The routed lane is repaired to the specification's floor of 2 ps plus the
+# spread of sign-off and flat timing against the flow, rounded up (Hold
+# margins).
 set eco_setup_margin 5
-set eco_hold_margin  2
+set eco_hold_margin  2.5
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -45,7 +45,7 @@ TOP_TREE_SETTINGS := $(TOP_FLOW)/config_tree.tcl flow/lib/report_tree.tcl
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-place top-cts top-grt \
         top-route top-eco top-final top-gds top-handoff top-report top-signoff \
-        top-cts-report top-grt-report top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
+        top-cts-report top-grt-report top-eco-clock-forced top-early top-check-bad top-check-shift-bad top-eco-clock-bad top-clean
 
 top-views:     $(TOP_VIEWS)/dpd_lane.lef $(TOP_LIBS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -458,6 +458,14 @@ top-eco-clock-bad: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef
 	  grep -m1 "clock pins over" $(TOP_BUILD)/logs/eco_clock_bad.log || { echo "the clock-pin slew check stopped for another reason"; exit 1; }; \
 	  echo "the clock-pin slew check refused the 30 ps limit as expected"; \
 	fi
+
+# The round on the routed top with a 30 ps target, which splits leaf nets
+# and routes the patch while every other wire is held. The result is kept
+# apart (eco_clock_forced.odb) and the flow never reads it.
+top-eco-clock-forced: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=TT ECO_INPUT=5_route ECO_OUTPUT=eco_clock_forced ECO_CLOCK_TARGET=30 $(TOP_BLOCK) \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_clock_forced.log flow/lib/eco_clock.tcl
+	@grep "^eco_clock:\|^patch:" $(TOP_BUILD)/logs/eco_clock_forced.log
 
 # The top's run writes its figures to runs/signoff.csv (--record), whose
 # record check then holds later runs to them: the top's figures change with

@@ -51,10 +51,9 @@ set repair_constraints $constraints
 set eco_setup_margin 5
 
 # The routed top is repaired to the specification's floor of 2 ps plus the
-# spread between the flow's FF hold and sign-off's, which extracts its own
-# wires: 3.7 ps on run top_route_1, rounded up (specification, Hold
+# spread of sign-off and flat timing against the flow, rounded up (Hold
 # margins).
-set eco_hold_margin  6
+set eco_hold_margin  2.5
 
 # Fillers of every flavour, since a gap takes the implant of its neighbours
 set filler_masters   {}

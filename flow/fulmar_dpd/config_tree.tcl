@@ -80,10 +80,10 @@ set forward_delay_cell  HB4xp67_ASAP7_75t_L
 # sessions after global routing repair FF hold again, because the SS repairs
 # of global routing speed up paths that the tree's FF sessions saw before.
 set setup_margin        10
-set hold_margin         13
+set hold_margin         9.5
 set slew_margin         20
 set cap_margin          20
-set grt_hold_margin     11
+set grt_hold_margin     7.5
 
 # The last session after global routing repairs slew again after the hold
 # buffers, with a wider margin: on run top_route_2 seven pins repaired at

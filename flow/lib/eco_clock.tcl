@@ -46,6 +46,12 @@ if {$global} {
   set clock_pin_slew_target $global_slew_target
 }
 
+# A forced case sets a lower target, so that the round splits nets and
+# routes its patch on a block that has no pin over the usual one.
+if {[info exists ::env(ECO_CLOCK_TARGET)]} {
+  set clock_pin_slew_target $::env(ECO_CLOCK_TARGET)
+}
+
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 
@@ -196,7 +202,11 @@ dict for {net_name slow_pins} $slow_nets {
   if {[llength $moved] == [llength $loads]} {
     error "eco_clock: every load of $net_name lies nearer the slow pins than its driver; a split would only move the driver"
   }
+  # Names of an earlier round (the one on the global route) are skipped.
   incr split
+  while {[$block findInst eco_clock_buffer_$split] ne "NULL" || [$block findNet eco_clock_net_$split] ne "NULL"} {
+    incr split
+  }
   set x [expr {double([lindex $centre 0]) / $dbu}]
   set y [expr {double([lindex $centre 1]) / $dbu}]
   # The split is made in the database, whose changes the timer follows.
