@@ -153,10 +153,23 @@ proc bridge_divider {source_clock register_pattern gate_name} {
   }
 }
 
-# The forwarded clock is divided from the source clock's rising edges, so
-# both of its edges follow a rising edge. The model gets one rising_edge arc
-# whose falling half is the falling_edge arc's, which the fold relates to
-# the source clock's falling edge, and the falling_edge arc is dropped.
+# ----------------------------------------------------------------------------
+# Liberty text
+# ----------------------------------------------------------------------------
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_text {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 proc group_end {text open_brace} {
   set depth 0
   set length [string length $text]
@@ -183,10 +196,258 @@ proc subgroup {text name} {
   return [list $start $end]
 }
 
+# Start and end of every group NAME(...) { } in the text
+proc group_spans {text name} {
+  set spans {}
+  set search 0
+  while {[regexp -start $search -indices "\\m$name\\(" $text match]} {
+    set start [lindex $match 0]
+    set end [group_end $text [string first "\{" $text $start]]
+    lappend spans [list $start $end]
+    set search $end
+  }
+  return $spans
+}
+
+proc table {group name} {
+  lassign [subgroup $group $name] start end
+  set text [string range $group $start $end]
+  if {![regexp {index_1\("([^"]*)"\)} $text -> index] || ![regexp {values\("([^"]*)"\)} $text -> values]} {
+    error "views: $name is not a table of one index"
+  }
+  return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+}
+
+proc replace_values {group name values} {
+  lassign [subgroup $group $name] start end
+  set text [string range $group $start $end]
+  set numbers [join [lmap value $values {format %.5f $value}] ,]
+  regsub {values\("[^"]*"\)} $text "values(\"$numbers\")" text
+  return [string replace $group $start $end $text]
+}
+
+# ----------------------------------------------------------------------------
+# Early arcs
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each output arc the latest path through the
+# block only. Each such arc gets an early twin here: the same tables less
+# the gap between the latest and the earliest arrival from the related
+# clock edge (or the longest and shortest path from the related input), and
+# less the gap between the slews. The timer measures both on the same
+# database, SPEF and constraints. The gap comes from the paths ahead of the
+# port driver, so it hardly changes with the load (0.02 ps from 0 to
+# 5.76 fF on the lane's scan_out[0] at SS). The latest arrival must lie
+# within the range of the late arc's table, early_arc_tolerance (ps) either
+# side, which catches an arrival taken from the wrong clock or edge.
+#
+# OpenSTA keeps only the first of two timing groups that differ in nothing
+# else, so the twins carry a cell mode, analysis late or early. No chip
+# session selects it, and the timer then takes the earlier arc for hold and
+# the later for setup.
+set early_arc_tolerance 3.0
+
+proc ps {value} {
+  return [sta::time_sta_ui $value]
+}
+
+proc port_clocks {port} {
+  set result {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        lappend result [get_name $clock]
+      }
+    }
+  }
+  return $result
+}
+
+# Earliest and latest arrival at a port from each clock edge, less the
+# edge's time: a dict of {clock edge transition} to {earliest latest}.
+proc edge_arrivals {port} {
+  sta::redirect_string_begin
+  report_arrival -digits 5 $port
+  set text [sta::redirect_string_end]
+  set result {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*\((\S+) ([\^v])\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $line -> clock edge rise_min rise_max fall_min fall_max]} {
+      continue
+    }
+    set edge_time [ps [[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]]
+    foreach {transition earliest latest} [list rise $rise_min $rise_max fall $fall_min $fall_max] {
+      if {![string is double -strict $earliest] || ![string is double -strict $latest]} {
+        continue
+      }
+      set key [list $clock $edge $transition]
+      set earliest [expr {$earliest - $edge_time}]
+      set latest   [expr {$latest - $edge_time}]
+      if {[dict exists $result $key]} {
+        lassign [dict get $result $key] known_earliest known_latest
+        set earliest [expr {min($earliest, $known_earliest)}]
+        set latest   [expr {max($latest, $known_latest)}]
+      }
+      dict set result $key [list $earliest $latest]
+    }
+  }
+  return $result
+}
+
+# Delay of the path from an input to an output, from the input's own
+# arrival, which carries the port delay
+proc path_delay {from to transition side} {
+  set ends [find_timing_paths -from $from -${transition}_to $to -path_delay $side -unconstrained]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  set points [get_property [lindex $ends 0] points]
+  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
+proc add_early_arcs {library tolerance} {
+  set text [read_text $library]
+  set output_ports {}
+  foreach port [all_outputs] {
+    dict set output_ports [get_full_name $port] $port
+  }
+
+  # Output arcs of the model
+  set arcs {}
+  foreach pin_span [group_spans $text pin] {
+    lassign $pin_span pin_start pin_end
+    set pin_text [string range $text $pin_start $pin_end]
+    regexp {pin\("([^"]+)"\)} $pin_text -> name
+    if {![regexp {direction : output;} $pin_text]} {
+      continue
+    }
+    if {![dict exists $output_ports $name]} {
+      error "views: no output port $name"
+    }
+    foreach timing_span [group_spans $pin_text timing] {
+      lassign $timing_span start end
+      set group [string range $pin_text $start $end]
+      if {![regexp {timing_type : (\w+);} $group -> type] || ![regexp {related_pin : "([^"]+)";} $group -> related]} {
+        error "views: an arc of $name has no timing_type or related_pin"
+      }
+      if {$type ni {rising_edge falling_edge combinational}} {
+        error "views: $name has a $type arc, which gets no early twin"
+      }
+      lappend arcs [list $name $type $related [expr {$pin_start + $start}] [expr {$pin_start + $end}] $group]
+    }
+  }
+  if {[llength $arcs] == 0} {
+    error "views: $library has no output arcs"
+  }
+
+  # The model's delays are nominal, so the derates go. Paths from the
+  # inputs are measured first. They are then cut, so that every clocked
+  # arrival at an output comes from a register. The port delays, which
+  # carry a reference pin, can't be unset instead.
+  unset_timing_derate
+  set figures {}
+  foreach stage {input register} {
+    if {$stage eq "register"} {
+      set clock_sources {}
+      foreach clock [all_clocks] {
+        lappend clock_sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+      }
+      set data_inputs [lmap port [all_inputs] {
+        if {[get_full_name $port] in $clock_sources} continue
+        set port
+      }]
+      set_false_path -from $data_inputs
+    }
+    set arrivals {}
+    foreach arc $arcs {
+      lassign $arc name type related
+      if {($type eq "combinational") != ($stage eq "input")} {
+        continue
+      }
+      set port [dict get $output_ports $name]
+      foreach transition {rise fall} {
+        dict set figures $name slew $transition [list [get_property $port slew_min_$transition] [get_property $port slew_max_$transition]]
+        if {$type eq "combinational"} {
+          set both [lmap side {min max} {path_delay [get_ports $related] $port $transition $side}]
+          if {"" ni $both} {
+            dict set figures $name $type $related $transition $both
+          }
+          continue
+        }
+        if {![dict exists $arrivals $name]} {
+          dict set arrivals $name [edge_arrivals $port]
+        }
+        set edge [expr {$type eq "rising_edge" ? "^" : "v"}]
+        set found {}
+        foreach clock [port_clocks $related] {
+          set key [list $clock $edge $transition]
+          if {[dict exists $arrivals $name $key]} {
+            lappend found [dict get $arrivals $name $key]
+          }
+        }
+        if {[llength $found] > 0} {
+          set earliest [tcl::mathfunc::min {*}[lmap pair $found {lindex $pair 0}]]
+          set latest   [tcl::mathfunc::max {*}[lmap pair $found {lindex $pair 1}]]
+          dict set figures $name $type $related $transition [list $earliest $latest]
+        }
+      }
+    }
+  }
+
+  # Each late arc and its early twin, from the last arc back, so that the
+  # positions of the earlier ones stand.
+  set largest_gap 0.0
+  foreach arc [lreverse $arcs] {
+    lassign $arc name type related start end late
+    set early $late
+    foreach {table_name slew_name transition} {cell_rise rise_transition rise cell_fall fall_transition fall} {
+      if {[string first "$table_name\(" $late] < 0} {
+        continue
+      }
+      if {![dict exists $figures $name $type $related $transition]} {
+        error "views: no $transition arrival at $name from $related ($type)"
+      }
+      lassign [dict get $figures $name $type $related $transition] earliest latest
+      lassign [table $late $table_name] index written
+      if {$latest < [lindex $written 0] - $tolerance || $latest > [lindex $written end] + $tolerance} {
+        error "views: $name $table_name from $related ($type) is [format %.2f $latest] ps in the timer, outside\
+          the model's [format %.2f [lindex $written 0]] to [format %.2f [lindex $written end]] ps"
+      }
+      set gap [expr {$latest - $earliest}]
+      set largest_gap [expr {max($largest_gap, $gap)}]
+      set early [replace_values $early $table_name [lmap value $written {expr {$value - $gap}}]]
+      if {[string first "$slew_name\(" $late] >= 0} {
+        lassign [dict get $figures $name slew $transition] fastest slowest
+        lassign [table $late $slew_name] index written
+        set early [replace_values $early $slew_name [lmap value $written {expr {$value - ($slowest - $fastest)}}]]
+      }
+    }
+    regsub {timing_type : \w+;} $late "&\n        mode(analysis, \"late\");" late
+    regsub {timing_type : \w+;} $early "&\n        mode(analysis, \"early\");" early
+    set text [string replace $text $start $end "$late\n      $early"]
+  }
+
+  # The mode that tells the twins apart
+  if {![regexp -indices {cell \("[^"]+"\) \{\n} $text cell_line]} {
+    error "views: no cell group in $library"
+  }
+  set definition "    mode_definition(analysis) \{\n      mode_value(late) \{\n      \}\n      mode_value(early) \{\n      \}\n    \}\n"
+  set at [lindex $cell_line 1]
+  set text "[string range $text 0 $at]$definition[string range $text [expr {$at + 1}] end]"
+  write_text $library $text
+  puts "views: [llength $arcs] output arcs with early twins, up to [format %.2f $largest_gap] ps earlier"
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# The forwarded clock is divided from the source clock's rising edges, so
+# both of its edges follow a rising edge. The model gets one rising_edge arc
+# whose falling half is the falling_edge arc's, which the fold relates to
+# the source clock's falling edge, and the falling_edge arc is dropped. The
+# late and the early arcs are merged alike.
 proc merge_forwarded_clock_arcs {library port} {
-  set file [open $library]
-  set text [read $file]
-  close $file
+  set text [read_text $library]
   set pin_start [string first "pin(\"$port\")" $text]
   if {$pin_start < 0} {
     error "views: no pin $port in $library"
@@ -194,46 +455,55 @@ proc merge_forwarded_clock_arcs {library port} {
   set pin_end [group_end $text [string first "\{" $text $pin_start]]
   set pin [string range $text $pin_start $pin_end]
   set groups {}
-  set search 0
-  while {[set start [string first "timing()" $pin $search]] >= 0} {
-    set end [group_end $pin [string first "\{" $pin $start]]
-    regexp {timing_type : (\w+);} [string range $pin $start $end] -> type
-    dict set groups $type [list $start $end]
-    set search $end
+  foreach span [group_spans $pin timing] {
+    set group [string range $pin {*}$span]
+    regexp {timing_type : (\w+);} $group -> type
+    if {![regexp {mode\(analysis, "(\w+)"\);} $group -> analysis]} {
+      error "views: an arc of $port has no analysis mode"
+    }
+    dict set groups $analysis $type $span
   }
-  if {[lsort [dict keys $groups]] ne {falling_edge rising_edge}} {
-    error "views: $port has arcs [dict keys $groups], expected rising_edge and falling_edge"
+  if {[lsort [dict keys $groups]] ne {early late}} {
+    error "views: $port has arcs of [dict keys $groups], expected early and late"
   }
-  lassign [dict get $groups rising_edge] rising_start rising_end
-  lassign [dict get $groups falling_edge] falling_start falling_end
-  set rising  [string range $pin $rising_start $rising_end]
-  set falling [string range $pin $falling_start $falling_end]
-  foreach name {fall_transition cell_fall} {
-    lassign [subgroup $falling $name] start end
-    set replacement [string range $falling $start $end]
-    lassign [subgroup $rising $name] start end
-    set rising [string replace $rising $start $end $replacement]
+
+  # Edits from the last position back, so that the earlier ones stand
+  set edits {}
+  dict for {analysis types} $groups {
+    if {[lsort [dict keys $types]] ne {falling_edge rising_edge}} {
+      error "views: $port has $analysis arcs [dict keys $types], expected rising_edge and falling_edge"
+    }
+    set rising  [string range $pin {*}[dict get $types rising_edge]]
+    set falling [string range $pin {*}[dict get $types falling_edge]]
+    foreach name {fall_transition cell_fall} {
+      lassign [subgroup $falling $name] start end
+      set replacement [string range $falling $start $end]
+      lassign [subgroup $rising $name] start end
+      set rising [string replace $rising $start $end $replacement]
+    }
+    lappend edits [list {*}[dict get $types rising_edge] $rising] [list {*}[dict get $types falling_edge] ""]
   }
-  # The later group first, so that the earlier one's indices stand.
-  if {$falling_start > $rising_start} {
-    set pin [string replace $pin $falling_start $falling_end ""]
-    set pin [string replace $pin $rising_start $rising_end $rising]
-  } else {
-    set pin [string replace $pin $rising_start $rising_end $rising]
-    set pin [string replace $pin $falling_start $falling_end ""]
+  foreach edit [lsort -integer -decreasing -index 0 $edits] {
+    lassign $edit start end replacement
+    set pin [string replace $pin $start $end $replacement]
   }
   regsub -all {\n\s*\n} $pin "\n" pin
-  foreach name {cell_rise cell_fall} {
-    lassign [subgroup $pin $name] start end
-    if {[regexp -- {values\("[^"]*-} [string range $pin $start $end]]} {
-      error "views: $port keeps a negative $name after the merge"
+  foreach span [group_spans $pin timing] {
+    set group [string range $pin {*}$span]
+    foreach name {cell_rise cell_fall} {
+      lassign [subgroup $group $name] start end
+      if {[regexp -- {values\("[^"]*-} [string range $group $start $end]]} {
+        error "views: $port keeps a negative $name after the merge"
+      }
     }
   }
   set text [string replace $text $pin_start $pin_end $pin]
-  set file [open $library w]
-  puts -nonewline $file $text
-  close $file
+  write_text $library $text
 }
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
 
 set model_sdc $view_dir/${top}_$mode.sdc
 write_model_sdc flow/$top/$mode.sdc $model_sdc $fold $model_left_out
@@ -248,6 +518,7 @@ if {$fold ne ""} {
 
 set library $view_dir/${top}_${mode}_$corner.lib
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $library
+add_early_arcs $library $early_arc_tolerance
 if {$fold ne ""} {
   merge_forwarded_clock_arcs $library $model_forwarded_clock
 }
