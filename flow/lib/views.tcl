@@ -239,13 +239,15 @@ proc replace_values {group name values} {
 # port driver, so it hardly changes with the load (0.02 ps from 0 to
 # 5.76 fF on the lane's scan_out[0] at SS). The latest arrival must lie
 # within the range of the late arc's table, early_arc_tolerance (ps) either
-# side, which catches an arrival taken from the wrong clock or edge.
+# side, which catches an arrival taken from the wrong clock or edge. The
+# block's session has no output load, below the first load of its tables
+# (2.88 fF on most pins), where the latest arrival reads up to 5 ps low.
 #
 # OpenSTA keeps only the first of two timing groups that differ in nothing
 # else, so the twins carry a cell mode, analysis late or early. No chip
 # session selects it, and the timer then takes the earlier arc for hold and
 # the later for setup.
-set early_arc_tolerance 3.0
+set early_arc_tolerance 10.0
 
 proc ps {value} {
   return [sta::time_sta_ui $value]
@@ -396,6 +398,7 @@ proc add_early_arcs {library tolerance} {
   # Each late arc and its early twin, from the last arc back, so that the
   # positions of the earlier ones stand.
   set largest_gap 0.0
+  set kept 0
   foreach arc [lreverse $arcs] {
     lassign $arc name type related start end late
     set early $late
@@ -403,8 +406,16 @@ proc add_early_arcs {library tolerance} {
       if {[string first "$table_name\(" $late] < 0} {
         continue
       }
+      # An edge of a clock that reaches the port as a clock gives one
+      # transition only, and the model's other half comes from the other
+      # edge. That half keeps its late figures.
       if {![dict exists $figures $name $type $related $transition]} {
-        error "views: no $transition arrival at $name from $related ($type)"
+        set other [expr {$transition eq "rise" ? "fall" : "rise"}]
+        if {![dict exists $figures $name $type $related $other]} {
+          error "views: no arrival at $name from $related ($type)"
+        }
+        incr kept
+        continue
       }
       lassign [dict get $figures $name $type $related $transition] earliest latest
       lassign [table $late $table_name] index written
@@ -434,7 +445,8 @@ proc add_early_arcs {library tolerance} {
   set at [lindex $cell_line 1]
   set text "[string range $text 0 $at]$definition[string range $text [expr {$at + 1}] end]"
   write_text $library $text
-  puts "views: [llength $arcs] output arcs with early twins, up to [format %.2f $largest_gap] ps earlier"
+  puts "views: [llength $arcs] output arcs with early twins, up to [format %.2f $largest_gap] ps earlier,\
+    $kept halves without an arrival"
 }
 
 # ----------------------------------------------------------------------------
