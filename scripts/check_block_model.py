@@ -7,14 +7,10 @@
 # derate), since the model's delays are.
 #
 # Judged within the tolerance:
-#   - setup slack of every input and output port that the netlist times,
-#   - hold slack of every input port,
-#   - the forwarded clock's latest arrival at its port, each edge.
-# Reported, and failed only where the model reads more than the tolerance
-# below the netlist:
-#   - hold slack of the outputs and the forwarded clock's earliest arrival.
-#     A Liberty arc holds one delay, and write_timing_model gives it the
-#     latest path, so the model's earliest output times are the latest ones.
+#   - setup and hold slack of every input and output port that the netlist
+#     times, the outputs' hold from the model's early arcs,
+#   - the forwarded clock's latest and earliest arrival at its port, each
+#     edge.
 #
 # A port with a figure on one side only, a port on one side only, a missing
 # or unreadable file and a row that does not parse fail the check.
@@ -91,10 +87,8 @@ def main():
         ("input", 0): Worst("input setup"),
         ("output", 0): Worst("output setup"),
         ("input", 1): Worst("input hold"),
-        ("clock", 0): Worst("forwarded clock latest"),
-    }
-    reported = {
         ("output", 1): Worst("output hold"),
+        ("clock", 0): Worst("forwarded clock latest"),
         ("clock", 1): Worst("forwarded clock earliest"),
     }
     names = {0: "max", 1: "min"}
@@ -121,15 +115,9 @@ def main():
                 problems.append(f"{port} {names[index]}: missing arc (netlist {reference:.2f} ps)")
                 continue
             difference = value - reference
-            if (kind, index) in judged:
-                judged[(kind, index)].add(difference, port)
-                if abs(difference) > tolerance:
-                    problems.append(f"{port} {names[index]}: model {value:.2f} ps, netlist {reference:.2f} ps")
-            else:
-                reported[(kind, index)].add(difference, port)
-                if difference < -tolerance:
-                    problems.append(f"{port} {names[index]}: model {value:.2f} ps, netlist {reference:.2f} ps, "
-                                    f"below the netlist")
+            judged[(kind, index)].add(difference, port)
+            if abs(difference) > tolerance:
+                problems.append(f"{port} {names[index]}: model {value:.2f} ps, netlist {reference:.2f} ps")
 
     for line in problems[:40]:
         print(f"block_model: {arguments.label}: {line}")
@@ -138,9 +126,7 @@ def main():
     compared = sum(worst.count for worst in judged.values())
     summary = (f"{arguments.label}: {compared} figures judged within {tolerance:.1f} ps, "
                f"{unconstrained} unconstrained; worst "
-               + "; ".join(worst.text() for worst in judged.values())
-               + "; model later than the netlist's earliest path: "
-               + "; ".join(worst.text() for worst in reported.values()))
+               + "; ".join(worst.text() for worst in judged.values()))
     if problems or compared == 0:
         print(f"block_model: FAIL {summary}; {len(problems)} problems")
         return 1

@@ -54,9 +54,10 @@ handoff-bad:
 
 # Each mode and corner: the routed block with its SPEF and the lanes' views,
 # and its hand-off model in a wrapper, under the same port environment
-# (scripts/check_block_model.tcl), then the comparison. The three corners of
-# a mode run side by side, four threads each.
+# (scripts/check_block_model.tcl), then the comparison. The corners of a
+# mode run side by side, MODEL_CHECK_JOBS at a time, four threads each.
 MODEL_CHECK_DIR     ?= build/handoff-check
+MODEL_CHECK_JOBS    ?= 3
 MODEL_CHECK_MODES   := rate_a rate_b shift
 MODEL_CHECK_CORNERS := SS TT FF
 MODEL_CHECK_LIBS     = build/fulmar_dpd/handoff
@@ -78,6 +79,7 @@ handoff-model-check: top-handoff
 	      && MODE=$$mode CORNER=$$corner OUT=$(MODEL_CHECK_DIR)/model_$$name.csv \
 	         MODEL=$(MODEL_CHECK_LIBS)/fulmar_dpd_$$name.lib $(MODEL_CHECK_MODEL) \
 	        > $(MODEL_CHECK_DIR)/model_$$name.log 2>&1 ) & \
+	    while [ $$(jobs -rp | wc -l) -ge $(MODEL_CHECK_JOBS) ]; do wait -n; done; \
 	  done; \
 	  wait; \
 	  for corner in $(MODEL_CHECK_CORNERS); do \
@@ -92,7 +94,8 @@ handoff-model-check: top-handoff
 
 # A damaged copy of the rate_a SS model (tests/cases/block_model_damage.py)
 # against the netlist figures of handoff-model-check: the comparison must
-# fail and name the pin without arcs and the slower pin.
+# fail and name the pin without arcs, the slower pin and the pin whose early
+# arcs are later.
 handoff-model-check-bad:
 	@test -f $(MODEL_CHECK_DIR)/netlist_rate_a_SS.csv || { echo "handoff-model-check-bad: run handoff-model-check first"; exit 1; }
 	@rm -rf $(MODEL_CHECK_DIR)/bad && mkdir -p $(MODEL_CHECK_DIR)/bad
@@ -107,6 +110,8 @@ handoff-model-check-bad:
 	@cat $(MODEL_CHECK_DIR)/bad/result.txt
 	@grep -q 'rate_a SS damaged: s_axi_rdata\[5\] max: missing arc' $(MODEL_CHECK_DIR)/bad/result.txt \
 	  && grep -q 'rate_a SS damaged: dac_data\[7\] max: model' $(MODEL_CHECK_DIR)/bad/result.txt \
+	  && grep -q 'rate_a SS damaged: dac_data\[12\] min: model' $(MODEL_CHECK_DIR)/bad/result.txt \
+	  && ! grep -q 'rate_a SS damaged: dac_data\[12\] max' $(MODEL_CHECK_DIR)/bad/result.txt \
 	  && grep -q '^block_model: FAIL rate_a SS damaged' $(MODEL_CHECK_DIR)/bad/result.txt \
 	  || { echo "handoff-model-check-bad: the check failed for another reason"; exit 1; }
 	@echo "handoff-model-check-bad: the check refused the damaged model as expected"

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 #
 # Bad input of the model check (make handoff-model-check-bad): the copy loses
-# every arc of one output pin and gets 10 ps more on each clock-to-output
-# delay of another. The check must name both pins.
+# every arc of one output pin, gets 10 ps more on each clock-to-output delay
+# of another, and 10 ps more on the early arcs alone of a third. The check
+# must name all three pins.
 #
 #   python3 tests/cases/block_model_damage.py SOURCE.lib DAMAGED.lib
 
@@ -13,7 +14,9 @@ import sys
 
 MISSING = "s_axi_rdata[5]"
 SLOWER = "dac_data[7]"
+LATER_EARLY = "dac_data[12]"
 EXTRA_PS = 10.0
+EARLY_MODE = 'mode(analysis, "early");'
 
 
 def group_end(text, open_brace):
@@ -55,14 +58,34 @@ def slow_down(pin):
     return result
 
 
+def slow_down_early(pin):
+    result = ""
+    count = 0
+    while True:
+        start = pin.find("timing()")
+        if start < 0:
+            break
+        end = group_end(pin, pin.index("{", start))
+        group = pin[start:end + 1]
+        if EARLY_MODE in group:
+            group = slow_down(group)
+            count += 1
+        result += pin[:start] + group
+        pin = pin[end + 1:]
+    if count == 0:
+        raise ValueError("no early arc to shift")
+    return result + pin
+
+
 def main():
     source, damaged = sys.argv[1:3]
     text = open(source).read()
-    for name, change in ((MISSING, drop_timing), (SLOWER, slow_down)):
+    for name, change in ((MISSING, drop_timing), (SLOWER, slow_down), (LATER_EARLY, slow_down_early)):
         start, end = pin_span(text, name)
         text = text[:start] + change(text[start:end + 1]) + text[end + 1:]
     open(damaged, "w").write(text)
-    print(f"block_model_damage: {MISSING} without arcs, {SLOWER} {EXTRA_PS:.0f} ps slower")
+    print(f"block_model_damage: {MISSING} without arcs, {SLOWER} {EXTRA_PS:.0f} ps slower, "
+          f"{LATER_EARLY} early arcs {EXTRA_PS:.0f} ps later")
 
 
 if __name__ == "__main__":
