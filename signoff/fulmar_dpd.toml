@@ -30,14 +30,20 @@ sdc  = ["flow/fulmar_dpd/shift.sdc"]
 # Lanes and SRAMs
 # ----------------------------------------------------------------------------
 
-# The lane's rate A views serve every mode. They are its hand-off views once
-# it is routed, and before that models of its latest database, written one
-# corner a session from its constraints without the port driver.
+# One lib a corner serves every mode, so the lane's shift views stand for
+# all three. The rate views hold scan_en low by case analysis and carry no
+# arc on it, so shift would leave the top's scan_en paths into the lanes
+# untimed. write_timing_model takes no period, port delay or exception into
+# an arc, and the lane's shift and rate A views differ only in scan_en's
+# setup and hold, which the rate modes turn off with their own case
+# analysis. They are the lane's hand-off views once it is routed, and before
+# that models of its latest database, written one corner a session from its
+# constraints without the port driver.
 [[macro]]
 name = "dpd_lane"
 gds  = "build/dpd_lane/6_final.gds"
 lef  = "build/fulmar_dpd/views/dpd_lane.lef"
-lib  = { slow = "build/fulmar_dpd/views/dpd_lane_rate_a_SS.lib", typical = "build/fulmar_dpd/views/dpd_lane_rate_a_TT.lib", fast = "build/fulmar_dpd/views/dpd_lane_rate_a_FF.lib" }
+lib  = { slow = "build/fulmar_dpd/views/dpd_lane_shift_SS.lib", typical = "build/fulmar_dpd/views/dpd_lane_shift_TT.lib", fast = "build/fulmar_dpd/views/dpd_lane_shift_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
