@@ -83,9 +83,27 @@ SRAM instances.
 Each Liberty view is one cell with the level's pins, written by OpenSTA's
 ``write_timing_model`` from the routed database and its SPEF. It gives the
 clock-tree latency of each clock pin, setup and hold arcs on the inputs and
-clock-to-output arcs on the outputs, each against a clock pin of the cell.
+a late and an early clock-to-output arc on each output, each against a
+clock pin of the cell.
 
-The lane's views relate every arc to its ``clk`` pin.
+``write_timing_model`` writes each output arc from the latest path alone.
+In the same session, ``flow/lib/views.tcl`` gives each one an early twin:
+the late arc's delay and slew tables less the gap between the latest and
+the earliest arrival at the port from the same clock edge, as the timer
+measures them without derates. The gap comes from the paths ahead of the
+port driver, so it hardly depends on the load. The twins carry the cell
+mode ``analysis``, with the values ``late`` and ``early``, because OpenSTA
+reads only the first of two timing groups that are otherwise the same. A
+chip session must select no value of that mode. It then takes the early
+arc in hold analysis and the late arc in setup analysis. The input hold
+arcs already come from the earliest data path. The views of releases 1.0
+and 1.1 have late output arcs only.
+
+The lane's views relate every arc to its ``clk`` pin. Its ``shift`` views
+carry the arcs of its rate views, equal within 0.001 ps, and the setup and
+hold of ``scan_en``, which the rate modes hold low (run views_1). The
+block's sign-off therefore times the lanes with the ``shift`` views in every
+mode, so that ``scan_en`` into the lanes is timed in shift.
 
 The block's registers run on clocks generated inside it: core_clk behind the
 select stage, ctl_clk behind the divide-by-two register and ``ctl_clk_out``
@@ -108,12 +126,12 @@ folded onto the mode's source clock, clk_a in ``rate_a`` and clk_b in
   periods (``-end`` for AXI inputs, ``-start`` for AXI outputs), as the
   block's own SDC times them against ``ctl_clk_out`` (section 5.2). No
   chip-level session with these constraints was run here.
-* ``ctl_clk_out`` has one arc, from the source clock's rising edge. Its rise
-  delay is that of the forwarded clock's rising edge, and its fall delay
-  that of its falling edge, each counted from the source clock edge that
-  makes it (549.4 ps rising and
-  600.1 ps falling at SS in ``rate_a``, at 2.88 fF). The generated clock above takes its
-  edges from this arc.
+* ``ctl_clk_out`` has one late and one early arc, from the source clock's
+  rising edge. Their rise delay is that of the forwarded clock's rising
+  edge, and their fall delay that of its falling edge, each counted from
+  the source clock edge that makes it (548.4 ps rising and 599.1 ps
+  falling late, 511.2 and 562.3 ps early, at SS in ``rate_a`` at 2.88 fF,
+  run views_1). The generated clock above takes its edges from these arcs.
 * The divide-by-two register passes no clock in the timer. While the model
   is written, the gate that follows it in the clock path is fed from the
   register's clock, with the register's delay annotated on it
@@ -141,62 +159,44 @@ the routed netlist that it was written from
 get the same port environment: zero input and output delays against the
 port clock of the mode (obs_clk for the observation ports and chain 32 in
 the rate modes), ideal input edges, 5 fF on each output and no derate, with
-the netlist read with its SPEF and the lanes' views. Setup on every input
-and output, hold on every input and the forwarded clock's latest arrival
-must agree within 3 ps. The figures below are from run clean_run_4, in ps, the
-model's figure minus the netlist's at the worst port.
+the netlist read with its SPEF and the lanes' views. Setup and hold on every
+input and output, and the latest and earliest arrival of each edge of the
+forwarded clock, must agree within 3 ps. The figures below are from run
+views_1, in ps, the model's figure minus the netlist's at the worst port.
 
-======  ======  ============  =============  ==========  ==============
-Mode    Corner  Input setup   Output setup   Input hold  ctl_clk_out
-======  ======  ============  =============  ==========  ==============
-rate_a  SS      -0.75         +2.70          -0.40       -0.40
-rate_a  TT      -0.41         +2.52          -0.26       -0.34
-rate_a  FF      -0.29         +2.72          +0.20       -0.30
-rate_b  SS      -0.75         +2.71          -0.39       -0.40
-rate_b  TT      -0.41         +2.52          -0.26       -0.34
-rate_b  FF      -0.29         +2.71          +0.20       -0.31
-shift   SS      +0.01         +2.81          0.00        n/a
-shift   TT      -0.01         +2.47          -0.01       n/a
-shift   FF      -0.01         +2.52          0.00        n/a
-======  ======  ============  =============  ==========  ==============
+======  ======  ======  ======  ======  ======  ===============  ===============
+Mode    Corner  Input   Output  Input   Output  ctl_clk_out      ctl_clk_out
+                setup   setup   hold    hold    latest           earliest
+======  ======  ======  ======  ======  ======  ===============  ===============
+rate_a  SS      -0.75   +2.70   -0.39   -2.87   -0.30            -0.95
+rate_a  TT      -0.41   +2.53   -0.26   -2.61   -0.25            -0.58
+rate_a  FF      -0.29   +2.77   +0.19   -2.76   -0.20            -0.48
+rate_b  SS      -0.75   +2.70   -0.39   -2.86   -0.30            -0.95
+rate_b  TT      -0.41   +2.52   -0.27   -2.61   -0.25            -0.59
+rate_b  FF      -0.29   +2.77   +0.19   -2.76   -0.20            -0.48
+shift   SS      -0.01   +2.81   -0.01   -2.83   n/a              n/a
+shift   TT      -0.01   +2.47   0.00    -2.50   n/a              n/a
+shift   FF      -0.01   +2.58   +0.01   -2.55   n/a              n/a
+======  ======  ======  ======  ======  ======  ===============  ===============
 
-Each session judges 1,903 figures: setup and hold of 657 inputs (658 in
-``shift``, where ``scan_en`` is free), setup of 587 outputs and, in the rate
-modes, both edges of ``ctl_clk_out``. Output hold is reported below, and 30
-figures are constrained on neither side (ports held by case analysis and
-unused AXI bits). A positive setup difference is a model slack
-above the netlist's. ``make handoff-model-check-bad`` removes the arcs of
-``s_axi_rdata[5]`` from the ``rate_a`` SS view and slows ``dac_data[7]`` by
-10 ps, and the check fails on both.
+Each session judges 2,492 figures (2,490 in ``shift``): setup and hold of
+657 inputs (658 in ``shift``, where ``scan_en`` is free) and of 587
+outputs, and in the rate modes both arrivals of both edges of
+``ctl_clk_out``. 30 figures are constrained on neither side (ports held by
+case analysis and unused AXI bits). A positive difference is a model slack
+above the netlist's. The model's output times are 2.5 to 2.9 ps earlier than
+the netlist's in both analyses, so output hold is nearest the bound.
+``make handoff-model-check-bad`` removes the arcs of ``s_axi_rdata[5]``
+from the ``rate_a`` SS view, slows ``dac_data[7]`` by 10 ps and delays the
+early arcs alone of ``dac_data[12]`` by 10 ps, and the check fails on all
+three.
 
-A Liberty arc gives one delay for a load and an input slew, and
-``write_timing_model`` takes it from the latest analysis through the block.
-The netlist's earliest analysis is faster: by about 20 ps at SS on every
-``dac_data`` pin alike, and by up to 180 ps on the AXI outputs. The model's
-earliest output times are therefore later than the netlist's, which makes
-hold at the chip look better than it is. The check reports this difference
-and fails only where the model would be earlier:
-
-==================  ==============  ==============  ==============  ==============
-Outputs             rate_a SS       rate_a FF       shift SS        shift FF
-==================  ==============  ==============  ==============  ==============
-``dac_data``        +20.0..+20.4    +12.0..+12.4    +17.0..+17.4    +11.5..+11.8
-``scan_out``        +17.6..+41.4    +9.9..+24.3     +14.6..+38.1    +9.4..+23.4
-AXI outputs         +37.8..+180.2   +21.2..+93.5    +35.3..+43.6    +21.5..+27.7
-``ctl_clk_out``     +36.4, +36.8    +21.7, +23.1    n/a             n/a
-==================  ==============  ==============  ==============  ==============
-
-The figures are from run clean_run_3 (run clean_run_4 reads its largest at
-+178.8 ps at SS and +93.7 ps at FF on ``s_axi_rresp[1]``, and +36.2 ps on
-``ctl_clk_out``; its groups were not tabulated). They are the model's
-earliest arrival minus the netlist's, in ps, over the ports of each group (the rising and the falling edge for
-``ctl_clk_out``); ``rate_b`` reads within 0.5 ps of ``rate_a``. The
-largest are on ``s_axi_rresp[1]`` in the rate modes and on
-``scan_out[34]``.
-
-Chip-level hold on the block's outputs and on ``ctl_clk_out``'s earliest
-edge is therefore judged with flat timing of the netlists and SPEF of both
-levels, or with these differences subtracted (section 8.2).
+Views written from the same databases by the flow of release 1.1, without
+early arcs, fail the same check in every mode and corner (run views_1). They
+put the earliest arrival at the block's outputs up to 182.0 ps later than
+the netlist at SS (95.8 ps at FF) on ``s_axi_rresp[1]``, and
+``ctl_clk_out``'s earliest edge 36.7 ps later, which made hold at the chip
+look better than it is.
 
 ---------------------------------------------------------------------------
 2 Outline and pins

@@ -29,6 +29,7 @@ top_route_3   fulmar_dpd  c44f1ee  GDS, sign-off  +16.2           0         +5.5
 clean_run_2   both        26c4ff0  GDS, sign-off  +20.9           0         +5.7       0         0 / 0         56,447 um2 design
 clean_run_3   both        e28b77e  GDS, sign-off  +23.3           0         +6.3       0         0 / 0         56,447 um2 design
 clean_run_4   both        7ad20ab  GDS, sign-off  +23.8           0         +0.24      0         0 / 0         56,447 um2 design
+views_1       both        d1e47c3  views, slack   +22.1           0         +0.38      n/a       n/a           56,447 um2 design
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -41,6 +42,9 @@ clean_run_4 is the same at commit 7ad20ab, whose flow splits leaf nets with
 a slow clock pin; it is release 1.1, and its hold (FF, every mode) is the
 worst over the three modes. The hold of top_route_1 is that of the rate modes, and
 its shift hold misses by 161.9 ps.
+Run views_1 wrote the Liberty views of both levels with early arcs, from
+the routed databases of a build of commit e5bd8df, and ran only the top's
+sign-off groups slack and corners.
 Run top_try_1 routed the tree of top_grt_1 with later stages and is a
 development run, not the committed flow's result. ``signoff.csv`` holds the figures of the last
 recorded full sign-off run of each level.
