@@ -225,6 +225,24 @@ lane-clock-report-bad: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef
 lane-signoff: $(LANE_BUILD)/6_final.gds
 	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_JOBS)
 
+# Hold repair by cause in the tree session (its input, 4_2_setup, is saved
+# ahead of hold repair), at FF, as for the top
+LANE_HOLD_DIR := $(LANE_BUILD)/reports/hold
+LANE_HOLD_RUN  = BLOCK_CONFIG=$(LANE_FLOW)/config.tcl THREADS=4 CORNERS=FF PARASITICS=placement MARGIN=hold_margin \
+                 openroad -threads 4 -no_init -no_splash -exit
+
+.PHONY: lane-hold-report
+lane-hold-report:
+	@mkdir -p $(LANE_HOLD_DIR)
+	SIDE=before DATABASE=$(LANE_BUILD)/4_2_setup.odb OUT=$(LANE_HOLD_DIR)/4_cts_before.csv \
+	  $(LANE_HOLD_RUN) -log $(LANE_HOLD_DIR)/4_cts_before.log flow/lib/report_hold.tcl
+	SIDE=after DATABASE=$(LANE_BUILD)/4_cts.odb OUT=$(LANE_HOLD_DIR)/4_cts_added.csv \
+	  BEFORE_CELLS=$(LANE_HOLD_DIR)/4_cts_before.csv.cells BEFORE_LIST=$(LANE_HOLD_DIR)/4_cts_before.csv \
+	  $(LANE_HOLD_RUN) -log $(LANE_HOLD_DIR)/4_cts_added.log flow/lib/report_hold.tcl
+	python3 flow/lib/hold_classes.py --session lane_4_cts --before $(LANE_HOLD_DIR)/4_cts_before.csv \
+	  --after $(LANE_HOLD_DIR)/4_cts_added.csv --slack $(LANE_HOLD_DIR)/4_cts_added.csv.slack \
+	  --endpoints $(LANE_HOLD_DIR)/4_cts_endpoints.csv | tee $(LANE_HOLD_DIR)/4_cts.txt
+
 # Hold repair cells of the routed lane
 .PHONY: lane-hold-count
 lane-hold-count:

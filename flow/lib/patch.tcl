@@ -195,18 +195,66 @@ proc route_patch {report} {
   }
   set block_before [expr {[wire_length [signal_nets]] + $::patch_cleared_length}]
   set start [clock seconds]
-  pin_access
   set rerouted [dict create]
   foreach net $open {
     dict set rerouted [$net getName] 1
   }
+  # The router stopped on a pin without an access point (DRT-1231) of a flop
+  # whose clock net the patch moved, on a held net of that flop (run
+  # hold_run_1). The other nets of every cell on a patch net join the patch,
+  # clock nets apart, since they keep their tree's routing.
+  foreach net $open {
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK} || [$other_net isSpecial] ||
+            [dict exists $rerouted [$other_net getName]]} {
+          continue
+        }
+        clear_net_wire $other_net
+        dict set rerouted [$other_net getName] 1
+      }
+    }
+  }
+  puts "patch: [llength $open] nets changed, [dict size $rerouted] nets to route with the other nets of their cells"
+  set output [file rootname $report]_route.log
+  set find_access 1
   for {set attempt 1} {1} {incr attempt} {
+    if {$find_access} {
+      pin_access
+      set find_access 0
+    }
     set held [hold_routed_nets]
     puts "patch: attempt $attempt, [llength $held] routed nets held"
-    set failed [catch {detailed_route -no_pin_access -output_drc $report -droute_end_iter $patch_route_iterations -verbose 1} message]
+    # tee expands its command as a list without substitution, so the
+    # command is built with its values.
+    set failed [catch {tee -file $output [list detailed_route -no_pin_access -output_drc $report \
+      -droute_end_iter $patch_route_iterations -verbose 1]} message]
     release_held_nets $held
     if {$failed} {
-      error "patch: detailed_route failed: $message"
+      # The router can stop on a pin without an access point (DRT-1231) on a
+      # cell that the patch did not touch. That cell's nets are routed with
+      # the patch, after pin access is found again.
+      set handle [open $output]
+      set text [read $handle]
+      close $handle
+      if {$attempt == $patch_route_attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+        error "patch: detailed_route failed: $message"
+      }
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "patch: DRT-1231 on $pin, whose cell is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+          clear_net_wire $net
+          dict set rerouted [$net getName] 1
+        }
+      }
+      puts "patch: DRT-1231 on $pin, the nets of [$inst getName] join the patch"
+      set find_access 1
+      continue
     }
     # A violation that names no net of the patch lies between held wires and
     # the grid or a cell, which were clean as routed and are restored as
