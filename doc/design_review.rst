@@ -10,7 +10,8 @@ The plan of Fulmar-DPD was reviewed against the Fulmar-DPD requirements before
 design work, by reviewers who had no part in it. Each fault was shown with a
 failing case worked step by step. The plan was then fixed, and a second review
 of the fixed plan found three more faults (DR12 to DR14). DR15 to DR18 came
-from the routed top and its sign-off runs. No limit of the requirements was
+from the routed top and its sign-off runs, and DR19 to DR21 from reading
+the hold repair of release 1.1 by cause. No limit of the requirements was
 eased. A finding stays open until the test or run that covers it exists and
 passes.
 
@@ -256,6 +257,38 @@ make target. Where no run exists yet, the table says so.
        three modes (worst shift hold at FF +6.7 ps flat and +48.6 ps or more
        on the port in sign-off,
        run clean_run_2)
+
+   * - DR19
+     - The SRAMs were clocked with the leaf that they joined, and their
+       inputs lacked up to 49.2 ps of hold at FF after the tree, which 813
+       hold buffers covered (run repeat_run_1).
+     - Medium
+     - Each SRAM's clock buffer is fed from the tree level closest to a set
+       advance ahead of its leaf, 90 ps at SS for the delay line and 50 ps
+       for the others (specification, SRAM clocks).
+     - The SRAM input class of ``make top-hold-report`` (48 endpoints, worst
+       -5.4 ps, 65 cells after the tree) and the top's setup at SS, run
+       hold_run_1
+   * - DR20
+     - Every scan hop under the hold margin joined two clock leaves: 2,024
+       in the lane and 1,917 in the top after the tree, which took 2,124 and
+       2,275 hold buffers (run repeat_run_1).
+     - Medium
+     - Each chain is reordered by clock leaf once the tree is built, and the
+       chain file is written again (specification, Scan).
+     - ``make scan-shift-lane`` (4 chains, 5,840 flops, 0 mismatches) and
+       the scan hop classes of the hold reports (lane 65 endpoints, top 279
+       after the tree), run hold_run_1
+   * - DR21
+     - Release 1.1 stacked its hold margins without a derivation (10 ps
+       after the tree, 14 ps after global routing), and its routed repair
+       worked only below zero, which left +0.24 ps at FF (run clean_run_4).
+     - Medium
+     - Each stage's margin is the routed margin plus the 99th percentile of
+       the stage's measured loss, and the last routed rounds repair every
+       endpoint to the routed margin of 2.5 ps (specification, Hold
+       margins).
+     - Sign-off and flat timing at FF in every mode, run hold_run_1
 
 ---------------------------------------------------------------------------
 2 Checked and found sound

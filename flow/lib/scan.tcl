@@ -214,8 +214,8 @@ proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_la
 # leaf net follow each other: a hop between two leaves meets their skew,
 # and every hop under the hold margin on runs repeat_run_1 and hold_run_1
 # joined two leaves. The leaves keep the order in which the chain first
-# reached them, each flop stays in its chain, and the chain file is written
-# again from the database.
+# reached them, each flop stays in its chain, the chain's ends stay, and the
+# chain file is written again from the database.
 
 # Flop whose SI a scan net feeds, through buffers, or NULL
 proc scan_next_flop {net} {
@@ -310,17 +310,23 @@ proc scan_order_by_leaf {chain_file avoid_last} {
       error "scan: chain $chain traces to [llength $order] flops, the chain file says $length"
     }
 
+    # The chain's first and last flops keep their places, since its ports
+    # are timed against them. A chain that ended on an early observation
+    # flop missed the scan output's hold in shift by 64 ps before repair
+    # (run hold_run_1).
     set leaves {}
     set previous ""
     foreach flop $order {
       set leaf [[[$flop findITerm CLK] getNet] getName]
-      dict lappend leaves $leaf $flop
       if {$previous ne "" && $leaf ne $previous} {
         incr hops_before
       }
       set previous $leaf
     }
-    set order [concat {*}[dict values $leaves]]
+    foreach flop [lrange $order 1 end-1] {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [concat [lrange $order 0 0] {*}[dict values $leaves] [lrange $order end end]]
 
     # A chain must not end on a synchronizer's first stage.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
