@@ -551,11 +551,16 @@ other parasitics or derates than sign-off's.
 ========================  ==================================================================
 Item                      Effect
 ========================  ==================================================================
-Block Liberty, hold       The earliest output times of the block's views are later than
-                          the netlist's (section 1.4). Chip hold on the block's outputs
-                          needs flat timing or the differences given there
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
+
+The commits after release 1.1 change the hold repair of both levels
+(specification, SRAM clocks, Scan and Hold margins) and give the block's
+Liberty views early arcs (section 1.4). They have not been through ``make
+signoff`` yet. Run hold_run_1 built both levels with them: the lane to
+sign-off (every check passed but the record of its moved figures), the
+block through global routing. The figures of these notes stay those of release
+1.1 until a release run replaces them.
 
 The lane's insertion share is 215 ps of the 600 ps budget (specification,
 Insertion budget), and the lane meets it with 205.1 ps at SS.
@@ -572,10 +577,11 @@ The points below apply to the views of run clean_run_4 as collected.
   them (section 1.4).
 * The SRAMs are abstracts on this kit, so their GDS cells are empty and DRC
   and LVS do not see inside them.
-* Each arc of a Liberty view gives the latest analysis through the block.
-  The netlist's earliest arrivals at the block's outputs and at
-  ``ctl_clk_out`` are earlier, by up to the figures of section 1.4, which
-  the views do not show.
+* In release 1.1 each arc of a Liberty view gives the latest analysis
+  through the block, so the views put the earliest arrivals at the block's
+  outputs later than the netlist, by up to 178.8 ps at SS. The views of
+  later commits carry early arcs under the Liberty mode ``analysis``
+  (section 1.4), which a chip session must leave unselected.
 * The rate-mode views relate the AXI arcs to the source clock, and the chip
   needs the generated clock and multicycles of section 1.4 to time them.
   That set of constraints was not run at chip level here.

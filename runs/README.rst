@@ -37,6 +37,9 @@ clean_run_2   both        26c4ff0  GDS, sign-off  +20.9           0         +5.7
 clean_run_3   both        e28b77e  GDS, sign-off  +23.3           0         +6.3       0         0 / 0         56,447 um2 design
 clean_run_4   both        7ad20ab  GDS, sign-off  +23.8           0         +0.24      0         0 / 0         56,447 um2 design
 views_1       both        d1e47c3  views, slack   +22.1           0         +0.38      n/a       n/a           56,447 um2 design
+repeat_run_1  both        e5bd8df  GDS, slack     +22.1           0         +0.376     0         0 / 0         56,447 um2 design
+hold_run_1    dpd_lane    12babf3  GDS, sign-off  +24.7           0         +4.30      0         0 / 0         3,325 um2 cells
+hold_run_1    fulmar_dpd  12babf3  global route   +10.6           0         +7.5       0         n/a           stopped in route
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -50,7 +53,12 @@ pin. It is release 1.1, and its hold (FF, every mode) is the worst over the
 three modes. The hold of top_route_1 is that of the rate modes, and its shift
 hold misses by 161.9 ps. Run views_1 wrote the Liberty views of both levels
 with early arcs, from the routed databases of a build of commit e5bd8df, and
-ran only the top's sign-off groups slack and corners. Run top_try_1 routed the tree of top_grt_1 with
+ran only the top's sign-off groups slack and corners. Run repeat_run_1 built
+release 1.1's flow again (commit e5bd8df) to read its hold repair by cause,
+and ran only the top's sign-off group slack; its top is that of the second
+run of e5bd8df, not clean_run_4's, for the reason its record gives. Run
+hold_run_1 is a development run of release 1.2's hold repair, not a
+``make signoff``. Run top_try_1 routed the tree of top_grt_1 with
 later stages and is a development run, not the committed flow's result.
 ``signoff.csv`` holds the figures of the last recorded full sign-off run of
 each level.

@@ -104,15 +104,14 @@ hops with 1,014, of which 479 had lost nothing and sat between 10 and 14 ps,
 
 The SRAMs were clocked with their leaf. Their worst inputs after the tree:
 
-====================================  ===========  ===========  ============
-SRAM                                  Hold at FF   Setup at SS  Output setup
-====================================  ===========  ===========  ============
-Delay line                            -49.2 ps     +167.9 ps    +463.9 ps
-Engine banks 0 to 3                   -6.4, -5.1,  +69.8,       +86.6 to
-                                      -22.8, -16.3 +87.4 to     +95.7 ps
-                                                   +88.7 ps
-Observation FIFO, read                -10.1 ps     +312.0 ps    +405.6 ps
-====================================  ===========  ===========  ============
+====================================  ==============  ===========  ============
+SRAM                                  Hold at FF      Setup at SS  Output setup
+====================================  ==============  ===========  ============
+Delay line                            -49.2 ps        +167.9 ps    +463.9 ps
+Engine banks 0 to 3                   -6.4, -5.1,     +69.8 to     +86.6 to
+                                      -22.8, -16.3    +88.7 ps     +95.7 ps
+Observation FIFO, read                -10.1 ps        +312.0 ps    +405.6 ps
+====================================  ==============  ===========  ============
 
 4 Loss of each stage
 ====================

@@ -97,6 +97,24 @@ proc scan_order {flops} {
   return $order
 }
 
+# A chain must not end on a synchronizer's first stage, so the last flop
+# that is none moves to the end.
+proc scan_allowed_end {order avoid_last} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set candidate [lindex $order $index]
+    set allowed 1
+    foreach pattern $avoid_last {
+      if {[string match $pattern [$candidate getName]]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      return [concat [lreplace $order $index $index] [list $candidate]]
+    }
+  }
+  return $order
+}
+
 # Chains are cut from the flops sorted west to east, so chain c covers the
 # c-th vertical slice of the block. Within a slice the west half runs north
 # to south and the east half back north, so both scan ports sit on the
@@ -163,21 +181,7 @@ proc scan_stitch_chains {chain_count input_port output_port chain_file {avoid_la
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $orders $chain]
 
-    # A chain must not end on a synchronizer's first stage, so the last flop
-    # that is none moves to the end.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $order $index]
-      set allowed 1
-      foreach pattern $avoid_last {
-        if {[string match $pattern [$candidate getName]]} {
-          set allowed 0
-        }
-      }
-      if {$allowed} {
-        set order [concat [lreplace $order $index $index] [list $candidate]]
-        break
-      }
-    }
+    set order [scan_allowed_end $order $avoid_last]
 
     set bit [expr {$first_bit + $chain}]
     set input_bterm [$block findBTerm "${input_port}\[$bit\]"]
@@ -328,20 +332,7 @@ proc scan_order_by_leaf {chain_file avoid_last} {
     }
     set order [concat [lrange $order 0 0] {*}[dict values $leaves] [lrange $order end end]]
 
-    # A chain must not end on a synchronizer's first stage.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $order $index]
-      set allowed 1
-      foreach pattern $avoid_last {
-        if {[string match $pattern [$candidate getName]]} {
-          set allowed 0
-        }
-      }
-      if {$allowed} {
-        set order [concat [lreplace $order $index $index] [list $candidate]]
-        break
-      }
-    }
+    set order [scan_allowed_end $order $avoid_last]
 
     # Port buffers stay, so the chain is joined behind the input's and ahead
     # of the output's.
