@@ -558,8 +558,8 @@ The commits after release 1.1 change the hold repair of both levels
 (specification, SRAM clocks, Scan and Hold margins) and give the block's
 Liberty views early arcs (section 1.4). They have not been through ``make
 signoff`` yet. Run hold_run_1 built both levels with them: the lane to
-sign-off (every check passed but the record of its moved figures), the
-block through global routing. The figures of these notes stay those of release
+sign-off (SIGNOFF PASS, its moved figures recorded), the block through
+global routing. The figures of these notes stay those of release
 1.1 until a release run replaces them.
 
 The lane's insertion share is 215 ps of the 600 ps budget (specification,
