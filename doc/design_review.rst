@@ -267,8 +267,9 @@ make target. Where no run exists yet, the table says so.
        advance ahead of its leaf, 90 ps at SS for the delay line and 50 ps
        for the others (specification, SRAM clocks).
      - The SRAM input class of ``make top-hold-report`` (48 endpoints, worst
-       -5.4 ps, 65 cells after the tree) and the top's setup at SS, run
-       hold_run_1
+       -5.4 ps, 65 cells after the tree) and the top's setup at SS after
+       global routing (+10.6 ps), run hold_run_1. The routed top's sign-off
+       has not yet run with it
    * - DR20
      - Every scan hop under the hold margin joined two clock leaves: 2,024
        in the lane and 1,917 in the top after the tree, which took 2,124 and
@@ -278,7 +279,8 @@ make target. Where no run exists yet, the table says so.
        chain file is written again (specification, Scan).
      - ``make scan-shift-lane`` (4 chains, 5,840 flops, 0 mismatches) and
        the scan hop classes of the hold reports (lane 65 endpoints, top 279
-       after the tree), run hold_run_1
+       after the tree), run hold_run_1. The top's scan shift has not yet
+       run with it
    * - DR21
      - Release 1.1 stacked its hold margins without a derivation (10 ps
        after the tree, 14 ps after global routing), and its routed repair
@@ -288,7 +290,9 @@ make target. Where no run exists yet, the table says so.
        the stage's measured loss, and the last routed rounds repair every
        endpoint to the routed margin of 2.5 ps (specification, Hold
        margins).
-     - Sign-off and flat timing at FF in every mode, run hold_run_1
+     - The lane's sign-off (+4.30 ps at FF in every mode, run hold_run_1).
+       The top's sign-off and flat timing with the new margins have not
+       yet run
 
 ---------------------------------------------------------------------------
 2 Checked and found sound

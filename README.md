@@ -18,10 +18,11 @@ design has 188,987 cells, 19,507 in each lane and 32,931 in the top. The
 specification, the interface, the design review and the integration notes
 are in `doc/`, and the run records in `runs/`.
 
-<img src="runs/fulmar_dpd.png" width="600" alt="Routed top level of run clean_run_4">
+<img src="runs/fulmar_dpd.png" width="600" alt="Floorplan of the routed top level, run repeat_run_1">
 
-*Routed top level (run clean_run_4), with the eight lanes on the south edge
-and the PLL keep-out between lanes 3 and 4.*
+*Routed top level of run repeat_run_1 (release 1.1's flow again), with the
+eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the
+six SRAMs (M1 to M6) and the pin runs on three edges.*
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ at FF.
 | Scan shift through every chain | no mismatch | 36 chains, 51,106 flops, 0 mismatches (lane 4 chains, 5,840 flops) | clean_run_4 |
 | Coverage, lines and branches | at least 90% | lane 100% and 100%, top 98.8% and 98.6% (sign-off) | clean_run_4 |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (sign-off) | clean_run_4 |
-| Block Liberty against the routed block (own check) | within 3 ps | all nine views pass, inputs within 0.75 ps, output setup within 2.81 ps, ctl_clk_out's latest edge within 0.40 ps (earliest output arrivals are reported, see pending row handoff_liberty) | clean_run_4 |
+| Block Liberty against the routed block (own check) | within 3 ps | all nine views pass, inputs within 0.75 ps, output setup within 2.81 ps, ctl_clk_out's latest edge within 0.40 ps (earliest output arrivals were only reported then, see Closed and open) | clean_run_4 |
 
 The outline was fixed at RTL freeze from the lane's cell area after scan
 insertion, 3,216 um2 at 56% utilization (run lane_place_1), by the floorplan
@@ -116,15 +117,55 @@ Release 1.1 adds block Liberty views with arcs on every port, their check
 against the routed netlist, and a round that splits the slow leaf nets of
 the top's clock tree. `runs/signoff.csv` holds its sign-off figures.
 
-### Release 1.2
+### Release 1.2 (in progress)
 
-Work on release 1.2 is in progress, and its figures will be entered here
-from its run.
+Release 1.2 repairs hold at its causes and makes the routed rounds
+incremental. Its changes are on `main` but have not been through
+`make signoff` yet, so release 1.1 stays the signed-off state and the
+table above keeps its figures. The changes are:
+- The chains are reordered by clock leaf once the tree is built, keeping
+  their ends, since every scan hop under the hold margin joined two leaves
+  (specification, Scan).
+- Each SRAM is clocked ahead of the leaf that it joins, 90 ps at SS for the
+  delay line and 50 ps for the others (specification, SRAM clocks).
+- Hold repair takes the RVT delay cells HB4xp67 and HB1xp67.
+- Each stage's hold margin is derived from its measured loss by routing,
+  and the last routed rounds repair every endpoint to the routed margin of
+  2.5 ps (specification, Hold margins). The select stage now comes ahead
+  of the two FF hold rounds.
+- A patch route holds every routed net and routes only the patch.
+- Mirroring leaves clock cells alone. It had broken a tie between two
+  stacked clock buffers differently from run to run, which made the routed
+  top differ (run repeat_run_1). Four runs of the session then gave the
+  same placement.
+- The block views carry early arcs, `make handoff-model-check` holds the
+  earliest output arrivals too, and the top's sign-off times the lanes with
+  their shift views, which carry the `scan_en` arcs (run views_1).
+
+The development run hold_run_1 built both levels with these changes, but for
+the kept chain ends, which came after its tree. The table gives its figures
+against release 1.1, whose repair cells were counted in run repeat_run_1
+(release 1.1's flow again).
+
+| Figure | Release 1.1 | hold_run_1 |
+|---|---|---|
+| Lane hold repair cells | 2,652 (193.3 um2) | 157 (9.3 um2), goal 1,326 at most |
+| Top hold repair cells before detailed routing | 7,226 | 2,052, goal 3,613 at most for the whole top |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (26 passed), which wrote the lane's rows of `runs/signoff.csv`; without it `record` fails on the moved cell area and wire length |
+| Lane setup (SS), hold (FF) | +11.7 ps, +6.7 ps | +24.7 ps, +4.30 ps |
+| Lane power | 12.49 mW | 12.461 mW, goal at most 12.48 mW |
+| Lane wire length | 130,990 um | 142,030 um |
+| Top | signed off | through global routing (setup +10.6 ps at SS, hold +7.5 ps at FF); detailed routing not run to its end |
+
+What stays open for release 1.2 is a `make signoff` from a clean checkout:
+the top's routed rounds, its sign-off (setup, hold at 2.5 ps or more, the
+power goal below 171.70 mW), flat timing, the switch simulation and the
+scan shift of the top with the new chain order.
 
 ## Closed and open
 
 Closed in this state:
-- Specification, interface, review table (DR1 to DR18) and integration
+- Specification, interface, review table (DR1 to DR21) and integration
   notes, and two Murphi models (`make model`).
 - Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen at
   commit 6a89b26. Later RTL changes need a reason from a report, a review
@@ -157,31 +198,48 @@ Closed in this state:
   hold, the forwarded clock's latest edge), and its failing case is refused
   (runs clean_run_3 and clean_run_4).
 
-Two rows stay open in `signoff/pending`, and neither is a sign-off check.
-They are given below with their reasons.
+The block's Liberty views carry early arcs since commit 89133a7, and `make
+handoff-model-check` now holds output hold and the forwarded clock's
+earliest edge within 3 ps as well. On release 1.1's databases it passed in
+every mode and corner (run views_1), so the row handoff_liberty left
+`signoff/pending`. One row stays open there, and it is not a sign-off check:
 
 | Row | Reason | Figure |
 |---|---|---|
-| handoff_liberty | Each arc of a Liberty view holds one delay, taken from the latest analysis, so the block's views put the earliest arrival at its outputs later than the netlist does. Chip hold on the block's outputs needs flat timing with the netlists and SPEF, or the differences listed in the integration notes (section Timing models). | Up to 178.8 ps at SS on the AXI outputs (run clean_run_4) |
 | scan_in_bench | Neither bench shifts the scan chains, because scan is inserted after synthesis. The project's own scan shift simulation covers them on the netlists. | 36 chains, 0 mismatches (run clean_run_4) |
 
 ### Weaknesses
 
-These weaknesses were found and not changed:
-- Hold margin at FF. Run clean_run_4 meets hold by +0.24 ps at FF in every
-  mode (+0.2 ps in flat timing), on the scan hop from
-  `u_spine.u_obs_fifo.u_read.upper_half[3]` to the SI pin of
-  `upper_half[9]`. The clock-pin slew round moved that register onto its
-  own buffer, which now clocks it later than its neighbour. The flow's ECO rounds
-  repair hold only when a round finds a miss below zero (the 5 ps margin
-  applies once a round runs), so none repaired it. Repairing whenever a
-  round finds hold under its margin is the cure, which needs another full
-  run.
-- The clock-pin slew round after detailed routing is a safety net that was
-  not seen to finish. Tried on run clean_run_3's routed database, its patch
-  route rerouted the whole top, stopped on DRT-1231 at an untouched pin,
-  and its retry was still running when a 60-minute time-out ended it (run
-  clean_run_4, section 4). In run clean_run_4 it found nothing to split.
+These weaknesses were found and are not closed:
+- Hold margin at FF. Release 1.1 meets hold by +0.24 ps at FF in every
+  mode (+0.2 ps in flat timing, run clean_run_4), on the scan hop into
+  `u_spine.u_obs_fifo.u_read.upper_half[9]`, because its routed rounds
+  repaired hold only below zero. The flow of release 1.2 repairs every
+  endpoint to 2.5 ps after routing, which the lane meets with +4.30 ps in
+  run hold_run_1; the top's routed hold is not measured yet.
+- The routed top's patch route. A patch now holds every other routed net
+  (run hold_run_1, section 4), and on the lane it left every other wire as
+  it was. Forced on release 1.1's routed top
+  with a 30 ps target, the clock-slew round split four leaf nets and its
+  patch route ran two attempts of 50 to 75 minutes each. The router spends
+  them on about 900 violations between held wires alone, which it cannot
+  mend. The round was still running when the session landed, so it has
+  not been seen to finish on the top.
+- Held wires are checked by the router as special wiring, which reports
+  spacing to the grid and to cells that the same wires did not break as
+  routed (10 on the lane, about 1,400 on the top). The patch route counts
+  them and leaves them, and only sign-off's DRC judges the result.
+- The chains ordered by clock leaf lengthen the lane's wire by 8.4%
+  (142,030 um against 130,990 um, run hold_run_1). Its power still fell.
+- The lane inputs need more hold cells at the top (833 after the tree,
+  against 612), since the lane repairs its own inputs to a smaller margin.
+- The kept chain ends (commit b53ad4b) came after run hold_run_1's tree.
+  They were checked on a scratch run of the top's tree and first hold
+  session only, where `scan_out[32]` reads +6.05 ps in shift at FF against
+  -64.2 ps with the moved end.
+- The top's repeatability rests on four runs of its first FF hold session
+  giving the same placement. A second full build to the same routed
+  figures has not been run.
 - The clock tree narrows the clock pulses that leave the select stage. On
   the routed netlists the narrowest low phase at the lane `clk` pins is
   425.7 ps at SS and 431.3 ps at FF (run clean_run_4). The specification
