@@ -220,11 +220,11 @@ These weaknesses were found and are not closed:
 - The routed top's patch route. A patch now holds every other routed net
   (run hold_run_1, section 4), and on the lane it left every other wire as
   it was. Forced on release 1.1's routed top
-  with a 30 ps target, the clock-slew round split four leaf nets and its
-  patch route ran two attempts of 50 to 75 minutes each. The router spends
-  them on about 900 violations between held wires alone, which it cannot
-  mend. The round was still running when the session landed, so it has
-  not been seen to finish on the top.
+  with a 30 ps target, the clock-slew round split four leaf nets. Its patch
+  route took 75 minutes for a first attempt, and a second was still running
+  after 40 minutes when the session landed, so the round has not been seen
+  to finish on the top. The router spends its iterations on some 900
+  violations between held wires alone, which it cannot mend.
 - Held wires are checked by the router as special wiring, which reports
   spacing to the grid and to cells that the same wires did not break as
   routed (10 on the lane, about 1,400 on the top). The patch route counts
