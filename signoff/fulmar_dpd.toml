@@ -72,12 +72,6 @@ from   = ["rate_sel"]
 reason = "band-plan controller pin, synchronized into clk_a and clk_b by the select stage"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rate_sel"]
-to     = ["u_clock.u_select.u_enable_a.*", "u_clock.u_select.u_enable_b.*"]
-reason = "while core_rst_n is low, rate_sel clears the enable synchronizer of the clock that it does not name"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_clock.u_resets.u_obs_sync.stage*", "u_clock.u_resets.u_core_obs_sync.stage*"]
 reason = "the write side's reset level blocks FIFO reads until both sides are out of reset"
@@ -86,7 +80,7 @@ reason = "the write side's reset level blocks FIFO reads until both sides are ou
 scheme = "reset"
 from   = ["core_rst_n", "ctl_rst_n", "obs_rst_n"]
 modes  = ["rate_a", "rate_b"]
-reason = "asserted asynchronously and released through a synchronizer in each clock"
+reason = "each reaches only reset synchronizers, which assert at once and release on their own clock, and two-flop synchronizers on core_clk (the divider hold and the core side's view of the ctl reset)"
 
 [[crossing]]
 scheme = "other"

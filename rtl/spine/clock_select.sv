@@ -8,7 +8,6 @@ module clock_select (
   input  logic scan_clk,
   input  logic rate_sel,
   input  logic scan_mode,
-  input  logic core_rst_n,
   output logic core_clk,
   output logic rate_b
 );
@@ -17,18 +16,17 @@ module clock_select (
   // Enable handshake
   // ---------------------------------------------------------------------------
 
-  logic clear_a_n;
-  logic clear_b_n;
+  logic clear_n;
   logic request_a;
   logic request_b;
   logic enable_a;
   logic enable_b;
 
-  // During core reset only the input that rate_sel does not name is cleared,
-  // so core_clk keeps running for the synchronous resets. A change of rate_sel
-  // while core_rst_n is low can therefore cut one core_clk pulse.
-  assign clear_a_n = ~scan_mode & (core_rst_n | ~rate_sel);
-  assign clear_b_n = ~scan_mode & (core_rst_n | rate_sel);
+  // No reset reaches the enables, so a running enable is never cut and
+  // core_clk runs through core reset. From any power-on state the handshake
+  // settles by itself, since the input that rate_sel does not name is never
+  // requested. scan_mode is static during test.
+  assign clear_n = ~scan_mode;
 
   // An input is enabled only after the other one is seen off.
   assign request_a = ~rate_sel & ~enable_b;
@@ -36,14 +34,14 @@ module clock_select (
 
   clock_enable_sync u_enable_a (
     .clk     (clk_a),
-    .clear_n (clear_a_n),
+    .clear_n (clear_n),
     .request (request_a),
     .enable  (enable_a)
   );
 
   clock_enable_sync u_enable_b (
     .clk     (clk_b),
-    .clear_n (clear_b_n),
+    .clear_n (clear_n),
     .request (request_b),
     .enable  (enable_b)
   );

@@ -85,6 +85,8 @@ module dpd_spine #(
   // core_clk copies and status
   logic        core_adapt_enable;
   logic [2:0]  core_channel;
+  logic        channel_pending;
+  logic        update_hold;
   logic [3:0]  core_step;
   logic [15:0] core_gain;
   logic [9:0]  core_delay_a;
@@ -245,6 +247,7 @@ module dpd_spine #(
   reg_core u_reg_core (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
+    .ctl_rst_n             (ctl_rst_n),
     .rate_b                (rate_b),
     .adapt_enable          (adapt_enable),
     .channel               (channel),
@@ -269,6 +272,7 @@ module dpd_spine #(
     .clear_pair_count      (clear_pair_count),
     .core_adapt_enable     (core_adapt_enable),
     .core_channel          (core_channel),
+    .channel_pending       (channel_pending),
     .core_step             (core_step),
     .core_lane_enable      (lane_enable),
     .core_gain             (core_gain),
@@ -385,6 +389,10 @@ module dpd_spine #(
   // Gain alignment and error
   // --------------------------------------------------------------------------
 
+  // No update is offered from a CTRL write that changes the channel until
+  // the drain that it starts has ended.
+  assign update_hold = drain_busy | channel_pending;
+
   error_update u_error_update (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
@@ -398,7 +406,7 @@ module dpd_spine #(
     .step                (core_step),
     .adapt_enable        (core_adapt_enable),
     .realign             (realign),
-    .drain_busy          (drain_busy),
+    .drain_busy          (update_hold),
     .refresh_busy        (refresh_busy),
     .channel_changed     (channel_changed),
     .update_valid        (update_valid),

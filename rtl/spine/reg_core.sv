@@ -5,6 +5,7 @@
 module reg_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ctl_rst_n,
   input  logic        rate_b,
 
   // Control registers (ctl_clk)
@@ -35,6 +36,7 @@ module reg_core (
   // Core-side copies
   output logic        core_adapt_enable,
   output logic [2:0]  core_channel,
+  output logic        channel_pending,
   output logic [3:0]  core_step,
   output logic [7:0]  core_lane_enable,
   output logic [15:0] core_gain,
@@ -101,14 +103,49 @@ module reg_core (
   localparam int EVENT_ERROR_SUM   = 8;
   localparam int EVENT_PAIR_COUNT  = 9;
 
-  logic [9:0] event_level;
-  logic [9:0] event_seen;
-  logic [9:0] event_pulse;
-  logic       command_pulse;
-  logic       reset_tail;
-  logic       delay_written_late;
-  logic       clear_error_sum_core;
-  logic       clear_pair_count_core;
+  logic        ctl_ready;
+  logic        ctrl_adapt_enable;
+  logic [2:0]  ctrl_channel;
+  logic [3:0]  ctrl_step;
+  logic [7:0]  ctrl_lane_enable;
+  logic [15:0] ctrl_gain;
+  logic [9:0]  ctrl_delay_a;
+  logic [9:0]  ctrl_delay_b;
+  logic [9:0]  event_level;
+  logic [9:0]  event_seen;
+  logic [9:0]  event_pulse;
+  logic        command_pulse;
+  logic [2:0]  channel_request;
+  logic        reset_tail;
+  logic        delay_written_late;
+  logic        clear_error_sum_core;
+  logic        clear_pair_count_core;
+
+  // --------------------------------------------------------------------------
+  // ctl side view
+  // --------------------------------------------------------------------------
+
+  // The ctl registers have synchronous resets, and ctl_clk can stay still
+  // through the whole power-on reset. Until the ctl reset synchronizer has
+  // released, its registers may hold power-on contents, so the core sees
+  // their reset values and no write event.
+  sync_bit #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_ctl_ready_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (ctl_rst_n),
+    .sync_out (ctl_ready)
+  );
+
+  assign ctrl_adapt_enable = ctl_ready & adapt_enable;
+  assign ctrl_channel      = ctl_ready ? channel : 3'd0;
+  assign ctrl_step         = ctl_ready ? step : 4'd0;
+  assign ctrl_lane_enable  = ctl_ready ? lane_enable : 8'hFF;
+  assign ctrl_gain         = ctl_ready ? gain : 16'h4000;
+  assign ctrl_delay_a      = ctl_ready ? delay_a : 10'd0;
+  assign ctrl_delay_b      = ctl_ready ? delay_b : 10'd0;
 
   // --------------------------------------------------------------------------
   // Event edge detect
@@ -117,9 +154,10 @@ module reg_core (
   // A ctl_clk event lasts two core_clk cycles. Its rising edge gives one core
   // pulse. Events are at least three ctl_clk cycles apart, because the slave
   // takes one write at a time.
-  assign event_level = {clear_pair_count, clear_error_sum, clear_flush, clear_discard,
-                        clear_drop, clear_retire, command_start, delay_b_written,
-                        delay_a_written, ctrl_written};
+  assign event_level = ctl_ready ? {clear_pair_count, clear_error_sum, clear_flush, clear_discard,
+                                    clear_drop, clear_retire, command_start, delay_b_written,
+                                    delay_a_written, ctrl_written}
+                                 : 10'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,32 +177,43 @@ module reg_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_adapt_enable <= 1'b0;
-      core_step         <= 4'd0;
-      core_lane_enable  <= 8'hFF;
-      core_gain         <= 16'h4000;
-      core_delay_a      <= 10'd0;
-      core_delay_b      <= 10'd0;
+      core_lane_enable <= 8'hFF;
+      core_gain        <= 16'h4000;
+      core_delay_a     <= 10'd0;
+      core_delay_b     <= 10'd0;
     end else begin
-      core_adapt_enable <= adapt_enable;
-      core_step         <= step;
-      core_lane_enable  <= lane_enable;
-      core_gain         <= gain;
-      core_delay_a      <= delay_a;
-      core_delay_b      <= delay_b;
+      core_lane_enable <= ctrl_lane_enable;
+      core_gain        <= ctrl_gain;
+      core_delay_a     <= ctrl_delay_a;
+      core_delay_b     <= ctrl_delay_b;
     end
   end
 
-  // The requested channel follows CTRL writes only. A ctl reset clears CTRL
-  // but must not start a drain to channel 0. Core reset takes CTRL.channel,
-  // as the engine's own copy does, so the two agree without a drain.
+  // The fields of CTRL act together, on the edge of its write event, so that
+  // a write that sets adapt_en and changes the channel enables the new
+  // channel only. Core reset takes CTRL as it stands, and a ctl reset its
+  // reset values.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_channel <= channel;
-    end else if (event_pulse[EVENT_CTRL]) begin
-      core_channel <= channel;
+    if (!rst_n || !ctl_ready || event_pulse[EVENT_CTRL]) begin
+      core_adapt_enable <= ctrl_adapt_enable;
+      core_step         <= ctrl_step;
     end
   end
+
+  // The channel request follows CTRL writes, and CTRL itself while a drain
+  // runs, so that a drain ends on CTRL.channel as it then stands. A ctl reset
+  // alone clears CTRL but starts no drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n || event_pulse[EVENT_CTRL] || engine_drain_busy) begin
+      channel_request <= ctrl_channel;
+    end
+  end
+
+  // At the end of a drain the engine takes CTRL.channel on the same edge as
+  // the request, so a ctl reset in the drain's last cycle cannot leave the
+  // two apart.
+  assign core_channel    = engine_drain_busy ? ctrl_channel : channel_request;
+  assign channel_pending = channel_request != engine_channel;
 
   assign delay_written = rate_b ? event_pulse[EVENT_DELAY_B] : event_pulse[EVENT_DELAY_A];
 
