@@ -86,6 +86,11 @@ scan_en, scan_mode             in      1      scan_en is also the test enable of
 scan_in, scan_out              in/out  4      Four chains
 =============================  ======  =====  ================================================================
 
+While ``rst_n`` is low, every lane register except the tables is cleared at
+each edge of ``clk`` that the root gate passes, so ``out_data`` is 0 after the
+first such edge. The spine holds ``clk_en`` high during core reset (section
+3.4).
+
 In the RTL both levels tie ``scan_out`` to 0. The chains are connected by scan
 insertion (section 9).
 
@@ -139,9 +144,11 @@ scan_en      0 in the rate modes, as is scan_mode.
 
 The minimum of 6.0 ns covers the enable handshake of the clock select stage,
 which is derived in the Fulmar-DPD specification, section 4.2. A faster change
-can enable clk_a and clk_b together. During core reset the stage clears the
-enable of the clock that ``rate_sel`` does not name, so a change then can cut a
-core_clk pulse.
+can enable clk_a and clk_b together. No reset reaches the stage, so core_clk
+keeps running through core reset, and a core reset that overlaps a rate change
+leaves every high and low phase at the stage output at least 440 ps. From its
+power-on state the stage settles through the same handshake, which needs both
+clk_a and clk_b to run (section 7.2).
 
 ---------------------------------------------------------------------------
 3 Sample path
@@ -160,8 +167,13 @@ predecessor q the table index and the output are:
 * index = {current bin, previous bin}, so index[6:2] is the current bin,
 * out = saturate16(s + sign_extend16(table[index])), with a 10-bit signed entry.
 
-Each phase reads its own copy of the table, and the four copies always hold
-the same values.
+Each phase reads its own copy of the table. The four copies hold the same
+value of every entry written since power-up. The refresh after core reset
+writes every entry (section 5.8).
+
+At ``ENTRIES`` = 64 the index is {current bin, ~q[15]}, 6 bits.
+``obs_index`` carries each index zero-extended in [6:0] and [13:7], and
+``tbl_wr_addr[6]`` is ignored.
 
 3.2 Pipeline and latency
 ========================
@@ -241,9 +253,11 @@ it in the order in which they leave the engine.
 
 At every obs_clk edge with ``obs_valid`` = 1 the ``obs_data`` word is written
 into the observation FIFO (64 words, 48 bits used), unless the FIFO is full. A
-word offered to a full FIFO is lost. The receiver is expected to assert
-``obs_valid`` in every obs_clk cycle, because the read side takes one word
-every second core cycle, which matches the obs_clk rate exactly.
+word offered to a full FIFO is lost. ``obs_valid`` must be 1 in every obs_clk
+cycle from the first word until the stream stops, because the read side takes
+one word every second core cycle, which matches the obs_clk rate exactly. A
+gap that keeps the level within 2 to 14 words is not detected and moves the
+pairing by four samples for each missing word until the next restart.
 
 The read side on core_clk works from its synchronized fill level. After a
 restart it waits until the level reaches 8 words, and then reads one word every
@@ -346,9 +360,9 @@ does not advance the epoch and does not clear the sums.
 
 ``ERR_SUM`` adds \|err\| and ``PAIR_COUNT`` adds 1 for every valid pair,
 whether updates are enabled, blocked or not. A write of the current rate's
-DELAY register clears both one core cycle after the core side takes the
-write, at the edge where the epoch advances, so that no pair of the old delay
-is counted. Each is also cleared by a write to itself. Software finds the loop
+DELAY register clears both at the edge where the epoch advances, one core
+cycle after the write acts (section 6.1), so that no pair of the old delay is
+counted. Each is also cleared by a write to itself. Software finds the loop
 delay by writing candidate values of D with ``adapt_en`` = 0 and comparing
 ``ERR_SUM`` / ``PAIR_COUNT``. The smallest ratio marks the delay.
 
@@ -463,20 +477,43 @@ Updates queued for the selected table before a write are retired after it and
 add to the written value. A clear therefore leaves zeros in the selected table
 only when ``adapt_en`` is 0 and the error pipeline has emptied.
 
+Counted from the core edge c at which the ``ACC_CMD`` write completes (section
+6.1), the engine takes the command at c+3 and ``acc_busy`` falls at the core
+edge given below. A drain started by a rate change before c+3 delays the
+command by the drain's length (section 5.7).
+
+====  ===============  ==================================================
+Op    acc_busy falls   Note
+====  ===============  ==================================================
+1     c+7              ``ACC_RDATA`` is loaded at the ctl_clk edge c+8
+2     c+7
+3     c+ENTRIES+6      c+134 at ``ENTRIES`` = 128
+====  ===============  ==================================================
+
 5.7 Drain and channel change
 ============================
 
-A drain starts on a ``CTRL`` write that changes the channel field, and on a
-rate change. It stops accepting updates (they are discarded and counted),
+A drain starts on a ``CTRL`` write whose channel field differs from
+``STATUS.channel``, and on a rate change. ctl reset alone starts no drain.
+All fields of one register write act at the same core edge, so a ``CTRL``
+write that sets ``adapt_en`` and changes the channel offers no update of the
+old channel. From that edge updates are discarded and counted. The drain
 waits for a running host command, empties the queues and bank pipelines, and
 then sends every flagged entry of the pending table. The engine's channel
-(``STATUS.channel``) then takes the value of ``CTRL.channel`` at that time. If
-the channel changes, the epoch advances one core cycle later. The epoch
-advance of a rate change comes at the change itself (section 4.3).
-``STATUS.drain`` and ``STATUS.acc_busy`` are 1 throughout, so an ``ACC_CMD``
-write during a drain is refused (section 6.4). A further ``CTRL`` write during
-a drain only changes the channel taken at its end. A rate change and a
+(``STATUS.channel``) then takes the value of ``CTRL.channel`` at that time,
+so a further ``CTRL`` write or a ctl reset during a drain changes the channel
+taken at its end. If the channel changes, the epoch advances one core cycle
+later. The epoch advance of a rate change comes at the change itself (section
+4.3). ``STATUS.drain`` and ``STATUS.acc_busy`` are 1 throughout, so an
+``ACC_CMD`` write during a drain is refused (section 6.4). A rate change and a
 channel change that overlap are served by one drain.
+
+A drain lasts at most C + 10 + F core cycles. C is the time until the host
+command or refresh that it waits for would end (section 5.6), 10 cycles cover
+the queues and bank pipelines, and F is one cycle for each flagged entry, at
+most ``ENTRIES``. A drain that meets a clear just taken and a full pending
+table therefore lasts up to 2 x ``ENTRIES`` + 13 core cycles, 269 at
+``ENTRIES`` = 128.
 
 The observation select follows the engine's channel, so references of the new
 channel are written to the delay line from the end of the drain. Pairs with
@@ -538,10 +575,33 @@ requires.
 
 A write and a read can be accepted in the same cycle. If they address the same
 register, the read returns either the old or the new value, and the order is
-free. The ready and valid outputs (``s_axi_awready``, ``s_axi_wready``,
+free. A read accepted at a later edge than a write of the same register
+returns the new value. The exception is a counter (section 6.5), whose clear
+acts in the core domain, so a read accepted at the next ctl_clk edge after
+the write still returns the count before the clear.
+
+The ready and valid outputs (``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``) and both response
 fields are forced low as soon as ctl_rst_n is asserted, without waiting for a
 ctl_clk edge, and stay low until the slave is out of reset.
+
+A register write acts in the core domain at a fixed core_clk edge, counted
+from the edge c at which its transfer completes (e+1 above, also a core_clk
+edge). The edges are given below.
+
+=========================  =====  ===========================================================
+Register written           Edge   Action in the core domain
+=========================  =====  ===========================================================
+``LANE_EN``                c+1    Core copy loaded, lane ``clk_en`` follows at c+2
+``GAIN``                   c+1    Core copy loaded
+``CTRL``                   c+2    ``adapt_en``, ``step`` and the channel request taken
+                                  together, and a drain, if the channel differs, starts
+                                  at c+3 (section 5.7)
+``DELAY_A``, ``DELAY_B``   c+2    Delay in use and, for the current rate, the realign block
+                                  cleared, then the epoch advance at c+3 (section 4.5)
+``ACC_CMD``                c+2    Command offered to the engine (section 5.6)
+Counters                   c+2    Count cleared (section 6.5)
+=========================  =====  ===========================================================
 
 6.2 Address map
 ===============
@@ -620,9 +680,10 @@ when ``acc_busy`` falls after a read command, so a read of it while
 ============
 
 The counters are listed below. Each one saturates at 2\ :sup:`32` - 1 and is
-cleared by any write to it, whatever the data and strobes. A clear takes effect
-at one core edge, and the events of that core cycle are not counted. A read
-returns the count as it stood one core cycle before the read was sampled.
+cleared by any write to it, whatever the data and strobes. A clear acts at
+core edge c+2 (section 6.1), and the events of the core cycle that ends at
+that edge are not counted. A read returns the count as it stood one core cycle
+before the read was sampled.
 
 ============  ============================================================================
 Counter       Counts
@@ -662,6 +723,13 @@ obs_rst_n   Capture registers, FIFO read and write      Everything else
             sides
 ==========  ==========================================  ==============================================
 
+The core side ignores the registers of section 6.2 and their write events
+until the ctl reset has acted. While the output of the ctl reset synchronizer,
+seen through two more flops on core_clk, is asserted, the core side takes
+every such register at its reset value and no write event. After every power-up
+``STATUS.channel`` is therefore 0 and ``STATUS.realign`` 1, no command runs,
+and no counter clear or DELAY event happens without a write.
+
 Core reset sets the engine's channel to ``CTRL.channel``. This takes the place
 of a drain, because the same reset clears the pending flags and the refresh
 then rewrites every lane. A drain cut short by core reset is therefore
@@ -680,11 +748,12 @@ pointers and both copies of the pointer synchronizers. FIFO reads stay blocked
 until both sides are out of reset and a restart has completed.
 
 ctl reset alone returns ``CTRL.channel`` to 0 but does not start a drain and
-does not change the engine's channel. No table is adapted afterwards, because
-``adapt_en`` is also 0. The DELAY registers return to 0. If that changes the
-delay in use, the epoch advances, but the sums are not cleared and the realign
-block is not set, so software writes the DELAY register of the current rate
-before it sets ``adapt_en`` again.
+does not change the engine's channel. A drain that is running ends on channel
+0 (section 5.7). No table is adapted afterwards, because ``adapt_en`` is also
+0. The DELAY registers return to 0. If that changes the delay in use, the
+epoch advances, but the sums are not cleared and the realign block is not set,
+so software writes the DELAY register of the current rate before it sets
+``adapt_en`` again.
 
 A command running when core reset is asserted is abandoned, and a clear may be
 left part done. The refresh then brings every lane back to the accumulators.
@@ -701,8 +770,15 @@ periods at rate B. obs_clk at rate B is the slowest clock that a reset must
 clear, because both FIFO resets reach the obs_clk side. Two edges clear both
 stages of every pointer synchronizer, and the third clears the registers that
 read them. The testbench uses exactly 8.0 ns as the minimum. The length counts
-only while the clocks run, so a reset that overlaps a rate change is held for
-8.0 ns after core_clk restarts.
+only while core_clk and obs_clk run, so a reset that overlaps a rate change is
+held for 8.0 ns after core_clk restarts.
+
+The resets may be asserted before the clocks start, as at power-on. The clock
+select stage has no reset and settles from its power-on state through its
+handshake, which needs both clk_a and clk_b to run and ends within 6.0 ns, as
+for a rate change (section 2). core_clk runs from then on, so a reset asserted
+before the clocks start is held for at least 14.0 ns after clk_a, clk_b and
+obs_clk have all started.
 
 7.3 First cycle after a reset
 =============================
@@ -717,9 +793,10 @@ Reset       First transfer after release
 core_rst_n  The lanes leave reset one core cycle after the spine, at the first edge r at
             which their rst_n is high. The sample set on up_data at edge r is the first
             taken, with predecessor 0. out_data is 0 up to edge r+2, holds entry 66
-            sign-extended in every phase after edge r+3 (the cleared input register acts
-            as a set of code 0), and the first corrected set after edge r+4. The refresh
-            starts, and ACC_CMD writes are refused until it ends.
+            (33 at ``ENTRIES`` = 64) sign-extended in every phase after edge r+3 (the
+            cleared input register acts as a set of code 0), and the first corrected
+            set after edge r+4. The refresh starts, and ACC_CMD writes are refused
+            until it ends.
 ctl_rst_n   A transaction presented in the first ctl_clk cycle after release is held by
             the master and accepted once the slave is out of reset.
 obs_rst_n   A word on obs_data is written from the first obs_clk edge at which the write
@@ -758,23 +835,26 @@ Picker clears a flag set in that cycle    The flag stays set and the newer value
 Clear of the selected table and updates   Updates continue and add to the cleared entries
 ACC_CMD start during a drain              SLVERR, nothing changes (section 6.4)
 ACC_CMD start while busy or in refresh    SLVERR, nothing changes (also during core reset)
-AXI read and write of one register        The read returns the old or the new value, the order is free
+AXI read and write of one register        Accepted at one edge, the read returns the old or the new value and
+                                          the order is free. A later read returns the new value (section 6.1)
 Counter clear and counter event           The events of the cycle in which the clear acts are not counted
 DELAY write and a valid pair              ERR_SUM and PAIR_COUNT are cleared at the epoch advance one core
                                           cycle after the write, and count only pairs of the new delay after it
 DELAY write during core reset             Lost, so the realign block stays set
+DELAY write with flush or rate change     In one core cycle, the realign block stays set
 FIFO write when full                      The word is lost and the level watch flushes
 FIFO level below 2 while running          Flush before any read of an empty FIFO, epoch advance, restart,
                                           CNT_FLUSH
 Rate change                               core_clk stops for a few cycles and restarts, pipelines keep their
                                           contents, drain, FIFO flush, epoch advance, realign block
-Channel change                            Drain, then engine's channel and observation select change, no
-                                          update is offered in that cycle, and the epoch advances one cycle
-                                          later
+Channel change                            No update is offered from the core edge at which the CTRL write
+                                          acts, drain, then engine's channel and observation select change,
+                                          and the epoch advances one cycle later
 core_rst_n alone                          Section 7.1, engine's channel set to CTRL.channel, then the
                                           refresh and the realign block
-ctl_rst_n alone                           Section 7.1, the engine's channel is kept, DELAY_A and DELAY_B
-                                          read 0 and are written again by software
+ctl_rst_n alone                           Section 7.1, the engine's channel is kept, a running drain ends on
+                                          channel 0, DELAY_A and DELAY_B read 0 and are written again by
+                                          software
 obs_rst_n alone                           Section 7.1, then a restart and the realign block
 ========================================  ==================================================================
 
