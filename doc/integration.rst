@@ -451,23 +451,33 @@ the lane alone.
 
 At power-up the block is brought up as follows:
 
-1. clk_a or clk_b runs as ``rate_sel`` names it, obs_clk runs, and
-   ``scan_mode`` and ``scan_en`` are 0.
-2. core_rst_n and ctl_rst_n are asserted together, so that ctl_clk starts
-   from a known phase, and obs_rst_n with them.
-3. Each reset is held for at least 8.0 ns while the clocks run.
+1. core_rst_n and ctl_rst_n are asserted together, so that ctl_clk starts
+   from a known phase, and obs_rst_n with them. ``scan_mode`` and
+   ``scan_en`` are 0. The resets may be asserted before the clocks start.
+2. clk_a, clk_b and obs_clk run. Both clk_a and clk_b are needed whatever
+   ``rate_sel`` names, because the clock select stage has no reset and
+   settles from its power-on state through a handshake on both clocks.
+3. The resets are held until core_clk and obs_clk have run for at least
+   8.0 ns. A hold of 14.0 ns after all three clocks have started is enough.
 4. After release the engine refreshes all 1,024 table entries in the lanes,
    and ``ACC_CMD`` writes are refused until ``STATUS.refresh`` is 0.
-5. Software finds the loop delay with ``adapt_en`` at 0, writes the
+5. Software clears all eight tables (``ACC_CMD`` op 3, one table at a time)
+   before traffic and before ``adapt_en`` is set, because accumulators and
+   lane tables power up with random contents.
+6. Software finds the loop delay with ``adapt_en`` at 0, writes the
    ``DELAY`` register of the current rate, which clears the realign block,
    and then sets ``adapt_en``.
 
+The AXI master is reset with ctl_rst_n, or is idle with no transfer
+outstanding whenever ctl_rst_n is asserted.
+
 The minimum of 8.0 ns is three obs_clk periods at rate B, the slowest clock
-that a reset must clear (Fulmar-DPD interface, section 7.2). It holds for
-each reset alone as well. A reset that overlaps a rate switch must last
-8.0 ns after core_clk restarts. ``rate_sel`` must not change while core_rst_n
-is asserted. What each reset clears and keeps, and the first transfer after
-each, are given in the Fulmar-DPD interface, sections 7.1 and 7.3.
+that a reset must clear, and core_clk starts within 6.0 ns of clk_a and clk_b
+(Fulmar-DPD interface, section 7.2). The minimum holds for each reset alone
+as well. A reset that overlaps a rate switch must last 8.0 ns after core_clk
+restarts. ``rate_sel`` must not change while core_rst_n is asserted. What
+each reset clears and keeps, and the first transfer after each, are given in
+the Fulmar-DPD interface, sections 7.1 and 7.3.
 
 6.2 Rate switch
 ===============
@@ -556,11 +566,14 @@ Scan in the testbenches   The chains are tested by the scan shift simulation onl
 
 The commits after release 1.1 change the hold repair of both levels
 (specification, SRAM clocks, Scan and Hold margins) and give the block's
-Liberty views early arcs (section 1.4). They have not been through ``make
-signoff`` yet. Run hold_run_1 built both levels with them: the lane to
-sign-off (SIGNOFF PASS, its moved figures recorded), the block through
-global routing. The figures of these notes stay those of release
-1.1 until a release run replaces them.
+Liberty views early arcs (section 1.4). Run hold_run_1 built both levels
+with them: the lane to sign-off (SIGNOFF PASS, its moved figures recorded),
+the block through global routing. Later commits change the spine's RTL in
+the clock select stage, the core side's view of the ctl registers and the
+drain (Fulmar-DPD interface, sections 2, 5.7 and 7.1), and no layout has
+been built from that RTL. None of these commits has been through ``make
+signoff`` yet. The figures of these notes stay those of release 1.1 until a
+release run replaces them.
 
 The lane's insertion share is 215 ps of the 600 ps budget (specification,
 Insertion budget), and the lane meets it with 205.1 ps at SS.
