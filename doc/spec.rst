@@ -247,7 +247,9 @@ rather than by negating the error, to keep one carry chain in the cycle.
 
 The epoch advance that follows a change of channel comes one cycle after the
 engine's channel changes. No update is offered in the cycle of the change
-itself, so that no pair of the old channel reaches the new table.
+itself, so that no pair of the old channel reaches the new table. Offers also
+stop while the channel request differs from the engine's channel, which
+covers the cycle between a ``CTRL`` write and the start of its drain.
 
 3.6 Update engine
 =================
@@ -302,12 +304,15 @@ picker.
 A drain waits for a running host command, then empties the queues and the
 bank pipelines, then the pending flags and the picker's output register, before
 the engine's channel changes. It runs on a change of channel and on a change
-of rate. When core reset ends, the engine reads all 1,024 accumulators in turn
-and sends each as a direct commit, which restores any commit lost in flight
-when the reset arrived. Core reset does not touch the accumulators. An update
-in the write stage at the edge where core reset is first seen is still
-written, because the SRAM write enable comes from the stage register, and
-updates still queued are lost without being counted.
+of rate. While it runs the channel request follows ``CTRL.channel``, and the
+engine takes ``CTRL.channel`` at the end on the same edge as the request, so a
+drain ends on the value that ``CTRL.channel`` then holds, also after a ctl
+reset inside the drain. When core reset ends, the engine reads all 1,024
+accumulators in turn and sends each as a direct commit, which restores any
+commit lost in flight when the reset arrived. Core reset does not touch the
+accumulators. An update in the write stage at the edge where core reset is
+first seen is still written, because the SRAM write enable comes from the
+stage register, and updates still queued are lost without being counted.
 
 3.7 Commit distribution
 =======================
@@ -331,7 +336,11 @@ The AXI4-Lite slave and the registers run on ctl_clk and are placed at the top
 of the column near the clock root. Control values and write events cross to
 core_clk, and status and counters cross back, as synchronous paths within one
 core period. A write event lasts one ctl_clk cycle, which is two core cycles,
-and the core side takes its rising edge as a one-cycle pulse. The slave
+and the core side takes its rising edge as a one-cycle pulse. The fields of
+``CTRL`` (``adapt_en``, ``step`` and the channel request) are loaded together
+on that pulse, and the other control registers are copied in every core
+cycle. Until the ctl reset has acted, the core side takes the control
+registers at their reset values and no write event (section 5). The slave
 registers the address and data when it sees the valid signals, and raises its
 ready one cycle later, so the register file decodes from flip-flops. The
 ready and valid outputs are gated by the ctl reset, which is asserted
@@ -368,11 +377,14 @@ switch glitch-free. The synchronized rate (``rate_b`` in the core domain) is
 the clk_b enable sampled by one flop on core_clk, which is safe because that
 enable changes only while core_clk is stopped or on a falling edge of clk_b.
 
-The synchronizer and enable flops have an asynchronous clear. During core
-reset only the input that ``rate_sel`` does not name is cleared, so core_clk
-keeps running for the synchronous resets. ``scan_mode`` enables scan_clk
-directly, without a handshake, because it is static during test, and it clears
-the clk_a and clk_b enables at once.
+The synchronizer and enable flops have an asynchronous clear, driven by
+``scan_mode`` alone. No reset reaches them, so a running enable is never cut
+and core_clk keeps running through core reset for the synchronous resets.
+From any power-on state the handshake settles by itself, because the input
+that ``rate_sel`` does not name is never requested, but it needs both clk_a
+and clk_b to run. ``scan_mode`` enables scan_clk directly, without a
+handshake, because it is static during test, and it clears the clk_a and
+clk_b enables at once.
 
 A rate A high phase is 444.4 ps, and the specification's limit is no pulse
 under 440 ps. The stage and the pin buffers are allowed 3 ps of duty-cycle
@@ -427,10 +439,13 @@ one. Both ways this comes to 2.5 x (888.9 + 1333.3) ps = 5.56 ns. If
 through one synchronizer while the other input is requested, and both enables
 can then be high together. The interface therefore sets a minimum of 6.0 ns
 between changes, which covers the 5.56 ns and the delays of the flops and
-gates in the stage. It also forbids a change while core_rst_n is low, because
-core reset then clears the enable of the input that ``rate_sel`` does not
-name, and a change would clear the running input's enable at once and cut a
-core_clk pulse.
+gates in the stage. The same 5.56 ns bound applies to the settling after
+power-on, so core_clk runs within 6.0 ns once clk_a and clk_b both run.
+
+The interface also forbids a change while core_rst_n is low. No reset reaches
+the stage, so the handshake itself does not depend on core reset, but the
+switch simulation does not cover a change inside a core reset, and the rule
+is kept.
 
 4.3 ctl_clk and ctl_clk_out
 ===========================
@@ -564,7 +579,9 @@ Reset         Synchronized into
 ============  ====================================================================
 core_rst_n    core_clk (core logic and FIFO read side), obs_clk (FIFO write side),
               core_clk again for the ctl_clk divider hold
-ctl_rst_n     ctl_clk (register interface), core_clk for the ctl_clk divider hold
+ctl_rst_n     ctl_clk (register interface), core_clk for the ctl_clk divider hold,
+              core_clk from the ctl_clk synchronizer for the core side's view of
+              the registers
 obs_rst_n     obs_clk (capture and FIFO write side), core_clk (FIFO read side)
 ============  ====================================================================
 
@@ -574,6 +591,14 @@ change. The lanes take their ``rst_n`` from one more register in each commit
 group, so they leave core reset one core cycle after the spine. Core reset
 also loads the engine's channel from ``CTRL.channel``, because the pending
 table is empty after the reset and no drain is needed.
+
+If the divider flop and both hold synchronizers power up holding the divider,
+ctl_clk has no rising edge during the whole power-on reset, and the ctl
+registers, whose resets are synchronous, keep their power-on contents until
+after the release. The core side therefore passes the output of the ctl
+reset synchronizer through two more flops on core_clk, and while that reads
+asserted it holds its view of every control register at the reset value and
+ignores every write event (Fulmar-DPD interface, section 7.1).
 
 The minimum length of every reset is 8.0 ns, three obs_clk periods at rate B,
 as derived in Fulmar-DPD interface, section 7.2. In ``shift`` the reset
@@ -1026,8 +1051,9 @@ D3    ``STATUS.acc_busy`` is high while a command runs, while a drain runs and w
 D4    A drain waits for a running command (a clear takes ENTRIES + 3 cycles), then
       for the queues and bank pipelines, then for the pending flags and the picker
       output register. The channel copy then takes ``CTRL.channel``, and the
-      channel change pulse is given only if the value differs. A second ``CTRL``
-      write during a drain is taken at its end.
+      channel change pulse is given only if the value differs. The channel
+      request follows ``CTRL.channel`` during a drain, so a second ``CTRL`` write
+      or a ctl reset during a drain is taken at its end.
 D5    Whether a host write or clear is of the selected table is decided against the
       channel copy when the command starts. The channel cannot change while the
       command runs, because of D4.
