@@ -116,7 +116,10 @@ SWITCH_TOP_NETLIST  ?= build/fulmar_dpd/6_final.v
 SWITCH_TOP_SPEF     ?= build/fulmar_dpd/6_final.spef
 SWITCH_LANE_NETLIST ?= build/dpd_lane/6_final.v
 SWITCH_LANE_SPEF    ?= build/dpd_lane/6_final.spef
-SWITCH_NET_ARGS     ?= +load=8 +acc_check=0 +quiet=1 +dwell=100
+# The netlist runs step the core reset across a rate change by 250 ps, 25
+# points each way, which adds about 2.8 us of simulated time to each corner.
+# The RTL run steps by 20 ps.
+SWITCH_NET_ARGS     ?= +load=8 +acc_check=0 +quiet=1 +dwell=100 +reset_step_ps=250
 SWITCH_NET_INPUTS   := $(SWITCH_TOP_NETLIST) $(SWITCH_TOP_SPEF) $(SWITCH_LANE_NETLIST) $(SWITCH_LANE_SPEF)
 
 .PHONY: sim-switch-netlist sim-switch-netlist-bad switch-net-force $(addprefix sim-switch-netlist-,$(SWITCH_NET_CORNERS))

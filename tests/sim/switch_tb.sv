@@ -199,6 +199,7 @@ module switch_tb;
   real select_max_low = 0.0;
   real select_max_low_end = 0.0;
   real select_narrowest = 1.0e9;
+  real case_narrowest = 1.0e9;
 
   always @(select_clk) begin
     real width;
@@ -211,6 +212,7 @@ module switch_tb;
       end else begin
         if (select_edge_seen) begin
           width = $realtime - select_last_edge;
+          if (width < case_narrowest) case_narrowest = width;
           if (select_clk == 1'b0) begin
             if (width < select_min_high) select_min_high = width;
           end else begin
@@ -634,6 +636,7 @@ module switch_tb;
   int   load_entries = ENTRIES;
   int   quiet_load = 0;
   int   dwell_edges = 500;
+  int   reset_step_ps = 20;
   logic [31:0] value;
 
   initial begin
@@ -644,6 +647,7 @@ module switch_tb;
     void'($value$plusargs("pulse_stop=%d", pulse_stop));
     void'($value$plusargs("quiet=%d", quiet_load));
     void'($value$plusargs("dwell=%d", dwell_edges));
+    void'($value$plusargs("reset_step_ps=%d", reset_step_ps));
     traffic_quiet = quiet_load != 0;
 
     // Reset and refresh
@@ -710,8 +714,11 @@ module switch_tb;
     $display("%t before switch: %0d table entries seen, CTRL %h GAIN %h DELAY_A %h DELAY_B %h", $realtime,
              coverage[0], register_before[0], register_before[2], register_before[3], register_before[4]);
 
-    // A to B to A
+    // Core reset across A to B and B to A
     window = 2;
+    if (reset_step_ps > 0) reset_cases();
+
+    // A to B to A
     switch_rate(1'b1, next_random() >> 16);
     wait_core_edges(dwell_edges);
     switch_rate(1'b0, next_random() >> 16);
@@ -738,6 +745,81 @@ module switch_tb;
     end
     finish_run();
   end
+
+  // --------------------------------------------------------------------------
+  // Core reset across a rate change
+  // --------------------------------------------------------------------------
+
+  localparam real RESET_SPAN_NS   = 6.0;
+  localparam real SWITCH_PHASE_NS = 0.1;
+  localparam int  REPORTED_CASES  = 4;
+
+  int  reset_points = 0;
+  int  reset_failures [2];
+  real reset_narrowest [2];
+
+  // rate_sel changes a fixed time after a rising edge of the running clock,
+  // so that the offsets sweep core_rst_n across each phase of the old and
+  // the new clock. The 20 ns reset leaves at least 8.0 ns of it after
+  // core_clk restarts.
+  task automatic reset_across_switch(input logic new_rate, input int offset_ps);
+    int direction;
+    direction = new_rate ? 0 : 1;
+    if (new_rate) @(posedge clk_a);
+    else @(posedge clk_b);
+    #(SWITCH_PHASE_NS);
+    case_narrowest = 1.0e9;
+    rate_sel = new_rate;
+    obs_half_ns = new_rate ? OBS_HALF_B_NS : OBS_HALF_A_NS;
+    // A zero delay is skipped, because after #0 the Verilator build applies
+    // the asynchronous clear of the select stage only at the next clock edge.
+    if (offset_ps > 0) #(offset_ps * 0.001);
+    core_rst_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    core_rst_n = 1'b1;
+    wait_core_edges(8);
+
+    if (case_narrowest < reset_narrowest[direction]) reset_narrowest[direction] = case_narrowest;
+    if (case_narrowest < PULSE_LIMIT_NS) begin
+      reset_failures[direction] = reset_failures[direction] + 1;
+      if (reset_failures[direction] <= REPORTED_CASES) begin
+        $display("%t %s, core_rst_n low %0d ps after rate_sel: core_clk phase of %.1f ps", $realtime,
+                 new_rate ? "A to B" : "B to A", offset_ps, case_narrowest * 1000.0);
+      end
+    end
+  endtask
+
+  // Each point is run A to B and then B to A, so every case starts on its
+  // old clock with the engine in refresh from the case before.
+  task automatic reset_cases();
+    int offset_ps;
+    reset_points = int'(RESET_SPAN_NS * 1000.0) / reset_step_ps + 1;
+    for (int direction = 0; direction < 2; direction++) begin
+      reset_failures[direction] = 0;
+      reset_narrowest[direction] = 1.0e9;
+    end
+    check_on = 1'b0;
+    traffic_quiet = quiet_load != 0;
+
+    for (int point = 0; point < reset_points; point++) begin
+      offset_ps = point * reset_step_ps;
+      reset_across_switch(1'b1, offset_ps);
+      reset_across_switch(1'b0, offset_ps);
+    end
+
+    for (int direction = 0; direction < 2; direction++) begin
+      $display("%t core reset %s: %0d offsets from 0 to %0d ps in %0d ps steps, %0d with a phase under %.0f ps, %s",
+               $realtime, direction == 0 ? "A to B" : "B to A", reset_points, (reset_points - 1) * reset_step_ps,
+               reset_step_ps, reset_failures[direction], PULSE_LIMIT_NS * 1000.0,
+               $sformatf("narrowest %.1f ps", reset_narrowest[direction] * 1000.0));
+    end
+
+    // The last reset starts a refresh, which rewrites every lane table.
+    wait_idle(2000);
+    traffic_quiet = 1'b0;
+    wait_core_edges(HISTORY);
+    check_on = 1'b1;
+  endtask
 
   // --------------------------------------------------------------------------
   // Report
