@@ -60,7 +60,7 @@ mutants: mutants-lane mutants-top
 CI_STEPS := lock bench-lane bench-top mutants-lane mutants-top \
             coverage-lane coverage-top \
             lane-gpl ci-lane-check ci-lane-early lane-check-bad \
-            ci-top-early sim-fourstate
+            ci-top-early sim-fourstate sim-switch sim-poweron sim-poweron-bad
 
 test: ci
 
@@ -91,7 +91,7 @@ SIGNOFF_STEPS := lane-gds lane-views lane-signoff lane-clock-report lane-clock-r
                  flat-timing flat-timing-bad slvt-share slvt-share-bad \
                  scan-shift-lane scan-shift-lane-bad scan-shift-top scan-enable-bad \
                  sim-fourstate sim-fourstate-bad sim-switch sim-switch-bad \
-                 sim-switch-netlist sim-switch-netlist-bad
+                 sim-switch-netlist sim-switch-netlist-bad sim-poweron sim-poweron-bad
 
 signoff:
 	tests/run_steps.sh $(SIGNOFF_STEPS)

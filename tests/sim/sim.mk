@@ -244,3 +244,54 @@ sim-switch-netlist-bad: $(SWITCH_NET_BUILD)/switch.vvp $(SWITCH_NET_BUILD)/SS/ic
 	       tail -5 $(SWITCH_NET_BAD)/run.log; exit 1; }
 	@grep -m1 'SWITCH FAIL' $(SWITCH_NET_BAD)/run.log
 	@echo "sim-switch-netlist-bad: PASS, the bench rejected the unbalanced clock select as it must"
+
+# ----------------------------------------------------------------------------
+# Power-on from a random state
+# ----------------------------------------------------------------------------
+
+SIM_POWERON_SEEDS     ?= 128
+SIM_POWERON_BAD_SEEDS ?= 32
+SIM_POWERON_BUILD      = $(SIM_BUILD)/poweron
+SIM_POWERON_MODEL      = $(SIM_POWERON_BUILD)/obj/Vpoweron_tb
+
+.PHONY: sim-poweron sim-poweron-bad
+
+# Every variable that the design does not initialize is given a random value
+# when the model starts, from the seed of +verilator+seed.
+$(SIM_POWERON_MODEL): tests/sim/poweron_tb.sv $(SIM_BENCH_INCLUDE) $(FILES)
+	@mkdir -p $(SIM_POWERON_BUILD)
+	$(SIM_VERILATOR) --x-initial unique --top-module poweron_tb --Mdir $(@D) tests/sim/poweron_tb.sv $(FILES) \
+	  > $(SIM_POWERON_BUILD)/compile.log 2>&1 || { tail -30 $(SIM_POWERON_BUILD)/compile.log; exit 1; }
+
+# One process per seed, since the power-on state is drawn once per process.
+# A run that ends without a result line counts as failed. Arguments: number
+# of seeds, plusargs, result file.
+define poweron_seeds
+	@mkdir -p $(SIM_POWERON_BUILD)/seeds
+	@for seed in $$(seq 1 $(1)); do \
+	  log=$(SIM_POWERON_BUILD)/seeds/$(basename $(notdir $(3)))_$$seed.log; \
+	  if timeout 120 $(SIM_POWERON_MODEL) +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed $(2) \
+	       > $$log 2>&1; then \
+	    grep -m1 '^POWERON PASS' $$log || echo "POWERON FAIL: seed $$seed exited without a result"; \
+	  else \
+	    grep -m1 '^POWERON FAIL' $$log || echo "POWERON FAIL: seed $$seed failed without a result"; \
+	  fi; \
+	done > $(3)
+endef
+
+sim-poweron: $(SIM_POWERON_MODEL)
+	$(call poweron_seeds,$(SIM_POWERON_SEEDS),$(SIM_ARGS),$(SIM_POWERON_BUILD)/run.log)
+	@grep '^POWERON FAIL' $(SIM_POWERON_BUILD)/run.log || true
+	@passed=$$(grep -c '^POWERON PASS' $(SIM_POWERON_BUILD)/run.log); \
+	  echo "sim-poweron: $$passed of $(SIM_POWERON_SEEDS) power-ons passed"; \
+	  test $$passed -eq $(SIM_POWERON_SEEDS)
+
+# Resets released before any clock runs leave power-on state behind, and
+# some of the power-ons must fail.
+sim-poweron-bad: $(SIM_POWERON_MODEL)
+	$(call poweron_seeds,$(SIM_POWERON_BAD_SEEDS),+early_release=1,$(SIM_POWERON_BUILD)/bad.log)
+	@failed=$$(grep -c '^POWERON FAIL' $(SIM_POWERON_BUILD)/bad.log); \
+	  if [ $$failed -eq 0 ]; then \
+	    echo "sim-poweron-bad: FAIL, every power-on passed with the resets released before the clocks"; exit 1; fi; \
+	  grep -m1 '^POWERON FAIL' $(SIM_POWERON_BUILD)/bad.log; \
+	  echo "sim-poweron-bad: PASS, $$failed of $(SIM_POWERON_BAD_SEEDS) power-ons failed as they must"

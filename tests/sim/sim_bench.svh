@@ -59,6 +59,9 @@ localparam real OBS_HALF_B_NS  = 1.33335;
 localparam real SCAN_HALF_NS   = 5.0;
 localparam real DRIVE_DELAY_NS = 0.2;
 
+// A bench that starts its clocks itself defines SIM_BENCH_OWN_CLOCKS.
+`ifndef SIM_BENCH_OWN_CLOCKS
+
 always begin
   #(CLK_A_LOW_NS) clk_a = 1'b1;
   #(CLK_A_HIGH_NS) clk_a = 1'b0;
@@ -83,6 +86,8 @@ initial begin
 end
 
 always #(SCAN_HALF_NS) scan_clk = ~scan_clk;
+
+`endif
 
 // --------------------------------------------------------------------------
 // Register access
