@@ -16,7 +16,7 @@ module poweron_tb;
   localparam real RESET_LENGTH_NS  = 8.0;
   localparam real RESET_LONGEST_NS = 38.0;
   localparam real EARLY_RELEASE_NS = 0.5;
-  localparam real TIME_LIMIT_NS    = 50000.0;
+  localparam real TIME_LIMIT_NS    = 20000.0;
   localparam int  STATUS_EDGES     = 20;
   localparam int  POLL_LIMIT       = 2000;
   localparam int  REPORTED_ERRORS  = 8;
@@ -338,6 +338,8 @@ module poweron_tb;
 
     $timeformat(-9, 3, " ns", 12);
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h1234_5678 ^ seed;
+    // +early_release=1 releases the resets before any clock runs, and
+    // +clk_b=1 starts clk_b as well.
     void'($value$plusargs("early_release=%d", early_release));
     void'($value$plusargs("clk_b=%d", run_clk_b));
     // Neighbouring seeds give close first draws, so a few are discarded.
@@ -370,8 +372,8 @@ module poweron_tb;
     obs_rst_n  = 1'b0;
     #(release_time - RESET_FALL_NS);
 
-    // No bank is written while core reset is held, so the accumulators are
-    // taken here as the state that no command may change.
+    // Core reset stops every bank write after the first core edge, so the
+    // accumulators are taken here as the state that no command may change.
     copy_banks(AT_RELEASE);
     core_rst_n = 1'b1;
     ctl_rst_n  = 1'b1;

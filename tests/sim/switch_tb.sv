@@ -771,8 +771,9 @@ module switch_tb;
     case_narrowest = 1.0e9;
     rate_sel = new_rate;
     obs_half_ns = new_rate ? OBS_HALF_B_NS : OBS_HALF_A_NS;
-    // A zero delay is skipped, because after #0 the Verilator build applies
-    // the asynchronous clear of the select stage only at the next clock edge.
+    // A zero delay is skipped, because after #0 the Verilator build can apply
+    // an asynchronous clear only at the next clock edge, which would hide a
+    // cut pulse.
     if (offset_ps > 0) #(offset_ps * 0.001);
     core_rst_n = 1'b0;
     #(RESET_LENGTH_NS);
