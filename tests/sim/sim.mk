@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sim.mk    Four-state reset and rate switch simulations
+# sim.mk    Four-state reset, rate switch and power-on simulations
 # ----------------------------------------------------------------------------
 
 SIM_BUILD   ?= build/sim
@@ -21,7 +21,7 @@ FILES       ?= $(SIM_RTL)
 
 SIM_BAD_MUX := tests/cases/sim_unbalanced_mux.sv
 
-# Both benches include the design instance, clocks and AXI tasks.
+# The benches include the design instance, clocks and AXI tasks.
 SIM_BENCH_INCLUDE := tests/sim/sim_bench.svh
 
 SIM_SWITCH_TOOL ?= verilator
