@@ -28,6 +28,7 @@ module clock_generator (
     .scan_clk   (scan_clk),
     .rate_sel   (rate_sel),
     .scan_mode  (scan_mode),
+    .core_rst_n (core_rst_n),
     .core_clk   (core_clk),
     .rate_b     (rate_b)
   );

@@ -8,6 +8,7 @@ module clock_select (
   input  logic scan_clk,
   input  logic rate_sel,
   input  logic scan_mode,
+  input  logic core_rst_n,
   output logic core_clk,
   output logic rate_b
 );
@@ -16,17 +17,40 @@ module clock_select (
   // Enable handshake
   // ---------------------------------------------------------------------------
 
-  logic clear_n;
+  logic clear_a_n;
+  logic clear_b_n;
+  logic stalled_a;
+  logic stalled_b;
   logic request_a;
   logic request_b;
   logic enable_a;
   logic enable_b;
 
-  // No reset reaches the enables, so a running enable is never cut and
-  // core_clk runs through core reset. From any power-on state the handshake
-  // settles by itself, since the input that rate_sel does not name is never
-  // requested. scan_mode is static during test.
-  assign clear_n = ~scan_mode;
+  // An input whose clock has stopped keeps its enable, and with it the other
+  // input's request, until it is cleared, as after power-up with only the
+  // named clock running. During core reset the input that rate_sel does not
+  // name is therefore cleared, but only after enough edges of the named clock
+  // for a running enable to have fallen through the handshake, so that a
+  // reset just after a rate change cannot cut a pulse. A running enable
+  // falls within 3.5 periods of its own clock, and the shortest waits, six
+  // clk_a periods (4.0 of clk_b) and three clk_b periods (4.5 of clk_a),
+  // exceed that.
+  reset_sync #(.STAGES(4)) u_stall_a (
+    .clk         (clk_b),
+    .async_rst_n (~core_rst_n & rate_sel),
+    .test_mode   (1'b0),
+    .sync_rst_n  (stalled_a)
+  );
+
+  reset_sync #(.STAGES(7)) u_stall_b (
+    .clk         (clk_a),
+    .async_rst_n (~core_rst_n & ~rate_sel),
+    .test_mode   (1'b0),
+    .sync_rst_n  (stalled_b)
+  );
+
+  assign clear_a_n = ~scan_mode & ~stalled_a;
+  assign clear_b_n = ~scan_mode & ~stalled_b;
 
   // An input is enabled only after the other one is seen off.
   assign request_a = ~rate_sel & ~enable_b;
@@ -34,14 +58,14 @@ module clock_select (
 
   clock_enable_sync u_enable_a (
     .clk     (clk_a),
-    .clear_n (clear_n),
+    .clear_n (clear_a_n),
     .request (request_a),
     .enable  (enable_a)
   );
 
   clock_enable_sync u_enable_b (
     .clk     (clk_b),
-    .clear_n (clear_n),
+    .clear_n (clear_b_n),
     .request (request_b),
     .enable  (enable_b)
   );
