@@ -128,13 +128,15 @@ module reg_core (
   // The ctl registers have synchronous resets, and ctl_clk can stay still
   // through the whole power-on reset. Until the ctl reset synchronizer has
   // released, its registers may hold power-on contents, so the core sees
-  // their reset values and no write event.
+  // their reset values and no write event. While both resets are asserted
+  // the synchronizer is cleared, so that its own power-on state is gone by
+  // the second edge of core reset.
   sync_bit #(
     .STAGES      (2),
     .RESET_VALUE (1'b0)
   ) u_ctl_ready_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
+    .rst_n    (rst_n | ctl_rst_n),
     .async_in (ctl_rst_n),
     .sync_out (ctl_ready)
   );
@@ -209,10 +211,9 @@ module reg_core (
     end
   end
 
-  // At the end of a drain the engine takes CTRL.channel on the same edge as
-  // the request, so a ctl reset in the drain's last cycle cannot leave the
-  // two apart.
-  assign core_channel    = engine_drain_busy ? ctrl_channel : channel_request;
+  // In core reset and at the end of a drain the engine takes CTRL.channel on
+  // the same edge as the request, so the two cannot be left apart.
+  assign core_channel    = (!rst_n || engine_drain_busy) ? ctrl_channel : channel_request;
   assign channel_pending = channel_request != engine_channel;
 
   assign delay_written = rate_b ? event_pulse[EVENT_DELAY_B] : event_pulse[EVENT_DELAY_A];
