@@ -49,8 +49,11 @@ module clock_select (
     .sync_rst_n  (stalled_b)
   );
 
-  assign clear_a_n = ~scan_mode & ~stalled_a;
-  assign clear_b_n = ~scan_mode & ~stalled_b;
+  // The wait can power up expired. Its clear then comes with the fall of
+  // core_rst_n, which it repeats, so that a simulation from a random start
+  // state sees it as silicon sees the level.
+  assign clear_a_n = ~scan_mode & (core_rst_n | ~stalled_a);
+  assign clear_b_n = ~scan_mode & (core_rst_n | ~stalled_b);
 
   // An input is enabled only after the other one is seen off.
   assign request_a = ~rate_sel & ~enable_b;
