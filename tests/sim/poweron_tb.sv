@@ -175,6 +175,10 @@ module poweron_tb;
     end
   endtask
 
+  int core_edges_seen = 0;
+
+  always @(posedge core_clk) core_edges_seen <= core_edges_seen + 1;
+
   task automatic wait_core_edges(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -373,11 +377,16 @@ module poweron_tb;
     #(release_time - RESET_FALL_NS);
 
     // Core reset stops every bank write after the first core edge, so the
-    // accumulators are taken here as the state that no command may change.
-    copy_banks(AT_RELEASE);
+    // accumulators are taken after that edge as the state that no command
+    // may change. With only the named clock running, core_clk can start
+    // after the release, and the reset synchronizers then hold the core in
+    // reset for its first two edges.
     core_rst_n = 1'b1;
     ctl_rst_n  = 1'b1;
     obs_rst_n  = 1'b1;
+    if (core_edges_seen == 0) @(posedge core_clk);
+    #(0.01);
+    copy_banks(AT_RELEASE);
 
     // STATUS after the release and after the refresh
     wait_core_edges(STATUS_EDGES);
