@@ -72,6 +72,18 @@ from   = ["rate_sel"]
 reason = "band-plan controller pin, synchronized into clk_a and clk_b by the select stage"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rate_sel"]
+to     = ["u_clock.u_select.u_stall_a.*", "u_clock.u_select.u_stall_b.*"]
+reason = "during core reset rate_sel holds the wait of the input that it names in reset and releases the other's, which counts on the named clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock.u_select.u_stall_a.stage*", "u_clock.u_select.u_stall_b.stage*"]
+to     = ["u_clock.u_select.u_enable_a.*", "u_clock.u_select.u_enable_b.*"]
+reason = "an expired wait clears the enable synchronizer of the input that rate_sel does not name, whose enable has by then fallen through the handshake or whose clock is still"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_clock.u_resets.u_obs_sync.stage*", "u_clock.u_resets.u_core_obs_sync.stage*"]
 reason = "the write side's reset level blocks FIFO reads until both sides are out of reset"
@@ -80,7 +92,7 @@ reason = "the write side's reset level blocks FIFO reads until both sides are ou
 scheme = "reset"
 from   = ["core_rst_n", "ctl_rst_n", "obs_rst_n"]
 modes  = ["rate_a", "rate_b"]
-reason = "each reaches only reset synchronizers, which assert at once and release on their own clock, and two-flop synchronizers on core_clk (the divider hold and the core side's view of the ctl reset)"
+reason = "each reaches only synchronizers: reset synchronizers, which assert at once and release on their own clock, the divider hold on core_clk, and for core_rst_n the clock select's waits and the enable synchronizers that an expired wait clears"
 
 [[crossing]]
 scheme = "other"
