@@ -119,8 +119,9 @@ registers and the write side of the observation FIFO.
 
 ctl_clk is a toggle of core_clk, so ``ctl_clk_out`` has a duty cycle of 50%.
 It is held high while core_rst_n and ctl_rst_n are both asserted and restarts
-with a full low phase, so the first reset after power-up starts it from a
-known phase (section 7.1). A reset of one domain alone leaves it running.
+with a full low phase, so the first reset after power-up during which core_clk
+runs starts it from a known phase (sections 7.1 and 7.2). A reset of one
+domain alone leaves it running.
 
 The clock select stage follows ``rate_sel`` after synchronizing it. A change of
 rate stops core_clk for a few cycles and restarts it on the other clock, and
@@ -144,11 +145,10 @@ scan_en      0 in the rate modes, as is scan_mode.
 
 The minimum of 6.0 ns covers the enable handshake of the clock select stage,
 which is derived in the Fulmar-DPD specification, section 4.2. A faster change
-can enable clk_a and clk_b together. No reset reaches the stage, so core_clk
-keeps running through core reset, and a core reset that overlaps a rate change
-leaves every high and low phase at the stage output at least 440 ps. From its
-power-on state the stage settles through the same handshake, which needs both
-clk_a and clk_b to run (section 7.2).
+can enable clk_a and clk_b together. core_clk keeps running through core
+reset, and a core reset that overlaps a rate change leaves every high and low
+phase at the stage output at least 440 ps. Only the clock that ``rate_sel``
+names needs to run, at power-up as well (section 7.2).
 
 ---------------------------------------------------------------------------
 3 Sample path
@@ -724,11 +724,13 @@ obs_rst_n   Capture registers, FIFO read and write      Everything else
 ==========  ==========================================  ==============================================
 
 The core side ignores the registers of section 6.2 and their write events
-until the ctl reset has acted. While the output of the ctl reset synchronizer,
-seen through two more flops on core_clk, is asserted, the core side takes
-every such register at its reset value and no write event. After every power-up
-``STATUS.channel`` is therefore 0 and ``STATUS.realign`` 1, no command runs,
-and no counter clear or DELAY event happens without a write.
+until the ctl reset has acted. It sees the output of the ctl reset
+synchronizer through two more flops on core_clk, which are cleared while
+core reset and ctl reset are both asserted. While that view is asserted, the
+core side takes every such register at its reset value and no write event.
+After every power-up ``STATUS.channel`` is therefore 0 and ``STATUS.realign``
+1, no command runs, and no counter clear or DELAY event happens without a
+write.
 
 Core reset sets the engine's channel to ``CTRL.channel``. This takes the place
 of a drain, because the same reset clears the pending flags and the refresh
@@ -770,15 +772,21 @@ periods at rate B. obs_clk at rate B is the slowest clock that a reset must
 clear, because both FIFO resets reach the obs_clk side. Two edges clear both
 stages of every pointer synchronizer, and the third clears the registers that
 read them. The testbench uses exactly 8.0 ns as the minimum. The length counts
-only while core_clk and obs_clk run, so a reset that overlaps a rate change is
-held for 8.0 ns after core_clk restarts.
+only while the clocks run, so a reset that overlaps a rate change is held for
+8.0 ns after core_clk restarts.
 
-The resets may be asserted before the clocks start, as at power-on. The clock
-select stage has no reset and settles from its power-on state through its
-handshake, which needs both clk_a and clk_b to run and ends within 6.0 ns, as
-for a rate change (section 2). core_clk runs from then on, so a reset asserted
-before the clocks start is held for at least 14.0 ns after clk_a, clk_b and
-obs_clk have all started.
+The resets may be asserted before the clocks start, as at power-on. The 8.0 ns
+then count from the time at which obs_clk and the clock that ``rate_sel``
+names both run, and the other of clk_a and clk_b may stay still. During core
+reset the clock select stage clears the enable of the input that ``rate_sel``
+does not name after a wait of at most seven clk_a or four clk_b periods
+(Fulmar-DPD specification, section 4.1), which the 8.0 ns cover, so an enable
+that powers up set on a still clock cannot hold core_clk off. core_clk starts
+at most ten clk_a or seven clk_b periods (8.9 or 9.3 ns) after the first edge
+of the named clock, so it can start after the release. In that case the reset
+synchronizers, which assert at once, hold the core and ctl logic in reset for
+the first two edges of core_clk and of ctl_clk, and ctl_clk can start from
+either phase.
 
 7.3 First cycle after a reset
 =============================
