@@ -370,7 +370,8 @@ each rising edge follows a rising edge of core_clk. The port branch leaves
 a ctl_clk leaf through a delay cell and the port buffer, so the port edge
 comes about 36 ps (FF) to 73 ps (SS) after the block's ctl_clk registers. It is held high while
 core_rst_n and ctl_rst_n are both asserted and restarts with a full low
-phase, so the first reset after power-up sets its phase. It holds its level
+phase, so the first reset after power-up during which core_clk runs sets its
+phase. It holds its level
 while core_clk stops during a rate switch. The AXI budgets count from its
 edge at the block pin (section 5), so the master must run on
 ``ctl_clk_out`` and not on a divided copy of its own. Its edge leaves the
@@ -454,11 +455,9 @@ At power-up the block is brought up as follows:
 1. core_rst_n and ctl_rst_n are asserted together, so that ctl_clk starts
    from a known phase, and obs_rst_n with them. ``scan_mode`` and
    ``scan_en`` are 0. The resets may be asserted before the clocks start.
-2. clk_a, clk_b and obs_clk run. Both clk_a and clk_b are needed whatever
-   ``rate_sel`` names, because the clock select stage has no reset and
-   settles from its power-on state through a handshake on both clocks.
-3. The resets are held until core_clk and obs_clk have run for at least
-   8.0 ns. A hold of 14.0 ns after all three clocks have started is enough.
+2. obs_clk and the clock that ``rate_sel`` names run. The other of clk_a
+   and clk_b may stay still.
+3. The resets are held for at least 8.0 ns after both clocks have started.
 4. After release the engine refreshes all 1,024 table entries in the lanes,
    and ``ACC_CMD`` writes are refused until ``STATUS.refresh`` is 0.
 5. Software clears all eight tables (``ACC_CMD`` op 3, one table at a time)
@@ -472,12 +471,14 @@ The AXI master is reset with ctl_rst_n, or is idle with no transfer
 outstanding whenever ctl_rst_n is asserted.
 
 The minimum of 8.0 ns is three obs_clk periods at rate B, the slowest clock
-that a reset must clear, and core_clk starts within 6.0 ns of clk_a and clk_b
-(Fulmar-DPD interface, section 7.2). The minimum holds for each reset alone
-as well. A reset that overlaps a rate switch must last 8.0 ns after core_clk
-restarts. ``rate_sel`` must not change while core_rst_n is asserted. What
-each reset clears and keeps, and the first transfer after each, are given in
-the Fulmar-DPD interface, sections 7.1 and 7.3.
+that a reset must clear. It also covers the wait after which the clock select
+stage clears the input that ``rate_sel`` does not name, and core_clk sometimes
+starts only after the release (Fulmar-DPD interface, section 7.2). The minimum
+holds for each reset alone as well. A reset that overlaps a rate switch must
+last 8.0 ns after core_clk restarts. ``rate_sel`` must not change while
+core_rst_n is asserted. What each reset clears and keeps, and the first
+transfer after each, are given in the Fulmar-DPD interface, sections 7.1 and
+7.3.
 
 6.2 Rate switch
 ===============
@@ -570,10 +571,10 @@ Liberty views early arcs (section 1.4). Run hold_run_1 built both levels
 with them: the lane to sign-off (SIGNOFF PASS, its moved figures recorded),
 the block through global routing. Later commits change the spine's RTL in
 the clock select stage, the core side's view of the ctl registers and the
-drain (Fulmar-DPD interface, sections 2, 5.7 and 7.1), and no layout has
-been built from that RTL. None of these commits has been through ``make
-signoff`` yet. The figures of these notes stay those of release 1.1 until a
-release run replaces them.
+drain (Fulmar-DPD interface, sections 2, 5.7 and 7.1), so the block of run
+hold_run_1 does not contain them. The figures of these notes stay those of
+release 1.1 until a release run replaces them, and the README and the run
+records give the figures of later runs.
 
 The lane's insertion share is 215 ps of the 600 ps budget (specification,
 Insertion budget), and the lane meets it with 205.1 ps at SS.
