@@ -377,12 +377,26 @@ switch glitch-free. The synchronized rate (``rate_b`` in the core domain) is
 the clk_b enable sampled by one flop on core_clk, which is safe because that
 enable changes only while core_clk is stopped or on a falling edge of clk_b.
 
-The synchronizer and enable flops have an asynchronous clear, driven by
-``scan_mode`` alone. No reset reaches them, so a running enable is never cut
-and core_clk keeps running through core reset for the synchronous resets.
-From any power-on state the handshake settles by itself, because the input
-that ``rate_sel`` does not name is never requested, but it needs both clk_a
-and clk_b to run. ``scan_mode`` enables scan_clk directly, without a
+The synchronizer and enable flops have an asynchronous clear. An input whose
+clock is still keeps its enable, and so holds off the other input's request,
+until it is cleared. At power-up the clock that ``rate_sel`` does
+not name may be still with its enable set, so during core reset that input is
+cleared, but only after a wait on the named clock. The wait is a reset
+synchronizer of seven stages on clk_a, which clears the clk_b input when
+``rate_sel`` names clk_a, or of four stages on clk_b, which clears the clk_a
+input when ``rate_sel`` names clk_b. It is held in reset while core_rst_n is
+high or ``rate_sel`` names the other input, so it expires after six to seven
+clk_a periods (5.3 to 6.2 ns) or three to four clk_b periods (4.0 to 5.3 ns)
+of core reset.
+
+The wait keeps core reset from cutting a pulse. A running enable falls
+within 3.5 periods of its own clock after ``rate_sel`` stops naming it: two
+edges of its synchronizer, one more for a metastable first stage, and half a
+period to the falling edge. The shortest wait is longer, because six clk_a
+periods are 4.0 clk_b periods and three clk_b periods are 4.5 clk_a periods.
+A core reset that overlaps a rate change therefore clears only an enable that
+has already fallen, and core_clk keeps running through core reset for the
+synchronous resets. ``scan_mode`` enables scan_clk directly, without a
 handshake, because it is static during test, and it clears the clk_a and
 clk_b enables at once.
 
@@ -439,13 +453,19 @@ one. Both ways this comes to 2.5 x (888.9 + 1333.3) ps = 5.56 ns. If
 through one synchronizer while the other input is requested, and both enables
 can then be high together. The interface therefore sets a minimum of 6.0 ns
 between changes, which covers the 5.56 ns and the delays of the flops and
-gates in the stage. The same 5.56 ns bound applies to the settling after
-power-on, so core_clk runs within 6.0 ns once clk_a and clk_b both run.
+gates in the stage.
 
-The interface also forbids a change while core_rst_n is low. No reset reaches
-the stage, so the handshake itself does not depend on core reset, but the
-switch simulation does not cover a change inside a core reset, and the rule
-is kept.
+At power-up with the other clock still and its enable set, core_clk starts
+once the wait has cleared that input. The wait ends at the seventh clk_a edge
+or the fourth clk_b edge of the named clock. Two more edges pass the request
+through the synchronizer, the enable rises at the falling edge after them,
+and core_clk rises half a period later, nine clk_a or six clk_b periods after
+the first edge of the named clock. One period more for a metastable first
+stage gives the ten clk_a or seven clk_b periods (8.9 or 9.3 ns) of the
+interface, section 7.2.
+
+The interface also forbids a change of ``rate_sel`` while core_rst_n is low,
+because no simulation covers a change inside a core reset.
 
 4.3 ctl_clk and ctl_clk_out
 ===========================
@@ -455,12 +475,13 @@ its duty cycle is 50% and each of its rising edges falls on a core_clk rising
 edge. The toggle flop is held at 1 while core reset and ctl reset are both
 asserted, as seen through two-flop synchronizers on core_clk, so ctl_clk and
 ctl_clk_out then stop high. A reset of one domain alone leaves ctl_clk running.
-The hold ends with a full low phase, and the first reset after power-up starts
-the divider from a known phase. Paths between ctl_clk and core_clk are timed in
-both directions at one core period, with no exception. ctl_clk is also
-forwarded to the ``ctl_clk_out`` port on the west edge for the AXI master, and
-the AXI ports are timed against that port. The master therefore sees the
-block's own ctl_clk phase, and it stops with the block during a rate switch.
+The hold ends with a full low phase, and the first reset after power-up during
+which core_clk runs starts the divider from a known phase. Paths between
+ctl_clk and core_clk are timed in both directions at one core period, with no
+exception. ctl_clk is also forwarded to the ``ctl_clk_out`` port on the west
+edge for the AXI master, and the AXI ports are timed against that port. The
+master therefore sees the block's own ctl_clk phase, and it stops with the
+block during a rate switch.
 
 The port branch leaves a ctl_clk leaf through a delay cell (HB4xp67, LVT)
 and the port buffer, so ctl_clk_out leaves the block about 36 ps (FF) to 73
@@ -570,15 +591,16 @@ to it.
 
 There is one reset input for each domain. Each is asserted asynchronously into
 its synchronizers and released through them, two flops in each clock that it
-serves. Functional registers use synchronous reset, because the ASAP7 scan
-flip-flops have no asynchronous reset. The synchronizers of each reset are
-listed below.
+serves, apart from the clock select stage's wait (section 4.1). Functional
+registers use synchronous reset, because the ASAP7 scan flip-flops have no
+asynchronous reset. The synchronizers of each reset are listed below.
 
 ============  ====================================================================
 Reset         Synchronized into
 ============  ====================================================================
 core_rst_n    core_clk (core logic and FIFO read side), obs_clk (FIFO write side),
-              core_clk again for the ctl_clk divider hold
+              core_clk again for the ctl_clk divider hold, clk_a or clk_b for the
+              clock select stage's wait (section 4.1)
 ctl_rst_n     ctl_clk (register interface), core_clk for the ctl_clk divider hold,
               core_clk from the ctl_clk synchronizer for the core side's view of
               the registers
@@ -589,8 +611,9 @@ The two synchronizers of the divider hold have no reset of their own and
 assert and release on core_clk, so the divider flop never sees an asynchronous
 change. The lanes take their ``rst_n`` from one more register in each commit
 group, so they leave core reset one core cycle after the spine. Core reset
-also loads the engine's channel from ``CTRL.channel``, because the pending
-table is empty after the reset and no drain is needed.
+also loads the engine's channel from ``CTRL.channel``, on the same edge as
+the channel request, because the pending table is empty after the reset and
+no drain is needed.
 
 If the divider flop and both hold synchronizers power up holding the divider,
 ctl_clk has no rising edge during the whole power-on reset, and the ctl
@@ -598,7 +621,9 @@ registers, whose resets are synchronous, keep their power-on contents until
 after the release. The core side therefore passes the output of the ctl
 reset synchronizer through two more flops on core_clk, and while that reads
 asserted it holds its view of every control register at the reset value and
-ignores every write event (Fulmar-DPD interface, section 7.1).
+ignores every write event (Fulmar-DPD interface, section 7.1). The two flops
+are cleared while core reset and ctl reset are both asserted, so that their
+own power-on state cannot open the view early.
 
 The minimum length of every reset is 8.0 ns, three obs_clk periods at rate B,
 as derived in Fulmar-DPD interface, section 7.2. In ``shift`` the reset
