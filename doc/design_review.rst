@@ -10,10 +10,11 @@ The plan of Fulmar-DPD was reviewed against the Fulmar-DPD requirements before
 design work, by reviewers who had no part in it. Each fault was shown with a
 failing case worked step by step. The plan was then fixed, and a second review
 of the fixed plan found three more faults (DR12 to DR14). DR15 to DR18 came
-from the routed top and its sign-off runs, and DR19 to DR21 from reading
-the hold repair of release 1.1 by cause. No limit of the requirements was
-eased. A finding stays open until the test or run that covers it exists and
-passes.
+from the routed top and its sign-off runs, DR19 to DR21 from reading the hold
+repair of release 1.1 by cause, and DR22 to DR25 from simulating the spine's
+resets from a random power-on state, inside drains and across rate changes. No
+limit of the requirements was eased. A finding stays open until the test or
+run that covers it exists and passes.
 
 ---------------------------------------------------------------------------
 1 Findings
@@ -293,6 +294,67 @@ make target. Where no run exists yet, the table says so.
      - The lane's sign-off (+4.30 ps at FF in every mode, run hold_run_1).
        The top's sign-off and flat timing with the new margins have not
        yet run
+   * - DR22
+     - Every flop starts at a random value and the resets are asserted
+       before clk_a starts. When the divider flop powered up at 1 and both
+       of its hold synchronizers read the resets as asserted, ctl_clk had no
+       edge during the reset, and the core side took the ctl registers and
+       write events with their power-on contents. About one power-on in 30
+       gave ``STATUS.channel`` 5 while ``CTRL`` read 0, realign 0 with no
+       ``DELAY`` write, or a clear of table 4 with no ``ACC_CMD`` write.
+     - High
+     - The core side sees the ctl reset synchronizer through two flops on
+       core_clk, which are cleared while both resets are asserted. While
+       that view is asserted the core takes every ctl register at its reset
+       value and no write event (interface, section 7.1).
+     - ``make sim-poweron`` (``poweron_tb``, 128 power-ons from a random
+       state with only clk_a running, ``STATUS``, registers, counters,
+       accumulators and lane tables checked), passed on the RTL.
+       ``make sim-poweron-bad`` releases the resets before any clock runs
+       and must fail
+   * - DR23
+     - ``CTRL`` is written with channel 3 and its drain ends. ctl_rst_n
+       alone then returns ``CTRL.channel`` to 0, and the drain of a rate
+       change 100 core cycles later ended on channel 3. The observation
+       select followed channel 3 while ``CTRL`` named channel 0, so a delay
+       search for channel 0 failed. A ctl reset inside a drain that waits
+       for a clear ended it on the old request in the same way.
+     - Medium
+     - The channel request follows ``CTRL.channel`` while a drain runs,
+       and the engine takes ``CTRL.channel`` at the drain's end on the same
+       edge as the request. ctl reset alone still starts no drain
+       (interface, section 5.7).
+     - The top testbench's ctl reset and drain cases (``fulmar_dpd_tb``),
+       whose results are not yet recorded here
+   * - DR24
+     - Channel 3 is selected with ``adapt_en`` 0 and the delay found. One
+       ``CTRL`` write sets ``adapt_en`` and channel 5. ``adapt_en`` reached
+       the core one cycle before the channel request, so one cycle's two
+       updates of table 3 were retired (``CNT_RETIRE`` 2), and at ``STEP`` 0
+       each can move lane 3's correction by up to 8 LSB.
+     - Medium
+     - ``adapt_en`` and ``step`` are loaded with the channel request on the
+       core edge of the ``CTRL`` write, and no update is offered while the
+       request differs from the engine's channel (interface, sections 5.7
+       and 6.1).
+     - The top testbench's drain cases (``fulmar_dpd_tb``), whose results
+       are not yet recorded here
+   * - DR25
+     - The stage runs on clk_a, ``rate_sel`` rises and core_rst_n falls
+       1.3 ns later. Core reset cleared the clk_a enable at once while clk_a
+       still ran, and core_clk had a high phase of 8 ps. Over assertions 0
+       to 6.0 ns after a change, 44 of 301 points in each direction gave a
+       phase under 440 ps.
+     - High
+     - During core reset the input that ``rate_sel`` does not name is
+       cleared only after a wait of seven clk_a or four clk_b edges, longer
+       than a running enable takes to fall, so core_clk keeps running
+       through core reset (specification, section 4.1).
+     - ``make sim-switch`` on the RTL (core reset at 301 points 20 ps apart
+       across the 6.0 ns after a change in each direction, narrowest phase
+       444.4 ps), passed. ``make sim-switch-netlist`` runs 25 points in
+       each direction on the SDF-annotated netlists and has not yet run on
+       a layout of this RTL
 
 ---------------------------------------------------------------------------
 2 Checked and found sound
