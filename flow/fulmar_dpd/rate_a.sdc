@@ -154,6 +154,14 @@ set_input_delay 0 -clock core_clk $asynchronous_inputs
 set_max_delay 888.9 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
+# An expired wait of the select stage clears the enable synchronizer of the
+# other input, whose enable has by then fallen or whose clock is still, so the
+# clear is asynchronous to that clock. It is bounded like the inputs above.
+set select_waits   [get_cells {u_clock.u_select.u_stall_a.stage* u_clock.u_select.u_stall_b.stage*}]
+set select_enables [get_cells {u_clock.u_select.u_enable_a.stage* u_clock.u_select.u_enable_a.enable* u_clock.u_select.u_enable_b.stage* u_clock.u_select.u_enable_b.enable*}]
+set_max_delay 888.9 -ignore_clock_latency -from $select_waits -to $select_enables
+set_false_path -hold -from $select_waits -to $select_enables
+
 # ----------------------------------------------------------------------------
 # Observation FIFO crossings
 # ----------------------------------------------------------------------------

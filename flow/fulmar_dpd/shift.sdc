@@ -86,3 +86,15 @@ set_output_delay {*}$outside -min -20  $functional_outputs
 set_input_delay 0 -clock clk_a [get_ports rate_sel]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rate_sel]
 set_false_path -hold -from [get_ports rate_sel]
+
+# The waits of the select stage run on clk_a and clk_b, and in shift
+# scan_mode holds both enables cleared, so core_rst_n, a tester input here,
+# reaches a wait that does nothing. The path is false.
+set select_waits   [get_cells {u_clock.u_select.u_stall_a.stage* u_clock.u_select.u_stall_b.stage*}]
+set_false_path -from [get_ports core_rst_n] -to $select_waits
+
+# An expired wait clears the enable synchronizer of the other input, whose
+# clock it does not share, so the clear is bounded as rate_sel is.
+set select_enables [get_cells {u_clock.u_select.u_enable_a.stage* u_clock.u_select.u_enable_a.enable* u_clock.u_select.u_enable_b.stage* u_clock.u_select.u_enable_b.enable*}]
+set_max_delay 888.9 -ignore_clock_latency -from $select_waits -to $select_enables
+set_false_path -hold -from $select_waits -to $select_enables
