@@ -35,7 +35,7 @@
       "+test=obs_reset",
       "+test=reset_min",
       "+test=engine",
-      "+test=tables",
+      "+test=power_on+tables",
       "+test=fifo+fifo_full",
       "+test=race",
       "+test=counters"

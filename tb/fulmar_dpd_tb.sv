@@ -78,6 +78,9 @@ module fulmar_dpd_tb;
   localparam int  COUNTER_CARRY   = 1 << 18;
   localparam int  CARRY_CYCLES    = COUNTER_CARRY / 2 + 512;
 
+  // Accumulators read per table after power-up
+  localparam int  SAMPLED_ENTRIES = 8;
+
   // Lane stimulus modes
   localparam int MODE_RANDOM    = 0;
   localparam int MODE_CONSTANT  = 1;
@@ -1878,7 +1881,7 @@ module fulmar_dpd_tb;
     // --------------------------------------------------------------------------
     // Start of every run
     // --------------------------------------------------------------------------
-    task automatic start_dut(input bit rate);
+    function automatic void bench_reset(bit rate);
       drive_rate_sel(rate);
       rate_model     = rate;
       observe_rate_b = rate;
@@ -1897,6 +1900,16 @@ module fulmar_dpd_tb;
           acc_known[lane][entry]   = 1'b0;
         end
       end
+    endfunction
+
+    // After the power-on test the DUT is already running with known tables.
+    task automatic start_dut(input bit rate);
+      if (dut_started) begin
+        if (rate != rate_model)
+          switch_rate(rate);
+        return;
+      end
+      bench_reset(rate);
       receiver_on = 1'b1;
       dut_started = 1'b1;
 
@@ -1918,8 +1931,10 @@ module fulmar_dpd_tb;
       reg_expect(ADDR_ID, ID_VALUE);
       wait_engine_ready();
       refresh_done();
+      known_tables();
+    endtask
 
-      // known tables
+    task automatic known_tables();
       for (int table_number = 0; table_number < 8; table_number++)
         acc_clear(table_number);
       wait_core(300);
@@ -3294,6 +3309,79 @@ module fulmar_dpd_tb;
       note($sformatf("table %0d: %0d updates retired, %0d pairs, ERR_SUM %0d", channel, retired, pairs, sum));
     endtask
 
+    // --------------------------------------------------------------------------
+    // Power-on with the resets asserted before the clocks start
+    // --------------------------------------------------------------------------
+    // Only the first test of a run can hold the clocks. From a start of zeros
+    // the core side sees reset ctl registers in any case, so this test finds
+    // a fault mainly from the random starts of the netlist runs.
+    task automatic test_power_on();
+      logic [31:0] status;
+      logic [23:0] value;
+      bit          table_zero [8];
+      bit          any_nonzero;
+      int          entry;
+      if (clocks_started)
+        fail("power_on must be the first test of its run");
+      bench_reset(1'b0);
+      #(random_range(10, 30) * 0.1);
+      clocks_started = 1'b1;
+      #(RESET_LENGTH_NS);
+      drive_core_rst_n(1'b1);
+      drive_ctl_rst_n(1'b1);
+      drive_obs_rst_n(1'b1);
+      core_released();
+      dut_started = 1'b1;
+
+      // no register written yet
+      wait_core(20);
+      read_status(status);
+      if (status[2:0] != 3'd0 || !status[STATUS_REALIGN] || status[STATUS_DRAIN] || status[STATUS_IN_RESET])
+        fail($sformatf("STATUS %08h after power-up, expected channel 0, realign 1, no drain", status));
+      registers_compare();
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        read_status(status);
+        if (!status[STATUS_REFRESH])
+          break;
+        wait_core(8);
+      end
+      if (status[STATUS_REFRESH])
+        fail("refresh after power-up never ended");
+      if (status[STATUS_BUSY])
+        fail($sformatf("STATUS %08h as the refresh ends after power-up, acc_busy without an ACC_CMD write", status));
+      refresh_done();
+
+      // A clear takes 128 cycles, so a command started by the power-on
+      // state would still show here.
+      wait_core(300);
+      reg_expect(ADDR_STATUS, 32'h0000_0100);
+      for (logic [15:0] address = ADDR_CNT_RETIRE; address <= ADDR_FIFO_LEVEL; address += 4)
+        reg_expect(address, 32'd0);
+      reg_expect(ADDR_ACC_RDATA, 32'd0);
+
+      // From a random start no table reads zero at every sampled entry unless
+      // it was cleared. A start of zeros leaves nothing to compare.
+      any_nonzero = 1'b0;
+      for (int table_number = 0; table_number < 8; table_number++) begin
+        table_zero[table_number] = 1'b1;
+        for (int index = 0; index < SAMPLED_ENTRIES; index++) begin
+          entry = index < SAMPLED_ENTRIES / 2 ? index : 128 - SAMPLED_ENTRIES + index;
+          acc_read(table_number, entry, value);
+          if (value != 24'd0) begin
+            table_zero[table_number] = 1'b0;
+            any_nonzero              = 1'b1;
+          end
+        end
+      end
+      if (any_nonzero)
+        for (int table_number = 0; table_number < 8; table_number++)
+          if (table_zero[table_number])
+            fail($sformatf("table %0d reads zero after power-up with no ACC_CMD write", table_number));
+
+      receiver_on = 1'b1;
+      known_tables();
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3326,6 +3414,7 @@ module fulmar_dpd_tb;
       "fifo_full":   bench.test_fifo_full();
       "race":        bench.test_race();
       "counters":    bench.test_counters();
+      "power_on":    bench.test_power_on();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3364,7 +3453,8 @@ module fulmar_dpd_tb;
       scan_clock_check();
     if (test_name == "counters")
       watchdog_ns = 400000.0;
-    clocks_started = 1'b1;
+    if (test_name != "power_on")
+      clocks_started = 1'b1;
     bench.note($sformatf("test %s seed %0d obs phase %0.3f", test_names, seed, observe_phase));
 
     foreach (test_list[number]) begin
