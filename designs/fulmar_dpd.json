@@ -31,7 +31,7 @@
       "+test=rate_b",
       "+test=switch",
       "+test=core_reset",
-      "+test=ctl_reset",
+      "+test=ctl_reset+drain_after_ctl_reset+drain_across_ctl_reset",
       "+test=obs_reset",
       "+test=reset_min",
       "+test=engine",

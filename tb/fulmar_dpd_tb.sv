@@ -3382,6 +3382,103 @@ module fulmar_dpd_tb;
       known_tables();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Drains after a ctl reset alone
+    // --------------------------------------------------------------------------
+    task automatic ctl_reset_pulse();
+      drive_ctl_rst_n(1'b0);
+      #(RESET_LENGTH_NS);
+      drive_ctl_rst_n(1'b1);
+      registers_reset();
+      adapt_model = 1'b0;
+      step_model  = 0;
+    endtask
+
+    task automatic drain_end(input string cause);
+      logic [31:0] status;
+      wait_status(32'h0000_00a0, 32'h0, 400, cause);
+      read_status(status);
+      if (status[2:0] != 3'd0)
+        fail($sformatf("drain of %s ended on channel %0d with CTRL.channel 0", cause, status[2:0]));
+      if (core_channel != 0)
+        epoch_advances++;
+      core_channel     = 0;
+      receiver_channel = 0;
+    endtask
+
+    // A test chained after another continues on its DUT.
+    task automatic continue_dut();
+      if (dut_started)
+        return;
+      start_dut(1'b0);
+      choose_nonlinearity(150);
+      for (int lane = 0; lane < 8; lane++)
+        lane_mode[lane] = MODE_ALTERNATE;
+      set_control(1'b0, random_range(0, 7), 0);
+      find_delay();
+    endtask
+
+    // ctl reset alone, then a rate change in each direction
+    task automatic test_drain_after_ctl_reset();
+      logic [31:0] status;
+      longint      release_edge;
+      int          channel;
+      continue_dut();
+      for (int round = 0; round < 2; round++) begin
+        channel = random_range(1, 7);
+        set_control(1'b0, channel, 0);
+        ctl_reset_pulse();
+        release_edge = edge_count;
+        registers_compare();
+        while (edge_count < release_edge + 100) begin
+          read_status(status);
+          if (status[2:0] != 3'(channel) || status[STATUS_DRAIN])
+            fail($sformatf("STATUS %08h after ctl reset alone, expected channel %0d and no drain", status,
+                           channel));
+        end
+        switch_rate(!rate_model);
+        wait_core(16);
+        drain_end(rate_model ? "a change to rate B" : "a change to rate A");
+        find_delay();
+      end
+    endtask
+
+    // ctl reset alone inside a drain that waits for a clear of a third table
+    task automatic test_drain_across_ctl_reset();
+      logic [31:0] status;
+      logic [1:0]  response;
+      int          first;
+      int          second;
+      int          cleared;
+      continue_dut();
+      second = random_range(1, 7);
+      first  = (second + random_range(1, 7)) % 8;
+      do
+        cleared = random_range(0, 7);
+      while (cleared == first || cleared == second);
+      set_control(1'b0, first, 0);
+      for (int entry = 0; entry < 128; entry++)
+        table_expect(cleared, entry, 10'd0, 900);
+      acc_command(OP_CLEAR, cleared, 0, response);
+      if (response != RESP_OKAY)
+        fail($sformatf("ACC_CMD clear of table %0d answered %0b", cleared, response));
+      for (int entry = 0; entry < 128; entry++) begin
+        acc_model[cleared][entry] = '0;
+        acc_known[cleared][entry] = 1'b1;
+      end
+      reg_write(ADDR_CTRL, {20'd0, 4'd0, 1'b0, 3'(second), 3'd0, 1'b0});
+      receiver_channel = second;
+      ctl_reset_pulse();
+      read_status(status);
+      if (!status[STATUS_DRAIN])
+        fail($sformatf("STATUS %08h, the drain to channel %0d ended before ctl reset was released", status, second));
+      drain_end("a channel change cut by ctl reset");
+      registers_compare();
+      for (int entry = 0; entry < 128; entry++)
+        acc_check(cleared, entry);
+      wait_core(delay_found / 2 + 40);
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3398,24 +3495,26 @@ module fulmar_dpd_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":    bench.test_workload(1'b0, 6000);
+      "workload":               bench.test_workload(1'b0, 6000);
       "rate_b": begin
         receiver_delay++;
         bench.test_workload(1'b1, 3000);
       end
-      "switch":      bench.test_switch();
-      "core_reset":  bench.test_core_reset();
-      "ctl_reset":   bench.test_ctl_reset();
-      "obs_reset":   bench.test_obs_reset();
-      "reset_min":   bench.test_reset_minimum();
-      "engine":      bench.test_engine();
-      "tables":      bench.test_tables();
-      "fifo":        bench.test_fifo();
-      "fifo_full":   bench.test_fifo_full();
-      "race":        bench.test_race();
-      "counters":    bench.test_counters();
-      "power_on":    bench.test_power_on();
-      default:       bench.fail($sformatf("unknown test %s", test_name));
+      "switch":                 bench.test_switch();
+      "core_reset":             bench.test_core_reset();
+      "ctl_reset":              bench.test_ctl_reset();
+      "obs_reset":              bench.test_obs_reset();
+      "reset_min":              bench.test_reset_minimum();
+      "engine":                 bench.test_engine();
+      "tables":                 bench.test_tables();
+      "fifo":                   bench.test_fifo();
+      "fifo_full":              bench.test_fifo_full();
+      "race":                   bench.test_race();
+      "counters":               bench.test_counters();
+      "power_on":               bench.test_power_on();
+      "drain_after_ctl_reset":  bench.test_drain_after_ctl_reset();
+      "drain_across_ctl_reset": bench.test_drain_across_ctl_reset();
+      default:                  bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
