@@ -32,7 +32,7 @@
       "+test=switch",
       "+test=core_reset",
       "+test=ctl_reset+drain_after_ctl_reset+drain_across_ctl_reset",
-      "+test=obs_reset",
+      "+test=obs_reset+adapt_channel",
       "+test=reset_min",
       "+test=engine",
       "+test=power_on+tables",

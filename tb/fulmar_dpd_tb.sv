@@ -78,8 +78,10 @@ module fulmar_dpd_tb;
   localparam int  COUNTER_CARRY   = 1 << 18;
   localparam int  CARRY_CYCLES    = COUNTER_CARRY / 2 + 512;
 
-  // Accumulators read per table after power-up
+  // Accumulators read per table after power-up, and the loop delay in
+  // samples of the channel change with adaptation
   localparam int  SAMPLED_ENTRIES = 8;
+  localparam int  LONG_DELAY      = 400;
 
   // Lane stimulus modes
   localparam int MODE_RANDOM    = 0;
@@ -3479,6 +3481,79 @@ module fulmar_dpd_tb;
       wait_core(delay_found / 2 + 40);
     endtask
 
+    // --------------------------------------------------------------------------
+    // One CTRL write that sets adapt_en and changes the channel
+    // --------------------------------------------------------------------------
+    // The second write follows 20 core cycles after the first. A loop delay
+    // of LONG_DELAY keeps every pair of the new channel out of that window,
+    // so no update at all may retire.
+    task automatic test_adapt_channel();
+      logic [31:0] status;
+      logic [31:0] pairs;
+      logic [31:0] sum;
+      logic [31:0] retired;
+      logic [31:0] dropped;
+      logic [23:0] old_value [128];
+      logic [23:0] value;
+      int          old_channel;
+      int          new_channel;
+      int          changed;
+      string       first_change = "";
+      continue_dut();
+      old_channel = random_range(0, 7);
+      new_channel = (old_channel + random_range(1, 7)) % 8;
+      set_control(1'b0, old_channel, 0);
+      if (delay_found < LONG_DELAY) begin
+        receiver_lengthen(LONG_DELAY - delay_found);
+        delay_found = LONG_DELAY;
+      end
+      write_delay(delay_found);
+      wait_core(delay_found / 2 + 120);
+      reg_read(ADDR_PAIR_COUNT, pairs);
+      reg_read(ADDR_ERR_SUM, sum);
+      if (pairs <= 100 || sum / pairs >= SWEEP_THRESHOLD)
+        fail($sformatf("channel %0d not aligned at a delay of %0d (%0d pairs, sum %0d)", old_channel, delay_found,
+                       pairs, sum));
+      read_status(status);
+      if (status[2:0] != 3'(old_channel) || status[STATUS_REALIGN] || status[STATUS_BUSY])
+        fail($sformatf("STATUS %08h before the write, expected channel %0d idle without realign", status,
+                       old_channel));
+      for (int entry = 0; entry < 128; entry++)
+        acc_read(old_channel, entry, old_value[entry]);
+      clear_counters();
+
+      // old lane checked loosely until it is read back
+      lane_free[old_channel] = 1'b1;
+      receiver_channel       = new_channel;
+      reg_write(ADDR_CTRL, {20'd0, 4'd0, 1'b0, 3'(new_channel), 3'd0, 1'b1});
+      wait_core(20);
+      reg_write(ADDR_CTRL, {20'd0, 4'd0, 1'b0, 3'(new_channel), 3'd0, 1'b0});
+      wait_status(32'h0000_00a7, {29'd0, 3'(new_channel)}, 400, "channel change with adapt_en");
+      core_channel = new_channel;
+      epoch_advances++;
+
+      reg_read(ADDR_CNT_RETIRE, retired);
+      reg_read(ADDR_CNT_DROP, dropped);
+      changed = 0;
+      for (int entry = 0; entry < 128; entry++) begin
+        acc_read(old_channel, entry, value);
+        if (value != old_value[entry] && changed == 0)
+          first_change = $sformatf("entry %0d from %0d to %0d", entry, $signed(old_value[entry]), $signed(value));
+        if (value != old_value[entry])
+          changed++;
+        acc_model[old_channel][entry] = value;
+        acc_known[old_channel][entry] = 1'b1;
+        table_expect(old_channel, entry, round_entry(old_value[entry]), 0);
+      end
+      if (changed != 0)
+        first_change = {", first ", first_change};
+      if (retired != 0 || dropped != 0 || changed != 0)
+        fail({$sformatf("one CTRL write of adapt_en 1 and channel %0d to %0d gave CNT_RETIRE %0d, CNT_DROP %0d",
+                        old_channel, new_channel, retired, dropped),
+              $sformatf(" and %0d changed accumulators in table %0d%s", changed, old_channel, first_change)});
+      lane_free[old_channel] = 1'b0;
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3514,6 +3589,7 @@ module fulmar_dpd_tb;
       "power_on":               bench.test_power_on();
       "drain_after_ctl_reset":  bench.test_drain_after_ctl_reset();
       "drain_across_ctl_reset": bench.test_drain_across_ctl_reset();
+      "adapt_channel":          bench.test_adapt_channel();
       default:                  bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
