@@ -19,16 +19,38 @@ module clock_select (
 
   logic clear_a_n;
   logic clear_b_n;
+  logic stalled_a;
+  logic stalled_b;
   logic request_a;
   logic request_b;
   logic enable_a;
   logic enable_b;
 
-  // During core reset only the input that rate_sel does not name is cleared,
-  // so core_clk keeps running for the synchronous resets. A change of rate_sel
-  // while core_rst_n is low can therefore cut one core_clk pulse.
-  assign clear_a_n = ~scan_mode & (core_rst_n | ~rate_sel);
-  assign clear_b_n = ~scan_mode & (core_rst_n | rate_sel);
+  // An input whose clock has stopped keeps its enable, and with it the other
+  // input's request, until it is cleared, as after power-up with only the
+  // named clock running. During core reset the input that rate_sel does not
+  // name is therefore cleared, but only after enough edges of the named clock
+  // for a running enable to have fallen through the handshake, so that a
+  // reset just after a rate change cannot cut a pulse. A running enable
+  // falls within 3.5 periods of its own clock, and the shortest waits, six
+  // clk_a periods (4.0 of clk_b) and three clk_b periods (4.5 of clk_a),
+  // exceed that.
+  reset_sync #(.STAGES(4)) u_stall_a (
+    .clk         (clk_b),
+    .async_rst_n (~core_rst_n & rate_sel),
+    .test_mode   (1'b0),
+    .sync_rst_n  (stalled_a)
+  );
+
+  reset_sync #(.STAGES(7)) u_stall_b (
+    .clk         (clk_a),
+    .async_rst_n (~core_rst_n & ~rate_sel),
+    .test_mode   (1'b0),
+    .sync_rst_n  (stalled_b)
+  );
+
+  assign clear_a_n = ~scan_mode & ~stalled_a;
+  assign clear_b_n = ~scan_mode & ~stalled_b;
 
   // An input is enabled only after the other one is seen off.
   assign request_a = ~rate_sel & ~enable_b;
