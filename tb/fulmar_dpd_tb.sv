@@ -195,6 +195,7 @@ module fulmar_dpd_tb;
   real         watchdog_ns    = 200000.0;
   bit          clocks_started = 1'b0;
   bit          dut_started    = 1'b0;
+  bit          released_once  = 1'b0;
   logic        reference_a    = 1'b0;
   bit          clock_a_hold   = 1'b0;
   bit          failed         = 1'b0;
@@ -394,8 +395,11 @@ module fulmar_dpd_tb;
   // ctl_clk_out toggles on every rising edge of core_clk, so each of its edges
   // marks one core cycle. A core_clk pulse under 440 ps would show as a
   // ctl_clk_out phase under 880 ps.
+  // From a random start both clock select enables can be set until core
+  // reset has cleared one, so the phase check starts at the first release
+  // of the resets.
   always @(ctl_clk_out) begin
-    if (clocks_started && last_ctl_toggle > 0.0) begin
+    if (clocks_started && released_once && last_ctl_toggle > 0.0) begin
       if ($realtime - last_ctl_toggle < shortest_ctl_phase)
         shortest_ctl_phase = $realtime - last_ctl_toggle;
       if ($realtime - last_ctl_toggle < 0.87)
@@ -1923,6 +1927,7 @@ module fulmar_dpd_tb;
         #0.25;
       end
 
+      released_once = 1'b1;
       drive_ctl_rst_n(1'b1);
       #(random_range(0, 40) * 0.1);
       drive_obs_rst_n(1'b1);
@@ -3329,6 +3334,7 @@ module fulmar_dpd_tb;
       #(random_range(10, 30) * 0.1);
       clocks_started = 1'b1;
       #(RESET_LENGTH_NS);
+      released_once = 1'b1;
       drive_core_rst_n(1'b1);
       drive_ctl_rst_n(1'b1);
       drive_obs_rst_n(1'b1);
@@ -3624,6 +3630,18 @@ module fulmar_dpd_tb;
     observe_phase = 0.1 + 0.8 * real'(bench.random_range(0, 1000)) / 1000.0;
     obs_clk       = 1'(bench.random32());
     receiver_delay = 4 + 2 * bench.random_range(0, 3);
+
+    // The reset pins fall once before any clock runs, because a simulated
+    // asynchronous clear that is low from time zero never acts.
+    #0.1;
+    bench.drive_core_rst_n(1'b1);
+    bench.drive_ctl_rst_n(1'b1);
+    bench.drive_obs_rst_n(1'b1);
+    #0.1;
+    bench.drive_core_rst_n(1'b0);
+    bench.drive_ctl_rst_n(1'b0);
+    bench.drive_obs_rst_n(1'b0);
+
     if (test_name == "race")
       scan_clock_check();
     if (test_name == "counters")
