@@ -31,11 +31,11 @@
       "+test=rate_b",
       "+test=switch",
       "+test=core_reset",
-      "+test=ctl_reset",
-      "+test=obs_reset",
+      "+test=ctl_reset+drain_after_ctl_reset+drain_across_ctl_reset",
+      "+test=obs_reset+adapt_channel",
       "+test=reset_min",
       "+test=engine",
-      "+test=tables",
+      "+test=power_on+tables",
       "+test=fifo+fifo_full",
       "+test=race",
       "+test=counters"

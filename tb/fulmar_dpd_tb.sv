@@ -78,6 +78,11 @@ module fulmar_dpd_tb;
   localparam int  COUNTER_CARRY   = 1 << 18;
   localparam int  CARRY_CYCLES    = COUNTER_CARRY / 2 + 512;
 
+  // Accumulators read per table after power-up, and the loop delay in
+  // samples of the channel change with adaptation
+  localparam int  SAMPLED_ENTRIES = 8;
+  localparam int  LONG_DELAY      = 400;
+
   // Lane stimulus modes
   localparam int MODE_RANDOM    = 0;
   localparam int MODE_CONSTANT  = 1;
@@ -190,6 +195,7 @@ module fulmar_dpd_tb;
   real         watchdog_ns    = 200000.0;
   bit          clocks_started = 1'b0;
   bit          dut_started    = 1'b0;
+  bit          released_once  = 1'b0;
   logic        reference_a    = 1'b0;
   bit          clock_a_hold   = 1'b0;
   bit          failed         = 1'b0;
@@ -389,8 +395,11 @@ module fulmar_dpd_tb;
   // ctl_clk_out toggles on every rising edge of core_clk, so each of its edges
   // marks one core cycle. A core_clk pulse under 440 ps would show as a
   // ctl_clk_out phase under 880 ps.
+  // From a random start both clock select enables can be set until core
+  // reset has cleared one, so the phase check starts at the first release
+  // of the resets.
   always @(ctl_clk_out) begin
-    if (clocks_started && last_ctl_toggle > 0.0) begin
+    if (clocks_started && released_once && last_ctl_toggle > 0.0) begin
       if ($realtime - last_ctl_toggle < shortest_ctl_phase)
         shortest_ctl_phase = $realtime - last_ctl_toggle;
       if ($realtime - last_ctl_toggle < 0.87)
@@ -1878,7 +1887,7 @@ module fulmar_dpd_tb;
     // --------------------------------------------------------------------------
     // Start of every run
     // --------------------------------------------------------------------------
-    task automatic start_dut(input bit rate);
+    function automatic void bench_reset(bit rate);
       drive_rate_sel(rate);
       rate_model     = rate;
       observe_rate_b = rate;
@@ -1897,6 +1906,16 @@ module fulmar_dpd_tb;
           acc_known[lane][entry]   = 1'b0;
         end
       end
+    endfunction
+
+    // After the power-on test the DUT is already running with known tables.
+    task automatic start_dut(input bit rate);
+      if (dut_started) begin
+        if (rate != rate_model)
+          switch_rate(rate);
+        return;
+      end
+      bench_reset(rate);
       receiver_on = 1'b1;
       dut_started = 1'b1;
 
@@ -1908,6 +1927,7 @@ module fulmar_dpd_tb;
         #0.25;
       end
 
+      released_once = 1'b1;
       drive_ctl_rst_n(1'b1);
       #(random_range(0, 40) * 0.1);
       drive_obs_rst_n(1'b1);
@@ -1918,8 +1938,10 @@ module fulmar_dpd_tb;
       reg_expect(ADDR_ID, ID_VALUE);
       wait_engine_ready();
       refresh_done();
+      known_tables();
+    endtask
 
-      // known tables
+    task automatic known_tables();
       for (int table_number = 0; table_number < 8; table_number++)
         acc_clear(table_number);
       wait_core(300);
@@ -3294,6 +3316,250 @@ module fulmar_dpd_tb;
       note($sformatf("table %0d: %0d updates retired, %0d pairs, ERR_SUM %0d", channel, retired, pairs, sum));
     endtask
 
+    // --------------------------------------------------------------------------
+    // Power-on with the resets asserted before the clocks start
+    // --------------------------------------------------------------------------
+    // Only the first test of a run can hold the clocks. From a start of zeros
+    // the core side sees reset ctl registers in any case, so this test finds
+    // a fault mainly from the random starts of the netlist runs.
+    task automatic test_power_on();
+      logic [31:0] status;
+      logic [23:0] value;
+      bit          table_zero [8];
+      bit          any_nonzero;
+      int          entry;
+      if (clocks_started)
+        fail("power_on must be the first test of its run");
+      bench_reset(1'b0);
+      #(random_range(10, 30) * 0.1);
+      clocks_started = 1'b1;
+      #(RESET_LENGTH_NS);
+      released_once = 1'b1;
+      drive_core_rst_n(1'b1);
+      drive_ctl_rst_n(1'b1);
+      drive_obs_rst_n(1'b1);
+      core_released();
+      dut_started = 1'b1;
+
+      // no register written yet
+      wait_core(20);
+      read_status(status);
+      if (status[2:0] != 3'd0 || !status[STATUS_REALIGN] || status[STATUS_DRAIN] || status[STATUS_IN_RESET])
+        fail($sformatf("STATUS %08h after power-up, expected channel 0, realign 1, no drain", status));
+      registers_compare();
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        read_status(status);
+        if (!status[STATUS_REFRESH])
+          break;
+        wait_core(8);
+      end
+      if (status[STATUS_REFRESH])
+        fail("refresh after power-up never ended");
+      if (status[STATUS_BUSY])
+        fail($sformatf("STATUS %08h as the refresh ends after power-up, acc_busy without an ACC_CMD write", status));
+      refresh_done();
+
+      // A clear takes 128 cycles, so a command started by the power-on
+      // state would still show here.
+      wait_core(300);
+      reg_expect(ADDR_STATUS, 32'h0000_0100);
+      for (logic [15:0] address = ADDR_CNT_RETIRE; address <= ADDR_FIFO_LEVEL; address += 4)
+        reg_expect(address, 32'd0);
+      reg_expect(ADDR_ACC_RDATA, 32'd0);
+
+      // From a random start no table reads zero at every sampled entry unless
+      // it was cleared. A start of zeros leaves nothing to compare.
+      any_nonzero = 1'b0;
+      for (int table_number = 0; table_number < 8; table_number++) begin
+        table_zero[table_number] = 1'b1;
+        for (int index = 0; index < SAMPLED_ENTRIES; index++) begin
+          entry = index < SAMPLED_ENTRIES / 2 ? index : 128 - SAMPLED_ENTRIES + index;
+          acc_read(table_number, entry, value);
+          if (value != 24'd0) begin
+            table_zero[table_number] = 1'b0;
+            any_nonzero              = 1'b1;
+          end
+        end
+      end
+      if (any_nonzero)
+        for (int table_number = 0; table_number < 8; table_number++)
+          if (table_zero[table_number])
+            fail($sformatf("table %0d reads zero after power-up with no ACC_CMD write", table_number));
+
+      receiver_on = 1'b1;
+      known_tables();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Drains after a ctl reset alone
+    // --------------------------------------------------------------------------
+    task automatic ctl_reset_pulse();
+      drive_ctl_rst_n(1'b0);
+      #(RESET_LENGTH_NS);
+      drive_ctl_rst_n(1'b1);
+      registers_reset();
+      adapt_model = 1'b0;
+      step_model  = 0;
+    endtask
+
+    task automatic drain_end(input string cause);
+      logic [31:0] status;
+      wait_status(32'h0000_00a0, 32'h0, 400, cause);
+      read_status(status);
+      if (status[2:0] != 3'd0)
+        fail($sformatf("drain of %s ended on channel %0d with CTRL.channel 0", cause, status[2:0]));
+      if (core_channel != 0)
+        epoch_advances++;
+      core_channel     = 0;
+      receiver_channel = 0;
+    endtask
+
+    // A test chained after another continues on its DUT.
+    task automatic continue_dut();
+      if (dut_started)
+        return;
+      start_dut(1'b0);
+      choose_nonlinearity(150);
+      for (int lane = 0; lane < 8; lane++)
+        lane_mode[lane] = MODE_ALTERNATE;
+      set_control(1'b0, random_range(0, 7), 0);
+      find_delay();
+    endtask
+
+    // ctl reset alone, then a rate change in each direction
+    task automatic test_drain_after_ctl_reset();
+      logic [31:0] status;
+      longint      release_edge;
+      int          channel;
+      continue_dut();
+      for (int round = 0; round < 2; round++) begin
+        channel = random_range(1, 7);
+        set_control(1'b0, channel, 0);
+        ctl_reset_pulse();
+        release_edge = edge_count;
+        registers_compare();
+        while (edge_count < release_edge + 100) begin
+          read_status(status);
+          if (status[2:0] != 3'(channel) || status[STATUS_DRAIN])
+            fail($sformatf("STATUS %08h after ctl reset alone, expected channel %0d and no drain", status,
+                           channel));
+        end
+        switch_rate(!rate_model);
+        wait_core(16);
+        drain_end(rate_model ? "a change to rate B" : "a change to rate A");
+        find_delay();
+      end
+    endtask
+
+    // ctl reset alone inside a drain that waits for a clear of a third table
+    task automatic test_drain_across_ctl_reset();
+      logic [31:0] status;
+      logic [1:0]  response;
+      int          first;
+      int          second;
+      int          cleared;
+      continue_dut();
+      second = random_range(1, 7);
+      first  = (second + random_range(1, 7)) % 8;
+      do
+        cleared = random_range(0, 7);
+      while (cleared == first || cleared == second);
+      set_control(1'b0, first, 0);
+      for (int entry = 0; entry < 128; entry++)
+        table_expect(cleared, entry, 10'd0, 900);
+      acc_command(OP_CLEAR, cleared, 0, response);
+      if (response != RESP_OKAY)
+        fail($sformatf("ACC_CMD clear of table %0d answered %0b", cleared, response));
+      for (int entry = 0; entry < 128; entry++) begin
+        acc_model[cleared][entry] = '0;
+        acc_known[cleared][entry] = 1'b1;
+      end
+      reg_write(ADDR_CTRL, {20'd0, 4'd0, 1'b0, 3'(second), 3'd0, 1'b0});
+      receiver_channel = second;
+      ctl_reset_pulse();
+      read_status(status);
+      if (!status[STATUS_DRAIN])
+        fail($sformatf("STATUS %08h, the drain to channel %0d ended before ctl reset was released", status, second));
+      drain_end("a channel change cut by ctl reset");
+      registers_compare();
+      for (int entry = 0; entry < 128; entry++)
+        acc_check(cleared, entry);
+      wait_core(delay_found / 2 + 40);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // One CTRL write that sets adapt_en and changes the channel
+    // --------------------------------------------------------------------------
+    // The second write follows 20 core cycles after the first. A loop delay
+    // of LONG_DELAY keeps every pair of the new channel out of that window,
+    // so no update at all may retire.
+    task automatic test_adapt_channel();
+      logic [31:0] status;
+      logic [31:0] pairs;
+      logic [31:0] sum;
+      logic [31:0] retired;
+      logic [31:0] dropped;
+      logic [23:0] old_value [128];
+      logic [23:0] value;
+      int          old_channel;
+      int          new_channel;
+      int          changed;
+      string       first_change = "";
+      continue_dut();
+      old_channel = random_range(0, 7);
+      new_channel = (old_channel + random_range(1, 7)) % 8;
+      set_control(1'b0, old_channel, 0);
+      if (delay_found < LONG_DELAY) begin
+        receiver_lengthen(LONG_DELAY - delay_found);
+        delay_found = LONG_DELAY;
+      end
+      write_delay(delay_found);
+      wait_core(delay_found / 2 + 120);
+      reg_read(ADDR_PAIR_COUNT, pairs);
+      reg_read(ADDR_ERR_SUM, sum);
+      if (pairs <= 100 || sum / pairs >= SWEEP_THRESHOLD)
+        fail($sformatf("channel %0d not aligned at a delay of %0d (%0d pairs, sum %0d)", old_channel, delay_found,
+                       pairs, sum));
+      read_status(status);
+      if (status[2:0] != 3'(old_channel) || status[STATUS_REALIGN] || status[STATUS_BUSY])
+        fail($sformatf("STATUS %08h before the write, expected channel %0d idle without realign", status,
+                       old_channel));
+      for (int entry = 0; entry < 128; entry++)
+        acc_read(old_channel, entry, old_value[entry]);
+      clear_counters();
+
+      // old lane checked loosely until it is read back
+      lane_free[old_channel] = 1'b1;
+      receiver_channel       = new_channel;
+      reg_write(ADDR_CTRL, {20'd0, 4'd0, 1'b0, 3'(new_channel), 3'd0, 1'b1});
+      wait_core(20);
+      reg_write(ADDR_CTRL, {20'd0, 4'd0, 1'b0, 3'(new_channel), 3'd0, 1'b0});
+      wait_status(32'h0000_00a7, {29'd0, 3'(new_channel)}, 400, "channel change with adapt_en");
+      core_channel = new_channel;
+      epoch_advances++;
+
+      reg_read(ADDR_CNT_RETIRE, retired);
+      reg_read(ADDR_CNT_DROP, dropped);
+      changed = 0;
+      for (int entry = 0; entry < 128; entry++) begin
+        acc_read(old_channel, entry, value);
+        if (value != old_value[entry] && changed == 0)
+          first_change = $sformatf("entry %0d from %0d to %0d", entry, $signed(old_value[entry]), $signed(value));
+        if (value != old_value[entry])
+          changed++;
+        acc_model[old_channel][entry] = value;
+        acc_known[old_channel][entry] = 1'b1;
+        table_expect(old_channel, entry, round_entry(old_value[entry]), 0);
+      end
+      if (changed != 0)
+        first_change = {", first ", first_change};
+      if (retired != 0 || dropped != 0 || changed != 0)
+        fail({$sformatf("one CTRL write of adapt_en 1 and channel %0d to %0d gave CNT_RETIRE %0d, CNT_DROP %0d",
+                        old_channel, new_channel, retired, dropped),
+              $sformatf(" and %0d changed accumulators in table %0d%s", changed, old_channel, first_change)});
+      lane_free[old_channel] = 1'b0;
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3310,23 +3576,27 @@ module fulmar_dpd_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":    bench.test_workload(1'b0, 6000);
+      "workload":               bench.test_workload(1'b0, 6000);
       "rate_b": begin
         receiver_delay++;
         bench.test_workload(1'b1, 3000);
       end
-      "switch":      bench.test_switch();
-      "core_reset":  bench.test_core_reset();
-      "ctl_reset":   bench.test_ctl_reset();
-      "obs_reset":   bench.test_obs_reset();
-      "reset_min":   bench.test_reset_minimum();
-      "engine":      bench.test_engine();
-      "tables":      bench.test_tables();
-      "fifo":        bench.test_fifo();
-      "fifo_full":   bench.test_fifo_full();
-      "race":        bench.test_race();
-      "counters":    bench.test_counters();
-      default:       bench.fail($sformatf("unknown test %s", test_name));
+      "switch":                 bench.test_switch();
+      "core_reset":             bench.test_core_reset();
+      "ctl_reset":              bench.test_ctl_reset();
+      "obs_reset":              bench.test_obs_reset();
+      "reset_min":              bench.test_reset_minimum();
+      "engine":                 bench.test_engine();
+      "tables":                 bench.test_tables();
+      "fifo":                   bench.test_fifo();
+      "fifo_full":              bench.test_fifo_full();
+      "race":                   bench.test_race();
+      "counters":               bench.test_counters();
+      "power_on":               bench.test_power_on();
+      "drain_after_ctl_reset":  bench.test_drain_after_ctl_reset();
+      "drain_across_ctl_reset": bench.test_drain_across_ctl_reset();
+      "adapt_channel":          bench.test_adapt_channel();
+      default:                  bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
@@ -3360,11 +3630,24 @@ module fulmar_dpd_tb;
     observe_phase = 0.1 + 0.8 * real'(bench.random_range(0, 1000)) / 1000.0;
     obs_clk       = 1'(bench.random32());
     receiver_delay = 4 + 2 * bench.random_range(0, 3);
+
+    // The reset pins fall once before any clock runs, because a simulated
+    // asynchronous clear that is low from time zero never acts.
+    #0.1;
+    bench.drive_core_rst_n(1'b1);
+    bench.drive_ctl_rst_n(1'b1);
+    bench.drive_obs_rst_n(1'b1);
+    #0.1;
+    bench.drive_core_rst_n(1'b0);
+    bench.drive_ctl_rst_n(1'b0);
+    bench.drive_obs_rst_n(1'b0);
+
     if (test_name == "race")
       scan_clock_check();
     if (test_name == "counters")
       watchdog_ns = 400000.0;
-    clocks_started = 1'b1;
+    if (test_name != "power_on")
+      clocks_started = 1'b1;
     bench.note($sformatf("test %s seed %0d obs phase %0.3f", test_names, seed, observe_phase));
 
     foreach (test_list[number]) begin
