@@ -786,7 +786,9 @@ at most ten clk_a or seven clk_b periods (8.9 or 9.3 ns) after the first edge
 of the named clock, so it can start after the release. In that case the reset
 synchronizers, which assert at once, hold the core and ctl logic in reset for
 the first two edges of core_clk and of ctl_clk, and ctl_clk can start from
-either phase.
+either phase. Until the stage has settled, both enables can be set at once,
+so core_clk and ``ctl_clk_out`` can carry short pulses while the resets are
+held. No output is valid before the resets are released.
 
 7.3 First cycle after a reset
 =============================
