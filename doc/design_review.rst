@@ -309,9 +309,11 @@ make target. Where no run exists yet, the table says so.
        value and no write event (interface, section 7.1).
      - ``make sim-poweron`` (``poweron_tb``, 128 power-ons from a random
        state with only clk_a running, ``STATUS``, registers, counters,
-       accumulators and lane tables checked), passed on the RTL.
-       ``make sim-poweron-bad`` releases the resets before any clock runs
-       and must fail
+       accumulators and lane tables checked), 6 of 128 failing before the
+       fix and none after. ``make sim-poweron-bad`` releases the resets
+       before any clock runs and must fail. The top testbench's
+       ``power_on`` case failed 12 of 400 random starts before the fix and
+       none after
    * - DR23
      - ``CTRL`` is written with channel 3 and its drain ends. ctl_rst_n
        alone then returns ``CTRL.channel`` to 0, and the drain of a rate
@@ -324,8 +326,10 @@ make target. Where no run exists yet, the table says so.
        and the engine takes ``CTRL.channel`` at the drain's end on the same
        edge as the request. ctl reset alone still starts no drain
        (interface, section 5.7).
-     - The top testbench's ctl reset and drain cases (``fulmar_dpd_tb``),
-       whose results are not yet recorded here
+     - The top testbench's ``drain_after_ctl_reset`` (both directions of
+       rate change) and ``drain_across_ctl_reset`` cases, which failed
+       before the fix (the drain ended on channel 6, 5 and 2 with
+       ``CTRL.channel`` 0) and pass after it
    * - DR24
      - Channel 3 is selected with ``adapt_en`` 0 and the delay found. One
        ``CTRL`` write sets ``adapt_en`` and channel 5. ``adapt_en`` reached
@@ -337,14 +341,17 @@ make target. Where no run exists yet, the table says so.
        core edge of the ``CTRL`` write, and no update is offered while the
        request differs from the engine's channel (interface, sections 5.7
        and 6.1).
-     - The top testbench's drain cases (``fulmar_dpd_tb``), whose results
-       are not yet recorded here
+     - The top testbench's ``adapt_channel`` case (``CNT_RETIRE``,
+       ``CNT_DROP`` and all 128 accumulators of the old table), which failed
+       before the fix (``CNT_RETIRE`` 2, two accumulators changed) and
+       passes after it
    * - DR25
      - The stage runs on clk_a, ``rate_sel`` rises and core_rst_n falls
        1.3 ns later. Core reset cleared the clk_a enable at once while clk_a
        still ran, and core_clk had a high phase of 8 ps. Over assertions 0
        to 6.0 ns after a change, 44 of 301 points in each direction gave a
-       phase under 440 ps.
+       phase under 440 ps (61 of 301 in the project's switch simulation,
+       narrowest 2.2 ps).
      - High
      - During core reset the input that ``rate_sel`` does not name is
        cleared only after a wait of seven clk_a or four clk_b edges, longer
