@@ -2209,6 +2209,12 @@ module fulmar_dpd_tb;
           acc_command(OP_WRITE, (channel + 1) % 8, 5, response);
           if (response != RESP_SLVERR)
             fail("ACC_CMD write during core reset not refused");
+
+          // Core reset takes CTRL as it stands, so adapt_en cleared here must
+          // hold once DELAY is written again. No CTRL write follows the reset.
+          set_control(1'b0, channel, 0);
+          if (core_rst_n)
+            fail("CTRL write did not complete inside core reset");
         end
       join
       acc_command(OP_READ, channel, 0, response);
@@ -2223,7 +2229,6 @@ module fulmar_dpd_tb;
       reg_read(ADDR_CNT_RETIRE, retired);
       if (retired != 0)
         fail($sformatf("CNT_RETIRE %0d after core reset with updates blocked", retired));
-      set_control(1'b0, channel, 0);
       readback_table(channel, 128);
       run_search(1'b0, start_mark - 192, start_mark + 64, end_mark - start_mark - 320, end_mark - start_mark + 64);
       if (window_matches == 0)
@@ -2231,6 +2236,14 @@ module fulmar_dpd_tb;
       adopt_prediction(channel, 64);
       wait_core(100);
       find_delay();
+
+      // pairs flow again with adapt_en 0 from the write inside core reset
+      read_status(status);
+      if (status[STATUS_REALIGN])
+        fail("STATUS.realign still set after DELAY was written");
+      reg_read(ADDR_CNT_RETIRE, retired);
+      if (retired != 0)
+        fail($sformatf("CNT_RETIRE %0d with adapt_en cleared during core reset", retired));
       adapt_window(300, 32, 360);
 
       // long loop delay, core reset with adaptation on
