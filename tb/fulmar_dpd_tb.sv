@@ -90,6 +90,7 @@ module fulmar_dpd_tb;
   localparam int MODE_BANK      = 3;
   localparam int MODE_FOCUS     = 4;
   localparam int MODE_WRAP      = 5;
+  localparam int MODE_RETURN    = 6;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -733,6 +734,12 @@ module fulmar_dpd_tb;
           word[15:0]  = sample_of_bin({4'b1111, 1'(random32())});
           word[31:16] = sample_of_previous(2'b01);
           word[47:32] = sample_of_bin(random_range(0, 7) == 0 ? 5'd1 : 5'd30);
+          word[63:48] = sample_of_previous({1'b1, 1'(random32())});
+        end
+        MODE_RETURN: begin
+          word[15:0]  = sample_of_bin(random_range(0, 7) == 0 ? 5'd1 : {4'b1111, 1'(random32())});
+          word[31:16] = sample_of_previous(2'b01);
+          word[47:32] = sample_of_bin(5'd30);
           word[63:48] = sample_of_previous({1'b1, 1'(random32())});
         end
         default: ;
@@ -2733,6 +2740,19 @@ module fulmar_dpd_tb;
       step_model = 3;
       wait_core(20);
       adapt_window(1600, 128, 360);
+
+      // Entry 121 is updated in every cycle, and entries 122, 123, 126 and
+      // 127 in seven cycles of eight, faster than the picker clears them.
+      // Entries 6 and 7 take the eighth cycle and are reached only when the
+      // search wraps, so a search that comes back to 121 starves them.
+      acc_write(channel, 121, 24'(-200 * 16384));
+      for (int entry = 122; entry < 128; entry++)
+        acc_write(channel, entry, 24'(-100 * 16384));
+      acc_write(channel, 6, 24'(100 * 16384));
+      acc_write(channel, 7, 24'(100 * 16384));
+      lane_mode[channel] = MODE_RETURN;
+      wait_core(20);
+      adapt_window(1200, 128, 360);
       step_model = 0;
       lane_mode[channel] = MODE_ALTERNATE;
 
