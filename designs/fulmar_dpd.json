@@ -35,7 +35,7 @@
       "+test=obs_reset+adapt_channel",
       "+test=reset_min",
       "+test=engine",
-      "+test=power_on+tables",
+      "+test=power_on+tables+table_limits",
       "+test=fifo+fifo_full",
       "+test=race",
       "+test=counters"

@@ -3593,6 +3593,49 @@ module fulmar_dpd_tb;
       lane_free[old_channel] = 1'b0;
     endtask
 
+    // --------------------------------------------------------------------------
+    // Rounding at the top limit in every bank
+    // --------------------------------------------------------------------------
+    // Each bank rounds its own results, and the four entries of one bin lie
+    // in the four banks. Every bank commits 0x7fffff and 0x7fe000, the lowest
+    // accumulator that saturates, once as a direct commit to another table and
+    // once through the pending table, and again in the refresh.
+    task automatic test_table_limits();
+      logic [23:0] limits [2];
+      logic [4:0]  limit_bins [2];
+      int          selected;
+      int          other;
+      start_dut(1'b0);
+      selected = core_channel;
+      other    = (selected + 3) % 8;
+      limits[0] = 24'h7fffff;
+      limits[1] = 24'h7fe000;
+
+      // bin 31 is left out, where sample plus 511 saturates the output
+      limit_bins[0] = 5'(random_range(0, 30));
+      limit_bins[1] = 5'(random_range(0, 29));
+      if (limit_bins[1] >= limit_bins[0])
+        limit_bins[1]++;
+      for (int bank = 0; bank < 4; bank++) begin
+        acc_write(other, {limit_bins[0], 2'(bank)}, limits[bank % 2]);
+        acc_write(selected, {limit_bins[1], 2'(bank)}, limits[1 - bank % 2]);
+      end
+
+      focus_bins[0] = limit_bins[0];
+      focus_bins[1] = limit_bins[1];
+      focus_count   = 2;
+      lane_mode[other]    = MODE_FOCUS;
+      lane_mode[selected] = MODE_FOCUS;
+      wait_core(700);
+
+      core_reset_pulse(RESET_LENGTH_NS);
+      wait_engine_ready();
+      refresh_done();
+      wait_core(300);
+      lane_mode[other]    = MODE_ALTERNATE;
+      lane_mode[selected] = MODE_ALTERNATE;
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3629,6 +3672,7 @@ module fulmar_dpd_tb;
       "drain_after_ctl_reset":  bench.test_drain_after_ctl_reset();
       "drain_across_ctl_reset": bench.test_drain_across_ctl_reset();
       "adapt_channel":          bench.test_adapt_channel();
+      "table_limits":           bench.test_table_limits();
       default:                  bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

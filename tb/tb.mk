@@ -63,7 +63,7 @@ TB_TOP_TEST   ?= workload
 TB_TOP_SEED   ?= 1
 TB_TOP_SEEDS  ?= 2 3 4 5
 TB_TOP_TESTS  := workload rate_b switch core_reset ctl_reset+drain_after_ctl_reset+drain_across_ctl_reset \
-                 obs_reset+adapt_channel reset_min engine power_on+tables fifo fifo_full race counters
+                 obs_reset+adapt_channel reset_min engine power_on+tables+table_limits fifo fifo_full race counters
 
 .PHONY: tb-top-build tb-top-run tb-top-seeds
 
