@@ -90,6 +90,7 @@ module fulmar_dpd_tb;
   localparam int MODE_BANK      = 3;
   localparam int MODE_FOCUS     = 4;
   localparam int MODE_WRAP      = 5;
+  localparam int MODE_RETURN    = 6;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -733,6 +734,12 @@ module fulmar_dpd_tb;
           word[15:0]  = sample_of_bin({4'b1111, 1'(random32())});
           word[31:16] = sample_of_previous(2'b01);
           word[47:32] = sample_of_bin(random_range(0, 7) == 0 ? 5'd1 : 5'd30);
+          word[63:48] = sample_of_previous({1'b1, 1'(random32())});
+        end
+        MODE_RETURN: begin
+          word[15:0]  = sample_of_bin(random_range(0, 7) == 0 ? 5'd1 : {4'b1111, 1'(random32())});
+          word[31:16] = sample_of_previous(2'b01);
+          word[47:32] = sample_of_bin(5'd30);
           word[63:48] = sample_of_previous({1'b1, 1'(random32())});
         end
         default: ;
@@ -2209,6 +2216,12 @@ module fulmar_dpd_tb;
           acc_command(OP_WRITE, (channel + 1) % 8, 5, response);
           if (response != RESP_SLVERR)
             fail("ACC_CMD write during core reset not refused");
+
+          // Core reset takes CTRL as it stands, so adapt_en cleared here must
+          // hold once DELAY is written again. No CTRL write follows the reset.
+          set_control(1'b0, channel, 0);
+          if (core_rst_n)
+            fail("CTRL write did not complete inside core reset");
         end
       join
       acc_command(OP_READ, channel, 0, response);
@@ -2223,7 +2236,6 @@ module fulmar_dpd_tb;
       reg_read(ADDR_CNT_RETIRE, retired);
       if (retired != 0)
         fail($sformatf("CNT_RETIRE %0d after core reset with updates blocked", retired));
-      set_control(1'b0, channel, 0);
       readback_table(channel, 128);
       run_search(1'b0, start_mark - 192, start_mark + 64, end_mark - start_mark - 320, end_mark - start_mark + 64);
       if (window_matches == 0)
@@ -2231,6 +2243,14 @@ module fulmar_dpd_tb;
       adopt_prediction(channel, 64);
       wait_core(100);
       find_delay();
+
+      // pairs flow again with adapt_en 0 from the write inside core reset
+      read_status(status);
+      if (status[STATUS_REALIGN])
+        fail("STATUS.realign still set after DELAY was written");
+      reg_read(ADDR_CNT_RETIRE, retired);
+      if (retired != 0)
+        fail($sformatf("CNT_RETIRE %0d with adapt_en cleared during core reset", retired));
       adapt_window(300, 32, 360);
 
       // long loop delay, core reset with adaptation on
@@ -2720,6 +2740,19 @@ module fulmar_dpd_tb;
       step_model = 3;
       wait_core(20);
       adapt_window(1600, 128, 360);
+
+      // Entry 121 is updated in every cycle, and entries 122, 123, 126 and
+      // 127 in seven cycles of eight, faster than the picker clears them.
+      // Entries 6 and 7 take the eighth cycle and are reached only when the
+      // search wraps, so a search that comes back to 121 starves them.
+      acc_write(channel, 121, 24'(-200 * 16384));
+      for (int entry = 122; entry < 128; entry++)
+        acc_write(channel, entry, 24'(-100 * 16384));
+      acc_write(channel, 6, 24'(100 * 16384));
+      acc_write(channel, 7, 24'(100 * 16384));
+      lane_mode[channel] = MODE_RETURN;
+      wait_core(20);
+      adapt_window(1200, 128, 360);
       step_model = 0;
       lane_mode[channel] = MODE_ALTERNATE;
 
@@ -3560,6 +3593,49 @@ module fulmar_dpd_tb;
       lane_free[old_channel] = 1'b0;
     endtask
 
+    // --------------------------------------------------------------------------
+    // Rounding at the top limit in every bank
+    // --------------------------------------------------------------------------
+    // Each bank rounds its own results, and the four entries of one bin lie
+    // in the four banks. Every bank commits 0x7fffff and 0x7fe000, the lowest
+    // accumulator that saturates, once as a direct commit to another table and
+    // once through the pending table, and again in the refresh.
+    task automatic test_table_limits();
+      logic [23:0] limits [2];
+      logic [4:0]  limit_bins [2];
+      int          selected;
+      int          other;
+      start_dut(1'b0);
+      selected = core_channel;
+      other    = (selected + 3) % 8;
+      limits[0] = 24'h7fffff;
+      limits[1] = 24'h7fe000;
+
+      // bin 31 is left out, where sample plus 511 saturates the output
+      limit_bins[0] = 5'(random_range(0, 30));
+      limit_bins[1] = 5'(random_range(0, 29));
+      if (limit_bins[1] >= limit_bins[0])
+        limit_bins[1]++;
+      for (int bank = 0; bank < 4; bank++) begin
+        acc_write(other, {limit_bins[0], 2'(bank)}, limits[bank % 2]);
+        acc_write(selected, {limit_bins[1], 2'(bank)}, limits[1 - bank % 2]);
+      end
+
+      focus_bins[0] = limit_bins[0];
+      focus_bins[1] = limit_bins[1];
+      focus_count   = 2;
+      lane_mode[other]    = MODE_FOCUS;
+      lane_mode[selected] = MODE_FOCUS;
+      wait_core(700);
+
+      core_reset_pulse(RESET_LENGTH_NS);
+      wait_engine_ready();
+      refresh_done();
+      wait_core(300);
+      lane_mode[other]    = MODE_ALTERNATE;
+      lane_mode[selected] = MODE_ALTERNATE;
+    endtask
+
   endclass
 
   procedures bench = new;
@@ -3596,6 +3672,7 @@ module fulmar_dpd_tb;
       "drain_after_ctl_reset":  bench.test_drain_after_ctl_reset();
       "drain_across_ctl_reset": bench.test_drain_across_ctl_reset();
       "adapt_channel":          bench.test_adapt_channel();
+      "table_limits":           bench.test_table_limits();
       default:                  bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
