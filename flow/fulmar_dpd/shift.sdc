@@ -89,9 +89,11 @@ set_false_path -hold -from [get_ports rate_sel]
 
 # The waits of the select stage run on clk_a and clk_b, and in shift
 # scan_mode holds both enables cleared, so core_rst_n, a tester input here,
-# reaches a wait that does nothing. The path is false.
+# reaches a wait that does nothing. The crossing is bounded by one scan_clk
+# period, as every tester input is, and has no hold check.
 set select_waits   [get_cells {u_clock.u_select.u_stall_a.stage* u_clock.u_select.u_stall_b.stage*}]
-set_false_path -from [get_ports core_rst_n] -to $select_waits
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to $select_waits
+set_false_path -hold -from [get_ports core_rst_n] -to $select_waits
 
 # An expired wait clears the enable synchronizer of the other input, whose
 # clock it does not share, so the clear is bounded as rate_sel is.
