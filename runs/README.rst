@@ -40,6 +40,8 @@ views_1       both        d1e47c3  views, slack   +22.1           0         +0.3
 repeat_run_1  both        e5bd8df  GDS, slack     +22.1           0         +0.376     0         0 / 0         56,447 um2 design
 hold_run_1    dpd_lane    12babf3  GDS, sign-off  +24.7           0         +4.30      0         0 / 0         3,325 um2 cells
 hold_run_1    fulmar_dpd  12babf3  global route   +10.6           0         +7.5       0         n/a           stopped in route
+clean_run_5   dpd_lane    612dc43  GDS, sign-off  +24.9           0         +3.94      0         0 / 0         3,325 um2 cells
+clean_run_5   fulmar_dpd  386af7a  detail route   -0.04 (flow)    -0.04     +12.48 SS  0         0 / 0         routed rounds running
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -58,7 +60,9 @@ release 1.1's flow again (commit e5bd8df) to read its hold repair by cause,
 and ran only the top's sign-off group slack; its top is that of the second
 run of e5bd8df, not clean_run_4's, for the reason its record gives. Run
 hold_run_1 is a development run of release 1.2's hold repair, not a
-``make signoff``. Run top_try_1 routed the tree of top_grt_1 with
+``make signoff``. Run clean_run_5 is the ``make signoff`` of the mended
+spine (review rows DR22 to DR25) on release 1.2's flow; its record says how
+its builds were joined and what had not run when it was written. Run top_try_1 routed the tree of top_grt_1 with
 later stages and is a development run, not the committed flow's result.
 ``signoff.csv`` holds the figures of the last recorded full sign-off run of
 each level.

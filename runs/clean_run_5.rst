@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------------
+.. clean_run_5.rst    make signoff of the mended spine
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run clean_run_5: make signoff of the mended spine
+=====================================================
+
+Run clean_run_5 builds both levels with the four fixes of the spine (review
+rows DR22 to DR25) on release 1.2's flow, from clean clones of ``main``, and
+runs the steps of ``make signoff``. The lane RTL did not change, so the lane
+is that of release 1.2's flow. The run had not finished when this record was
+written; section 4 says what is still running and what was not checked.
+
+1 Fixes and their tests
+=======================
+
+Each fault was reproduced by a test before its fix. The table gives the
+tests and their results on the RTL before the fixes (commit 8d02320) and on
+the fixed RTL (commit 386af7a).
+
+=================================  =========================================  ===================================
+Test                               Before                                     After
+=================================  =========================================  ===================================
+``make sim-poweron``, 128 random   6 fail (``STATUS.channel`` 2 with          128 pass
+power-ons with only clk_a          ``CTRL`` 0, realign 0, acc_busy after
+                                   the refresh)
+Top testbench ``power_on``,        12 of 400 fail (``STATUS`` 0x1c4)          400 pass
+Verilator random starts
+``drain_after_ctl_reset``,         drain ends on channel 6 (to rate B) and    ends on channel 0
+both rate directions               5 (to rate A) with ``CTRL.channel`` 0
+``drain_across_ctl_reset``         drain ends on channel 2                    ends on channel 0
+``adapt_channel``                  ``CNT_RETIRE`` 2, two accumulators of the  0, none changed
+                                   old table changed
+``make sim-switch``, core reset    61 of 301 points under 440 ps each way,    none, narrowest 444.4 ps
+at 301 points, 20 ps apart         narrowest 2.2 ps
+=================================  =========================================  ===================================
+
+The first form of the clock select fix (commit 612dc43) took core_rst_n off
+the stage. The power-on run then timed out in 67 of 128 power-ons: an enable
+powered up set on a still clk_b kept clk_a from being requested. Commits
+289004c and 81fa2bc clear the input that ``rate_sel`` does not name during
+core reset after a wait on the named clock (specification, section 4.1),
+and with that the run passes. The same run found a stale ``CTRL.channel``
+on the first edge of a two-edge core reset, which commit e03b2b3 mends by
+clearing the two flops that carry the ctl reset into core_clk while both
+resets are asserted.
+
+The wait's clear into the other input's enable synchronizer is a crossing
+from clk_a to clk_b and back. Timed as a recovery check with no common
+period, it read -86 ps at placement and -125 ps after the tree (first top
+attempt of this run, stopped), and core_rst_n at scan speed into the waits
+-4.4 ns in shift. Commits 71aa221 and 386af7a bound both in the SDCs.
+
+Three mutants of the top survived the new code: the core reset term of the
+``CTRL`` load in ``reg_core``, a bit of the picker's last entry, and a
+constant of the bank rounding. New cases (``core_reset``, ``engine``,
+``table_limits``) catch them, and ``make mutants-top`` caught 30 of 30 and
+20 of 20 control mutants.
+
+2 Steps
+=======
+
+The lane was built from a clean clone of commit 612dc43 with an empty build
+folder. The clone was pulled forward before each top stage began, since no
+commit between 612dc43 and 62b7c3a changed a lane input. A first top build
+was stopped after global routing for the recovery checks of section 1.
+The second top build ran at commit 62b7c3a through detailed routing. Commit
+386af7a changed only the shift SDC, which the hold sessions and the shift
+round read. A clean clone of 386af7a took a copy of that build folder, and
+``make`` reran every stage whose inputs' content had changed: each hold
+session after the tree and after global routing wrote a database
+byte-equal to the earlier one (``4_cts``, ``5_1_grt``, ``5_1_timing``,
+``5_1_select`` and ``5_1_clock`` compared by MD5), so the select stage and
+clock round kept their results, and the detailed route of the same
+``5_1_clock.odb`` was taken from the build at 62b7c3a.
+
+The steps that do not need the top ran on the first clone at commit
+3060e61, whose later commits change only documents, the top testbench and
+the top SDCs.
+
+========================  ======  ========  ===============================================
+Step                      Result  Time      Note
+========================  ======  ========  ===============================================
+lane-gds                  PASS    1,872 s   synthesis to GDS
+lane-views                PASS    227 s     LEF and nine Liberty views
+lane-signoff              PASS    712 s     SIGNOFF PASS dpd_lane
+lane-clock-report         FAIL    98 s      insertion 219.9 ps against the share of 215 ps
+lane-clock-report-bad     PASS    24 s      a 10 ps limit is refused
+scan-shift-lane           PASS    149 s     4 chains, 0 mismatches
+scan-shift-lane-bad       PASS    160 s     a broken chain is refused
+sim-fourstate             PASS    14 s      no unknown control output
+sim-fourstate-bad         PASS    33 s      a run without reset is refused
+sim-switch                PASS    44 s      RTL with core resets, narrowest 444.4 ps
+sim-switch-bad            PASS    46 s      an unbalanced select stage is refused
+sim-poweron               PASS    21 s      128 of 128 power-ons
+sim-poweron-bad           PASS    2 s       resets released before the clocks fail
+========================  ======  ========  ===============================================
+
+3 Figures so far
+================
+
+The lane's sign-off (SIGNOFF PASS dpd_lane) gave setup +24.9 ps at SS, hold
++3.94 ps at FF in every mode, 12.457 mW, 142,058 um of wire, IR drop 0.51%
+and 0 DRC. Run hold_run_1, before the kept chain ends, read +24.7 ps,
++4.30 ps and 12.461 mW.
+
+The top's stages gave these figures.
+
+=================================  ==============================================
+Stage                              Figures (SS in rate_a, hold at FF)
+=================================  ==============================================
+Synthesis                          22,330 cells, 4,415 flops, 145 clock gates
+Placement                          setup +0.7 ps (ideal clocks)
+Tree and hold                      1,497 hold cells (rate A), 404 (shift), then
+                                   +5.4 ps and +7.4 ps
+Global route                       no overflow, setup +9.9 ps after repair, 126
+                                   hold cells, then +7.6 ps (rate A) and +7.2 ps
+                                   (shift)
+Clock-pin slew (grt)               two leaf nets split, then 38.7 ps at TT
+Detailed route                     86.6 min on a loaded machine, 0 violations,
+                                   232,863 um
+Clock-pin slew (routed)            39.5 ps at TT, none over 50 ps, kept
+SS round                           setup -0.04 ps, hold +12.48 ps at SS: 13 nets
+                                   changed, a patch route of 552 nets
+=================================  ==============================================
+
+The hold repair cells before detailed routing number 2,027, against 7,226 in
+release 1.1 and 2,052 in run hold_run_1.
+
+4 What failed or went unchecked
+===============================
+
+- ``make lane-clock-report`` fails: the lane's insertion is 219.9 ps at SS
+  against its share of 215 ps (release 1.1: 205.1 ps). Part of it is the
+  lane's ``clk`` net, 72 um from the north-edge pin to the root gate in the
+  middle of the lane (15.6 fF, 38.7 ps). The rest of the growth since
+  release 1.1 is not traced.
+- The top's routed rounds, final stage, GDS, hand-off views, sign-off, flat
+  timing, scan shift of the top and the switch simulation on the netlists
+  had not run when this record was written.

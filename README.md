@@ -71,7 +71,8 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs
 lock, both benches, their mutants and coverage, the lane through global
 placement with the floorplan check and the early sign-off run, the check's
 failing case, the early run on the top's synthesized netlist and the
-four-state reset run, and ends with a line `ci: N passed, N failed`.
+four-state reset run, the switch simulation on the RTL and the random-start
+power-on run with its failing case, and ends with a line `ci: N passed, N failed`.
 
 The main targets of the Makefile are listed below.
 
@@ -80,7 +81,7 @@ The main targets of the Makefile are listed below.
 | `make test` | The CI steps above (about 20 minutes) |
 | `make model` | Both Murphi models (about 5 minutes, not in CI) |
 | `make lane-place`, `make top-place` | A level through detailed placement |
-| `make sim-switch`, `make sim-fourstate` | The switch and four-state simulations |
+| `make sim-switch`, `make sim-fourstate`, `make sim-poweron` | The switch simulation (with core resets across a rate change), the four-state reset run, and 128 power-ons from random states |
 | `make scan-shift-lane`, `make scan-shift-top` | Shift through every scan chain of a netlist |
 | `make slvt-share` | SLVT share over both levels |
 | `make top-gds`, `make top-handoff` | The top to GDS (about 2 hours), and its hand-off views |
@@ -119,53 +120,59 @@ the top's clock tree. `runs/signoff.csv` holds its sign-off figures.
 
 ### Release 1.2 (in progress)
 
-Release 1.2 repairs hold at its causes and makes the routed rounds
-incremental. Its changes are on `main` but have not been through
-`make signoff` yet, so release 1.1 stays the signed-off state and the
-table above keeps its figures. The changes are:
+Release 1.2 mends four faults of the spine that simulation found (review
+rows DR22 to DR25), on the flow changes below. Each fault has a test that
+failed before its fix and passes after it, all on the RTL of commit 386af7a.
+
+| Fault | Fix | Test, before and after the fix |
+|---|---|---|
+| A power-on state reached the core. With the divider powered up at 1 and its hold synchronizers reading the resets, ctl_clk had no edge during reset, and the core took `CTRL`, `ACC_CMD` and the write events with their power-on contents | The core side sees the ctl reset through two flops on core_clk, cleared while both resets are asserted, and takes every ctl register at its reset value and no write event until the ctl reset has acted | `make sim-poweron` (128 random power-ons, only clk_a running): 6 failing, then none. The top testbench's `power_on` from random starts: 12 of 400 failing, then none |
+| A drain after a ctl reset alone ended on the old channel | The channel request follows `CTRL.channel` while a drain runs, and the engine takes it on the same edge | `drain_after_ctl_reset` (both rate directions) and `drain_across_ctl_reset`: ended on channels 6, 5 and 2 with `CTRL.channel` 0, then on 0 |
+| One `CTRL` write that set `adapt_en` and changed the channel adapted the old table | `CTRL`'s fields load on one core edge, and no update is offered while the request differs from the engine's channel | `adapt_channel`: `CNT_RETIRE` 2 and two accumulators changed, then 0 and none |
+| A core reset just after a rate change cut a core_clk pulse | During core reset the input that `rate_sel` does not name is cleared only after a wait of seven clk_a or four clk_b edges of the named clock, so a running enable is never cut and core_clk keeps running | `make sim-switch`, core reset at 301 points across 6.0 ns after each direction of change: 61 points under 440 ps each way (narrowest 2.2 ps), then none (narrowest 444.4 ps) |
+
+The first form of the last fix took every reset off the select stage. The
+power-on run then found that an enable powered up set on a still clk_b kept
+core_clk from starting (67 of 128 power-ons), which the wait now clears. The
+wait's clear into the other input's synchronizer is an asynchronous crossing
+in the SDCs, bounded at one clk_a period. Three mutants of the top that
+survived the new code are caught by new testbench cases (`core_reset`,
+`engine`, `table_limits`), and `make mutants-top` catches 30 of 30 and 20 of
+20. The interface and the integration notes were corrected where a reader had
+to guess (power-up, table clears, the AXI master's reset, `ENTRIES` = 64,
+`obs_valid` gaps, the core edge at which each register write acts, command
+and drain durations).
+
+The flow changes since release 1.1 are:
 - The chains are reordered by clock leaf once the tree is built, keeping
-  their ends, since every scan hop under the hold margin joined two leaves
-  (specification, Scan).
+  their ends (specification, Scan).
 - Each SRAM is clocked ahead of the leaf that it joins, 90 ps at SS for the
   delay line and 50 ps for the others (specification, SRAM clocks).
-- Hold repair takes the RVT delay cells HB4xp67 and HB1xp67.
-- Each stage's hold margin is derived from its measured loss by routing,
-  and the last routed rounds repair every endpoint to the routed margin of
-  2.5 ps (specification, Hold margins). The select stage now comes ahead
-  of the two FF hold rounds.
+- Hold repair takes the RVT delay cells HB4xp67 and HB1xp67, each stage
+  repairs to a margin derived from its measured loss, and the last routed
+  rounds repair every endpoint to 2.5 ps (specification, Hold margins).
 - A patch route holds every routed net and routes only the patch.
-- Mirroring leaves clock cells alone. It had broken a tie between two
-  stacked clock buffers differently from run to run, which made the routed
-  top differ (run repeat_run_1). Four runs of the session then gave the
-  same placement.
-- The block views carry early arcs, `make handoff-model-check` holds the
-  earliest output arrivals too, and the top's sign-off times the lanes with
-  their shift views, which carry the `scan_en` arcs (run views_1).
+- Mirroring leaves clock cells alone, which made the top repeatable.
+- The block views carry early arcs, and the top's sign-off times the lanes
+  with their shift views (run views_1).
 
-The development run hold_run_1 built both levels with these changes, but for
-the kept chain ends, which came after its tree. The table gives its figures
-against release 1.1, whose repair cells were counted in run repeat_run_1
-(release 1.1's flow again).
+Run clean_run_5 is the `make signoff` of this state. It was not complete
+when this README was written. What it has given so far:
 
-| Figure | Release 1.1 | hold_run_1 |
+| Figure | Release 1.1 (clean_run_4) | clean_run_5 so far |
 |---|---|---|
-| Lane hold repair cells | 2,652 (193.3 um2) | 157 (9.3 um2), goal 1,326 at most |
-| Top hold repair cells before detailed routing | 7,226 | 2,052, goal 3,613 at most for the whole top |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (26 passed), which wrote the lane's rows of `runs/signoff.csv`; without it `record` fails on the moved cell area and wire length |
-| Lane setup (SS), hold (FF) | +11.7 ps, +6.7 ps | +24.7 ps, +4.30 ps |
-| Lane power | 12.49 mW | 12.461 mW, goal at most 12.48 mW |
-| Lane wire length | 130,990 um | 142,030 um |
-| Top | signed off | through global routing (setup +10.6 ps at SS, hold +7.5 ps at FF); detailed routing not run to its end |
-
-What stays open for release 1.2 is a `make signoff` from a clean checkout:
-the top's routed rounds, its sign-off (setup, hold at 2.5 ps or more, the
-power goal below 171.70 mW), flat timing, the switch simulation and the
-scan shift of the top with the new chain order.
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.9 ps at SS, hold +3.94 ps at FF, 12.457 mW, 142,058 um of wire, IR 0.51%) |
+| Lane clock report | 205.1 ps against 215 ps | **fails**: 219.9 ps at SS against the lane's share of 215 ps (skew 26.1 ps, slew 55.2 ps pass) |
+| Lane scan shift, four-state, switch and power-on runs | pass | pass, with their failing cases |
+| Top hold repair cells before detailed routing | 7,226 | 2,027 |
+| Top after global routing | setup +10.1 ps, hold +13.2 ps | setup +9.9 ps at SS, hold +7.6 ps (rate A) and +7.2 ps (shift) at FF |
+| Top detailed route | 53.6 min, 0 violations | 86.6 min on a loaded machine, 0 violations, 232,863 um |
+| Top routed rounds | no miss | clock-pin slew 39.5 ps at TT (none over 50 ps); setup -0.04 ps at SS, so the SS round repairs it with a patch route of 552 nets |
 
 ## Closed and open
 
 Closed in this state:
-- Specification, interface, review table (DR1 to DR21) and integration
+- Specification, interface, review table (DR1 to DR25) and integration
   notes, and two Murphi models (`make model`).
 - Full RTL of both levels at `ENTRIES` = 128 with the six macros, frozen at
   commit 6a89b26. Later RTL changes need a reason from a report, a review
@@ -211,6 +218,32 @@ every mode and corner (run views_1), so the row handoff_liberty left
 ### Weaknesses
 
 These weaknesses were found and are not closed:
+- The lane's clock insertion is 219.9 ps at SS in run clean_run_5, over its
+  share of 215 ps of the 600 ps budget (specification, Insertion budget),
+  so `make lane-clock-report` fails. Release 1.1's lane read 205.1 ps. The
+  lane's `clk` pin is on its north edge and the root gate was placed at
+  the middle of the lane, 72 um away, so the pin's net carries 15.6 fF and
+  takes 38.7 ps; what else grew with release 1.2's lane flow is not yet
+  traced.
+- A patch route of the top costs about as much as its detailed route. On
+  the lane, a forced hold round of 76 changed nets (1,036 with the other
+  nets of their cells) took 4 minutes of pin access and a first attempt of
+  about 19 minutes at three threads, and left six nets for a second
+  attempt; the router's first iteration works over the whole die whatever
+  it has to route. Run clean_run_5's SS round patches 552 nets of the top
+  for a setup miss of 0.04 ps.
+- A power-on with only the named clock running starts core_clk up to ten
+  clk_a or seven clk_b periods after that clock starts, so it can start
+  after an 8.0 ns reset is released; the reset synchronizers then hold the
+  core for its first two edges (interface, section 7.2). Until the select
+  stage settles, core_clk can carry short pulses while the resets are held.
+- The testbench's `engine` case that catches the picker mutant relies on a
+  commit latency bound (160 + 16 cycles) that the interface does not state
+  (section 5.4 leaves the picker's order free).
+- `+test=power_on+tables +seed=29` fails in the `tables` part ("1 drops
+  with updates in different banks") on the RTL before and after the spine's
+  fixes; the default seed and seeds 6 to 80 of `tables` alone pass. The
+  case assumes no drops under host traffic, which that seed breaks.
 - Hold margin at FF. Release 1.1 meets hold by +0.24 ps at FF in every
   mode (+0.2 ps in flat timing, run clean_run_4), on the scan hop into
   `u_spine.u_obs_fifo.u_read.upper_half[9]`, because its routed rounds
