@@ -122,8 +122,18 @@ Detailed route                     86.6 min on a loaded machine, 0 violations,
                                    232,863 um
 Clock-pin slew (routed)            39.5 ps at TT, none over 50 ps, kept
 SS round                           setup -0.04 ps, hold +12.48 ps at SS: 13 nets
-                                   changed, a patch route of 552 nets
+                                   changed, a patch route of 552 nets with
+                                   28,582 held
 =================================  ==============================================
+
+The SS round's patch route found pin access in 1 minute, and its first
+attempt's router iterations read 3,198 violations after 19 minutes, then
+1,043 after about 10 more. The third iteration stopped on DRT-1231, no
+access point at the SI pin of the scan flop
+``u_spine.u_engine.g_bank[0].u_bank.queue_step[3][12]``, after 46 minutes
+in all, and that flop's nets joined a second attempt, whose first iteration read 3,261 violations after 20
+minutes. The router's first iteration works over the whole die whatever the
+patch holds, so a patch costs about what the top's detailed route does.
 
 The hold repair cells before detailed routing number 2,027, against 7,226 in
 release 1.1 and 2,052 in run hold_run_1.
@@ -132,10 +142,28 @@ release 1.1 and 2,052 in run hold_run_1.
 ===============================
 
 - ``make lane-clock-report`` fails: the lane's insertion is 219.9 ps at SS
-  against its share of 215 ps (release 1.1: 205.1 ps). Part of it is the
-  lane's ``clk`` net, 72 um from the north-edge pin to the root gate in the
-  middle of the lane (15.6 fF, 38.7 ps). The rest of the growth since
-  release 1.1 is not traced.
+  against its share of 215 ps. A lane built at commit 7ad20ab (release 1.1)
+  on the same machine reads 205.1 ps on the same register
+  (``u_column_3.table_entry[64][1]``), with the root gate at the same place
+  and the same tree levels. The ``clk`` pin's net carries 14.9 fF against
+  10.4 fF and takes 33.7 ps against 24.6 ps, and each level below is 1 to
+  2 ps slower, 14.8 ps in all:
+
+  ====================  ===========  ===========
+  Point (ps, SS)        7ad20ab      clean_run_5
+  ====================  ===========  ===========
+  ``clk`` port          24.6         33.7
+  root gate             48.9         59.7
+  first tree buffer     69.1         80.2
+  second tree buffer    95.7         108.2
+  leaf buffer           130.5        144.4
+  column clock gate     164.3        178.1
+  register clock pin    169.9        183.8
+  ====================  ===========  ===========
+
+  The table reads the clock path of that register's setup check from the
+  ``clk`` port's edge, so it holds the early arrivals with their derate.
+  The lane's clock report reads the late arrivals, 205.1 and 219.9 ps.
 - The top's routed rounds, final stage, GDS, hand-off views, sign-off, flat
   timing, scan shift of the top and the switch simulation on the netlists
   had not run when this record was written.

@@ -167,7 +167,7 @@ when this README was written. What it has given so far:
 | Top hold repair cells before detailed routing | 7,226 | 2,027 |
 | Top after global routing | setup +10.1 ps, hold +13.2 ps | setup +9.9 ps at SS, hold +7.6 ps (rate A) and +7.2 ps (shift) at FF |
 | Top detailed route | 53.6 min, 0 violations | 86.6 min on a loaded machine, 0 violations, 232,863 um |
-| Top routed rounds | no miss | clock-pin slew 39.5 ps at TT (none over 50 ps); setup -0.04 ps at SS, so the SS round repairs it with a patch route of 552 nets |
+| Top routed rounds | no miss, 3.4 min | clock-pin slew 39.5 ps at TT (none over 50 ps). Setup -0.04 ps at SS, so the SS round changed 13 nets and patch-routes 552 with 28,582 held: a first attempt of 46 minutes (pin access 1 min, first router iteration 19 min) stopped on DRT-1231 at a scan flop of bank 0, and a second attempt was still running when this was written |
 
 ## Closed and open
 
@@ -220,11 +220,15 @@ every mode and corner (run views_1), so the row handoff_liberty left
 These weaknesses were found and are not closed:
 - The lane's clock insertion is 219.9 ps at SS in run clean_run_5, over its
   share of 215 ps of the 600 ps budget (specification, Insertion budget),
-  so `make lane-clock-report` fails. Release 1.1's lane read 205.1 ps. The
-  lane's `clk` pin is on its north edge and the root gate was placed at
-  the middle of the lane, 72 um away, so the pin's net carries 15.6 fF and
-  takes 38.7 ps; what else grew with release 1.2's lane flow is not yet
-  traced.
+  so `make lane-clock-report` fails. A lane rebuilt at release 1.1's commit
+  on this machine reads 205.1 ps, with the same root gate place (the middle
+  of the lane, 72 um from the `clk` pin on the north edge) and the same
+  tree. The difference is the `clk` pin's net: 14.9 fF against 10.4 fF,
+  33.7 ps against 24.6 ps at the port, and the slower slew adds 1 to 2 ps
+  at each of the six levels below, 14.8 ps in all. The net has no
+  non-default rule. Release 1.2's lane flow orders the chains by leaf and
+  lengthens the lane's wire by 8%, and the net's extra load is taken to come
+  from that routing; it was not traced further.
 - A patch route of the top costs about as much as its detailed route. On
   the lane, a forced hold round of 76 changed nets (1,036 with the other
   nets of their cells) took 4 minutes of pin access and a first attempt of
