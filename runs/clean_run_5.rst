@@ -164,6 +164,13 @@ release 1.1 and 2,052 in run hold_run_1.
   The table reads the clock path of that register's setup check from the
   ``clk`` port's edge, so it holds the early arrivals with their derate.
   The lane's clock report reads the late arrivals, 205.1 and 219.9 ps.
+
+  The net has the same route in both (71.6 um on M5, 3.4 um on M4), so the
+  extra load is coupling. The lane's tree database of this run, with a
+  double-spacing rule (0.048 um on M4 and M5, 0.064 um on M6) assigned to
+  the ``clk`` net and routed again, read 205.3 ps at SS after detailed
+  routing in the lane's clock report (skew 25.7 ps, slew 57.8 ps). That
+  experiment ran outside the flow, which does not carry the rule yet.
 - The top's routed rounds, final stage, GDS, hand-off views, sign-off, flat
   timing, scan shift of the top and the switch simulation on the netlists
   had not run when this record was written.

@@ -227,8 +227,12 @@ These weaknesses were found and are not closed:
   33.7 ps against 24.6 ps at the port, and the slower slew adds 1 to 2 ps
   at each of the six levels below, 14.8 ps in all. The net has no
   non-default rule. Release 1.2's lane flow orders the chains by leaf and
-  lengthens the lane's wire by 8%, and the net's extra load is taken to come
-  from that routing; it was not traced further.
+  lengthens the lane's wire by 8%, and the net keeps the same route (71.6 um
+  on M5), so its extra load is coupling to the wires beside it. In an
+  experiment outside the flow, the same lane routed again from its tree with
+  a double-spacing rule on the `clk` pin's net read 205.3 ps at SS after
+  detailed routing (skew 25.7 ps, clock-pin slew 57.8 ps). The rule is not
+  in the flow yet.
 - A patch route of the top costs about as much as its detailed route. On
   the lane, a forced hold round of 76 changed nets (1,036 with the other
   nets of their cells) took 4 minutes of pin access and a first attempt of
