@@ -41,7 +41,7 @@ repeat_run_1  both        e5bd8df  GDS, slack     +22.1           0         +0.3
 hold_run_1    dpd_lane    12babf3  GDS, sign-off  +24.7           0         +4.30      0         0 / 0         3,325 um2 cells
 hold_run_1    fulmar_dpd  12babf3  global route   +10.6           0         +7.5       0         n/a           stopped in route
 clean_run_5   dpd_lane    612dc43  GDS, sign-off  +24.9           0         +3.94      0         0 / 0         3,325 um2 cells
-clean_run_5   fulmar_dpd  386af7a  detail route   -0.04 (flow)    -0.04     +12.48 SS  0         0 / 0         routed rounds running
+clean_run_5   fulmar_dpd  386af7a  routed SS ECO  -0.04 (flow)    -0.04     +12.48 SS  0         0 / 0         FF rounds not run
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of

@@ -132,7 +132,15 @@ attempt's router iterations read 3,198 violations after 19 minutes, then
 access point at the SI pin of the scan flop
 ``u_spine.u_engine.g_bank[0].u_bank.queue_step[3][12]``, after 46 minutes
 in all, and that flop's nets joined a second attempt, whose first iteration read 3,261 violations after 20
-minutes. The router's first iteration works over the whole die whatever the
+minutes. That attempt ended with 899 violations, all between held wires
+alone, which the round counts and leaves for sign-off's DRC::
+
+  patch: attempt 2 left 899 violations, 899 between held wires alone
+  patch: 557 nets rerouted in 7320 s, their wire 12838.8 um before and
+  12892.2 um after, block 232764.5 um before and 232817.9 um after
+
+The routed select stage then kept the built cells (worst distortion
+0.65 ps). The router's first iteration works over the whole die whatever the
 patch holds, so a patch costs about what the top's detailed route does.
 
 The hold repair cells before detailed routing number 2,027, against 7,226 in
@@ -171,6 +179,8 @@ release 1.1 and 2,052 in run hold_run_1.
   the ``clk`` net and routed again, read 205.3 ps at SS after detailed
   routing in the lane's clock report (skew 25.7 ps, slew 57.8 ps). That
   experiment ran outside the flow, which does not carry the rule yet.
-- The top's routed rounds, final stage, GDS, hand-off views, sign-off, flat
-  timing, scan shift of the top and the switch simulation on the netlists
-  had not run when this record was written.
+- The top's FF rounds (rate A and shift), final stage, GDS, hand-off views,
+  sign-off, flat timing, scan shift of the top and the switch simulation on
+  the netlists with the reset cases had not run when this record was
+  written. The SS round's repair of the 0.04 ps setup miss is not yet read
+  back (its extraction had just ended).

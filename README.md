@@ -167,7 +167,7 @@ when this README was written. What it has given so far:
 | Top hold repair cells before detailed routing | 7,226 | 2,027 |
 | Top after global routing | setup +10.1 ps, hold +13.2 ps | setup +9.9 ps at SS, hold +7.6 ps (rate A) and +7.2 ps (shift) at FF |
 | Top detailed route | 53.6 min, 0 violations | 86.6 min on a loaded machine, 0 violations, 232,863 um |
-| Top routed rounds | no miss, 3.4 min | clock-pin slew 39.5 ps at TT (none over 50 ps). Setup -0.04 ps at SS, so the SS round changed 13 nets and patch-routes 552 with 28,582 held: a first attempt of 46 minutes (pin access 1 min, first router iteration 19 min) stopped on DRT-1231 at a scan flop of bank 0, and a second attempt was still running when this was written |
+| Top routed rounds | no miss, 3.4 min | clock-pin slew 39.5 ps at TT (none over 50 ps). Setup -0.04 ps at SS, so the SS round changed 13 nets and patch-routes 552 with 28,582 held: a first attempt of 46 minutes (pin access 1 min, first router iteration 19 min) stopped on DRT-1231 at a scan flop of bank 0, and a second attempt ended with 899 violations, all between held wires alone: 557 nets rerouted in 122 minutes, block wire 232,765 um to 232,818 um. The select stage kept its built cells (0.65 ps); the FF rounds, final stage and sign-off had not run when this was written |
 
 ## Closed and open
 
