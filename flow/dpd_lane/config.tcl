@@ -93,6 +93,14 @@ set hold_margin      7
 
 set layer_adjustment 0.25
 
+# The clk pin's net runs about 75 um on M5 from the port to the root gate.
+# Routed at the default spacing it met 14.9 fF against 10.4 fF with the same
+# route, all of it coupling, and the lane's insertion rose by 14.8 ps to
+# 219.9 ps at SS against its 215 ps share (run clean_run_5). It gets double
+# spacing on the clock layers, at the default width, before global routing.
+set clock_port_nets    {clk}
+set clock_port_spacing {M4 0.048 M5 0.048 M6 0.064}
+
 # Detailed routing starts only from a global route this close to met
 set route_slack_floor -15
 

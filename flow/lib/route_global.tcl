@@ -22,6 +22,19 @@ estimate_parasitics -placement
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 
+# Nets that a block names in clock_port_nets keep their neighbours at the
+# spacing of clock_port_spacing (pairs of layer and um), at default width.
+if {[info exists clock_port_nets]} {
+  set block [ord::get_db_block]
+  create_ndr -name clock_port_ndr -spacing $clock_port_spacing
+  foreach name $clock_port_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      error "route_global: clock port net $name not found"
+    }
+    assign_ndr -ndr clock_port_ndr -net $name
+  }
+}
+
 pin_access
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
