@@ -218,21 +218,18 @@ every mode and corner (run views_1), so the row handoff_liberty left
 ### Weaknesses
 
 These weaknesses were found and are not closed:
-- The lane's clock insertion is 219.9 ps at SS in run clean_run_5, over its
+- The top has not been built on the lane of commit ef1ca3c. In run
+  clean_run_5 the lane's clock insertion read 219.9 ps at SS, over its
   share of 215 ps of the 600 ps budget (specification, Insertion budget),
-  so `make lane-clock-report` fails. A lane rebuilt at release 1.1's commit
-  on this machine reads 205.1 ps, with the same root gate place (the middle
-  of the lane, 72 um from the `clk` pin on the north edge) and the same
-  tree. The difference is the `clk` pin's net: 14.9 fF against 10.4 fF,
-  33.7 ps against 24.6 ps at the port, and the slower slew adds 1 to 2 ps
-  at each of the six levels below, 14.8 ps in all. The net has no
-  non-default rule. Release 1.2's lane flow orders the chains by leaf and
-  lengthens the lane's wire by 8%, and the net keeps the same route (71.6 um
-  on M5), so its extra load is coupling to the wires beside it. In an
-  experiment outside the flow, the same lane routed again from its tree with
-  a double-spacing rule on the `clk` pin's net read 205.3 ps at SS after
-  detailed routing (skew 25.7 ps, clock-pin slew 57.8 ps). The rule is not
-  in the flow yet.
+  and `make lane-clock-report` failed. The `clk` pin's net kept release
+  1.1's route (71.6 um on M5) but met 14.9 fF against 10.4 fF, all of it
+  coupling, and its slower slew added 14.8 ps down the tree. Commit ef1ca3c
+  gives that net double spacing on M4 to M6 before global routing. Its lane
+  (run lane_clock_1) reads 205.3 ps at SS, passes `make lane-clock-report`
+  and signs off (SIGNOFF PASS, setup +27.0 ps, hold +5.16 ps). The lane's
+  views move by about 15 ps of clock latency, so the top must be built
+  again on them before release 1.2; the top figures of run clean_run_5
+  rest on the earlier lane.
 - A patch route of the top costs about as much as its detailed route. On
   the lane, a forced hold round of 76 changed nets (1,036 with the other
   nets of their cells) took 4 minutes of pin access and a first attempt of
