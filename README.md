@@ -162,7 +162,7 @@ when this README was written. What it has given so far:
 | Figure | Release 1.1 (clean_run_4) | clean_run_5 so far |
 |---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.9 ps at SS, hold +3.94 ps at FF, 12.457 mW, 142,058 um of wire, IR 0.51%) |
-| Lane clock report | 205.1 ps against 215 ps | **fails**: 219.9 ps at SS against the lane's share of 215 ps (skew 26.1 ps, slew 55.2 ps pass) |
+| Lane clock report | 205.1 ps against 215 ps | **fails**: 219.9 ps at SS against the lane's share of 215 ps (skew 26.1 ps, slew 55.2 ps pass). With the `clk` net's spacing rule of commit ef1ca3c: 205.3 ps, passes (run lane_clock_1, lane only) |
 | Lane scan shift, four-state, switch and power-on runs | pass | pass, with their failing cases |
 | Top hold repair cells before detailed routing | 7,226 | 2,027 |
 | Top after global routing | setup +10.1 ps, hold +13.2 ps | setup +9.9 ps at SS, hold +7.6 ps (rate A) and +7.2 ps (shift) at FF |
