@@ -50,6 +50,9 @@ set max_layer        M7
 set clock_cluster    {u_clock.u_select.* u_clock.u_divider.*}
 set cluster_width    20.0
 
+# Output port buffers further from their pin than this (um) are moved to it
+set port_buffer_reach 10.0
+
 # Reports before the tree take the planned insertion at SS as ideal latency.
 set latency_estimate 420
 

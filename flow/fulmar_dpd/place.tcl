@@ -112,6 +112,39 @@ for {set bit $scan_first_bit} {$bit < $scan_first_bit + $scan_chains} {incr bit}
   puts "place: ${scan_output}\[$bit\] gets a port buffer after [[$driver getInst] getName]"
 }
 
+# Output port buffers at their pins. The placer puts a port buffer next to
+# its driver, and the wire from there to the pin then lies behind the last
+# cell, where the block's Liberty view has no place for its resistance
+# under the integrator's load (s_axi_rresp[1] in run clean_run_5: 131 um,
+# 1.9 kOhm, its view 3.9 to 5.4 ps off the netlist). A buffer further than
+# port_buffer_reach from its pin is moved beside it.
+set moved 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set box  [$port getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cell [$inst getBBox]
+  set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $pin_y)}]
+  if {$distance <= $port_buffer_reach * $dbu} {
+    continue
+  }
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place: $moved output port buffers moved to their pins"
+
 global_connect
 check_constrained
 check_supplies 0
