@@ -57,7 +57,7 @@ top-place:     $(TOP_BUILD)/3_3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_5_eco.odb
+top-eco:       $(TOP_BUILD)/5_6_eco.odb
 top-final:     $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 top-gds:       $(TOP_BUILD)/6_final.gds
 
@@ -231,7 +231,10 @@ $(TOP_BUILD)/eco_ff.stamp: $(TOP_BUILD)/5_3_select.odb $(TOP_BUILD)/5_3_select.s
 $(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) $(TOP_FLOW)/shift.sdc flow/lib/eco.tcl flow/lib/patch.tcl,)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_5_eco.odb top-force
+$(TOP_BUILD)/eco_last.stamp: $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef top-force
+	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_6_eco.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
 
 # The select stage's NANDs are sized first on the global route's wires,
@@ -284,8 +287,14 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco_ff.stamp
 $(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/eco_shift.stamp
 	THREADS=$(TOP_ROUTE_THREADS) MODE=shift CORNERS=FF ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_5_eco.log flow/lib/eco.tcl
 
+# The hold rounds see only FF, and their cells can slow a path at SS: run
+# clean_run_5 ended at -4.07 ps there after a met SS round. A last SS round
+# takes setup back, by flavour swaps where they suffice.
+$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/eco_last.stamp
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_eco.log flow/lib/eco.tcl
+
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
-	CORNERS=SS FINAL_INPUT=5_5_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
+	CORNERS=SS FINAL_INPUT=5_6_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
 
 # ----------------------------------------------------------------------------
 # GDS
