@@ -95,8 +95,6 @@ set select_waits   [get_cells {u_clock.u_select.u_stall_a.stage* u_clock.u_selec
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to $select_waits
 set_false_path -hold -from [get_ports core_rst_n] -to $select_waits
 
-# An expired wait clears the enable synchronizer of the other input, whose
-# clock it does not share, so the clear is bounded as rate_sel is.
-set select_enables [get_cells {u_clock.u_select.u_enable_a.stage* u_clock.u_select.u_enable_a.enable* u_clock.u_select.u_enable_b.stage* u_clock.u_select.u_enable_b.enable*}]
-set_max_delay 888.9 -ignore_clock_latency -from $select_waits -to $select_enables
-set_false_path -hold -from $select_waits -to $select_enables
+# The rate modes bound an expired wait's clear of the other enable. In shift
+# scan_mode holds both clears, so that path does not exist and has no
+# exception here.
