@@ -41,7 +41,7 @@ repeat_run_1  both        e5bd8df  GDS, slack     +22.1           0         +0.3
 hold_run_1    dpd_lane    12babf3  GDS, sign-off  +24.7           0         +4.30      0         0 / 0         3,325 um2 cells
 hold_run_1    fulmar_dpd  12babf3  global route   +10.6           0         +7.5       0         n/a           stopped in route
 clean_run_5   dpd_lane    612dc43  GDS, sign-off  +24.9           0         +3.94      0         0 / 0         3,325 um2 cells
-clean_run_5   fulmar_dpd  386af7a  routed SS ECO  -0.04 (flow)    -0.04     +12.48 SS  0         0 / 0         FF rounds not run
+clean_run_5   fulmar_dpd  386af7a  GDS, sign-off  -4.07           -4.07     +2.00      0         0 / 0         56,030 um2 design
 lane_clock_1  dpd_lane    ef1ca3c  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
@@ -63,7 +63,8 @@ run of e5bd8df, not clean_run_4's, for the reason its record gives. Run
 hold_run_1 is a development run of release 1.2's hold repair, not a
 ``make signoff``. Run clean_run_5 is the ``make signoff`` of the mended
 spine (review rows DR22 to DR25) on release 1.2's flow; its record says how
-its builds were joined and what had not run when it was written. Run
+its builds were joined. Its top fails sign-off on setup and exceptions,
+and flat timing and the block views' check fail. Run
 lane_clock_1 builds only the lane, with double spacing on its ``clk`` pin's
 net, after clean_run_5's lane missed its clock insertion share. Run top_try_1 routed the tree of top_grt_1 with
 later stages and is a development run, not the committed flow's result.

@@ -9,8 +9,11 @@ Run clean_run_5: make signoff of the mended spine
 Run clean_run_5 builds both levels with the four fixes of the spine (review
 rows DR22 to DR25) on release 1.2's flow, from clean clones of ``main``, and
 runs the steps of ``make signoff``. The lane RTL did not change, so the lane
-is that of release 1.2's flow. The run had not finished when this record was
-written; section 4 says what is still running and what was not checked.
+is that of release 1.2's flow. Every step has run. The lane signs off, and
+its clock report fails. The top fails sign-off on setup (-4.07 ps at SS)
+and on two exceptions of the shift SDC that match no path, and two of the
+project's own checks fail (the block views against the routed netlist, and
+flat timing). Section 4 gives the causes.
 
 1 Fixes and their tests
 =======================
@@ -97,8 +100,34 @@ sim-poweron               PASS    21 s      128 of 128 power-ons
 sim-poweron-bad           PASS    2 s       resets released before the clocks fail
 ========================  ======  ========  ===============================================
 
-3 Figures so far
-================
+The top's steps ran on the clean clone of commit 386af7a (its later commits
+change documents only). ``top-gds`` was resumed after the SS round, so its
+time covers the select stage, both FF rounds, the final stage and the GDS.
+
+========================  ======  ========  ===============================================
+Step                      Result  Time      Note
+========================  ======  ========  ===============================================
+top-gds                   PASS    10,299 s  from the routed select stage
+top-handoff               PASS    382 s     LEF and nine block views
+top-check-shift-bad       PASS    23 s      a released clk_a enable in shift is refused
+top-eco-clock-bad         PASS    26 s      a 30 ps clock-pin limit is refused
+handoff                   PASS    14 s      both levels with a manifest
+handoff-bad               PASS    2 s       a hand-off with a file missing is refused
+handoff-model-check       FAIL    119 s     s_axi_rresp[1] off by 3.9 to 5.4 ps in every view
+handoff-model-check-bad   PASS    2 s       a damaged view is refused
+top-signoff               FAIL    2,846 s   slack and exceptions fail, 26 checks pass
+flat-timing               FAIL    1,259 s   rate_a SS setup -20.7 ps, the other five pass
+flat-timing-bad           PASS    430 s     its failing cases fail
+slvt-share                PASS    11 s      5.15% over both levels, lane 4.69%
+slvt-share-bad            PASS    12 s      a 0.1% limit is refused
+scan-shift-top            PASS    704 s     36 chains, 51,108 flops, 0 mismatches
+scan-enable-bad           PASS    195 s     scan_en moved late and early is refused
+sim-switch-netlist        PASS    2,095 s   443.8 ps (SS) and 444.4 ps (FF), with core resets
+sim-switch-netlist-bad    PASS    615 s     a slower output NAND is refused
+========================  ======  ========  ===============================================
+
+3 Figures
+=========
 
 The lane's sign-off (SIGNOFF PASS dpd_lane) gave setup +24.9 ps at SS, hold
 +3.94 ps at FF in every mode, 12.457 mW, 142,058 um of wire, IR drop 0.51%
@@ -124,6 +153,31 @@ Clock-pin slew (routed)            39.5 ps at TT, none over 50 ps, kept
 SS round                           setup -0.04 ps, hold +12.48 ps at SS: 13 nets
                                    changed, a patch route of 552 nets with
                                    28,582 held
+Select stage (routed)              0.65 ps, built cells kept
+FF round, rate A                   hold -3.17 ps: 4 hold cells, 46 nets routed
+                                   in 5,224 s, 899 violations left between held
+                                   wires alone
+FF round, shift                    hold +0.07 ps under the 2.5 ps margin: 1 hold
+                                   cell, 3 nets routed in 4,521 s
+Final                              setup -4.07 ps at SS, 56,030 um2 (69%)
+=================================  ==============================================
+
+The top's sign-off (SIGNOFF FAIL fulmar_dpd, 26 checks passed) read these
+figures.
+
+=================================  ==============================================
+Figure                             clean_run_5
+=================================  ==============================================
+Setup, rate_a SS                   -4.07 ps, one endpoint
+                                   (``u_spine.u_engine.u_pending.commit_data[5]``)
+Hold, FF                           +2.00 ps (rate modes), +5.56 ps (shift)
+Register clock-pin slew, TT        39.5 ps, none over 60 ps
+Power                              170.6 mW
+IR drop                            0.89% (VDD), 0.92% (VSS)
+Wire                               232,910 um
+DRC                                0 (the 899 router violations between held
+                                   wires are not deck violations)
+Exceptions                         two of 39 match no path
 =================================  ==============================================
 
 The SS round's patch route found pin access in 1 minute, and its first
@@ -177,10 +231,53 @@ release 1.1 and 2,052 in run hold_run_1.
   extra load is coupling. The lane's tree database of this run, with a
   double-spacing rule (0.048 um on M4 and M5, 0.064 um on M6) assigned to
   the ``clk`` net and routed again, read 205.3 ps at SS after detailed
-  routing in the lane's clock report (skew 25.7 ps, slew 57.8 ps). That
-  experiment ran outside the flow, which does not carry the rule yet.
-- The top's FF rounds (rate A and shift), final stage, GDS, hand-off views,
-  sign-off, flat timing, scan shift of the top and the switch simulation on
-  the netlists with the reset cases had not run when this record was
-  written. The SS round's repair of the 0.04 ps setup miss is not yet read
-  back (its extraction had just ended).
+  routing in the lane's clock report (skew 25.7 ps, slew 57.8 ps). Commit
+  ef1ca3c puts the rule in the lane flow (run lane_clock_1).
+- The top misses setup by 4.07 ps at SS on one endpoint,
+  ``u_spine.u_engine.u_pending.commit_data[5]``, which the SS round had met.
+  The two FF rounds that follow it time FF only, and their hold cells slowed
+  that path at SS. Commit f6b3494 adds a last SS round after them, and
+  commit a431321 makes a round try plain flavour swaps before any repair
+  that changes nets. On this run's ``5_5_eco`` database the last round
+  swapped one cell (``cell_8998``, OA211x2 RVT to LVT) and read +7.31 ps
+  with no route. Neither change has been through a full run.
+- Sign-off's exceptions check fails: the shift SDC bounded an expired
+  wait's clear of the other enable (``set_max_delay`` and ``set_false_path
+  -hold`` from the waits to the enables), but in shift scan_mode holds both
+  clears, so the path does not exist. Commit 2adfd34 takes the two lines
+  out of the shift SDC.
+- ``make handoff-model-check`` fails in all nine views on one port,
+  ``s_axi_rresp[1]`` (output setup +3.86 to +5.33 ps, output hold -4.29 to
+  -5.39 ps, against 3 ps). Its port buffer (``output1207``) was placed by
+  its driver, 132 um from the pin, so 1.9 kOhm and 23.7 fF of port net lie
+  behind the last cell. The block's Liberty view puts the 5 fF load on the
+  buffer and has no place for the wire's resistance. Over all 587 outputs
+  the view's error follows the port net's resistance times 5 fF. Commit
+  dc14efe moves every output buffer further than 10 um from its pin beside
+  it after global placement. On a placement of the next build the furthest
+  is 5.0 um, with the same placement slack. It has not been routed.
+- Flat timing fails in rate_a at SS: setup -20.7 ps, 89 endpoints in
+  ``u_lane_7``, all from the top register ``u_commit_group_1.lane_rst_n``.
+  The top's reset net to lanes 4 to 7 (``net4280``, 167 um on M2 and M4,
+  5.3 kOhm to lane 7, 16.1 fF at each lane pin) reaches lane 7's ``rst_n``
+  with a slew of about 750 ps. The top, timed with the lane's views, reads
+  +97.6 ps on the same path. The parts of the 118 ps gap are given below.
+
+  ======================================================  ========
+  Part                                                    ps
+  ======================================================  ========
+  Slew at the lane pin (the view's setup is one number    97.7
+  for a 0 ps slew, and its pins carry no slew limit)
+  The view written without the lane's 5% derates          21.2
+  Clock at the lane's clk pin (the view lumps its load)   2.5
+  Remainder (slew at the pin, 743 against 751 ps)         -3.1
+  ======================================================  ========
+
+  Not mended. The cures are a driver for each lane's reset at its pin, a
+  port buffer on the lane's ``rst_n``, a transition limit on the lanes'
+  input pins in the top's repair, and views that keep the derates. A flat
+  slew check lists 81 data pins over the 320 ps library limit, among them
+  commit-bus inputs of lanes 0 to 3, which the top with views does not see.
+- Each routed round that changed a net cost a patch route of about a full
+  detailed route: 122 minutes for 13 changed nets (SS), 87 for 8 (FF, rate
+  A), 75 for 2 (FF, shift).

@@ -18,9 +18,9 @@ design has 188,987 cells, 19,507 in each lane and 32,931 in the top. The
 specification, the interface, the design review and the integration notes
 are in `doc/`, and the run records in `runs/`.
 
-<img src="runs/fulmar_dpd.png" width="600" alt="Floorplan of the routed top level, run repeat_run_1">
+<img src="runs/fulmar_dpd.png" width="600" alt="Floorplan of the routed top level, run clean_run_5">
 
-*Routed top level of run repeat_run_1 (release 1.1's flow again), with the
+*Routed top level of run clean_run_5 (the mended spine, not signed off), with the
 eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the
 six SRAMs (M1 to M6) and the pin runs on three edges.*
 
@@ -156,18 +156,47 @@ The flow changes since release 1.1 are:
 - The block views carry early arcs, and the top's sign-off times the lanes
   with their shift views (run views_1).
 
-Run clean_run_5 is the `make signoff` of this state. It was not complete
-when this README was written. What it has given so far:
+Run clean_run_5 is the `make signoff` of this state (commit 386af7a, the
+lane's inputs unchanged since 612dc43). Every step has run, and the state is
+not signed off. Its figures against release 1.1 are given below.
 
-| Figure | Release 1.1 (clean_run_4) | clean_run_5 so far |
+| Figure | Release 1.1 (clean_run_4) | clean_run_5 |
 |---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.9 ps at SS, hold +3.94 ps at FF, 12.457 mW, 142,058 um of wire, IR 0.51%) |
-| Lane clock report | 205.1 ps against 215 ps | **fails**: 219.9 ps at SS against the lane's share of 215 ps (skew 26.1 ps, slew 55.2 ps pass). With the `clk` net's spacing rule of commit ef1ca3c: 205.3 ps, passes (run lane_clock_1, lane only) |
-| Lane scan shift, four-state, switch and power-on runs | pass | pass, with their failing cases |
+| Lane clock report | 205.1 ps against 215 ps | **fails**: 219.9 ps at SS against the lane's share of 215 ps. With the `clk` net's spacing rule of commit ef1ca3c: 205.3 ps, passes (run lane_clock_1, lane only) |
 | Top hold repair cells before detailed routing | 7,226 | 2,027 |
 | Top after global routing | setup +10.1 ps, hold +13.2 ps | setup +9.9 ps at SS, hold +7.6 ps (rate A) and +7.2 ps (shift) at FF |
 | Top detailed route | 53.6 min, 0 violations | 86.6 min on a loaded machine, 0 violations, 232,863 um |
-| Top routed rounds | no miss, 3.4 min | clock-pin slew 39.5 ps at TT (none over 50 ps). Setup -0.04 ps at SS, so the SS round changed 13 nets and patch-routes 552 with 28,582 held: a first attempt of 46 minutes (pin access 1 min, first router iteration 19 min) stopped on DRT-1231 at a scan flop of bank 0, and a second attempt ended with 899 violations, all between held wires alone: 557 nets rerouted in 122 minutes, block wire 232,765 um to 232,818 um. The select stage kept its built cells (0.65 ps); the FF rounds, final stage and sign-off had not run when this was written |
+| Top routed rounds | no miss, 3.4 min | three rounds with a miss, each a patch route of 75 to 122 minutes (SS setup -0.04 ps, FF hold -3.17 ps, shift hold +0.07 ps under the 2.5 ps margin) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: setup -4.07 ps at SS on one endpoint, and two shift exceptions that match no path. Hold +2.00 ps at FF, clock-pin slew 39.5 ps, 170.6 mW, IR 0.92%, 0 DRC, and 26 checks pass |
+| Block views against the routed netlist | all nine within 3 ps | **fails** on `s_axi_rresp[1]`, 3.9 to 5.4 ps, in every view |
+| Flat timing | six sessions pass | **fails** in rate_a at SS, setup -20.7 ps on lane 7's reset inputs. Hold +1.0 ps (shift, FF), insertion 497.8 ps, skew 56.9 ps (rate modes, SS), DAC 21.2 ps |
+| Scan shift, top | 36 chains, 0 mismatches | 36 chains, 51,108 flops, 0 mismatches |
+| Switch on the routed netlists | 443.7 ps (SS), 444.4 ps (FF) | 443.8 ps (SS), 444.4 ps (FF), with core resets at 25 points each way; lane `clk` pins at least 430.5 ps |
+| SLVT share | 4.46% | 5.15% |
+
+The causes are in the run's record. The setup miss came from the two FF
+rounds, whose hold cells slowed at SS a path that the SS round had met. The
+exceptions bound a clear that scan_mode holds in shift. The output buffer of
+`s_axi_rresp[1]` was placed 132 um from its pin, and the view has no place
+for that wire's resistance. Lane 7's reset input sees a slew of about
+750 ps from the top's reset net of lanes 4 to 7, which the lane's view
+neither models nor limits, and the view also lacks the lane's derates.
+
+These flow changes came after run clean_run_5 and have not been through a
+full run:
+- The lane's `clk` pin net gets double spacing before global routing
+  (commit ef1ca3c, run lane_clock_1, lane only).
+- A routed round first tries plain flavour swaps for setup, and repairs slew
+  only where it breaks a limit, so a small setup miss keeps the routed wires
+  (commit a431321). On clean_run_5's database the SS round then made one
+  swap, -0.04 to +10.8 ps, with no patch route.
+- A last SS round follows the FF rounds (commit f6b3494). On clean_run_5's
+  database it made one swap, -4.07 to +7.31 ps, with no route.
+- Output port buffers further than 10 um from their pin are moved beside it
+  after global placement (commit dc14efe).
+- The shift SDC drops the two exceptions that matched no path (commit
+  2adfd34).
 
 ## Closed and open
 
@@ -230,13 +259,19 @@ These weaknesses were found and are not closed:
   views move by about 15 ps of clock latency, so the top must be built
   again on them before release 1.2; the top figures of run clean_run_5
   rest on the earlier lane.
-- A patch route of the top costs about as much as its detailed route. On
-  the lane, a forced hold round of 76 changed nets (1,036 with the other
-  nets of their cells) took 4 minutes of pin access and a first attempt of
-  about 19 minutes at three threads, and left six nets for a second
-  attempt; the router's first iteration works over the whole die whatever
-  it has to route. Run clean_run_5's SS round patches 552 nets of the top
-  for a setup miss of 0.04 ps.
+- A patch route of the top costs about as much as its detailed route,
+  because the router's first iteration works over the whole die whatever
+  it has to route. Run clean_run_5's rounds took 122, 87 and 75 minutes for
+  13, 8 and 2 changed nets. Since commit a431321 a setup miss that flavour
+  swaps can mend needs no route, but every hold cell still costs a patch
+  route.
+- The lanes' Liberty views give each input one setup value, written for a
+  0 ps input slew and without the lane's 5% derates, and their pins carry
+  no transition limit. The top's repair and sign-off therefore do not see
+  a slow edge at a lane pin. In run clean_run_5 lane 7's `rst_n` met about
+  750 ps of slew from the top's reset net of lanes 4 to 7, and flat timing
+  read -20.7 ps where the top with the views read +97.6 ps. A flat slew
+  check lists 81 data pins over the library's 320 ps. Not mended.
 - A power-on with only the named clock running starts core_clk up to ten
   clk_a or seven clk_b periods after that clock starts, so it can start
   after an 8.0 ns reset is released; the reset synchronizers then hold the
@@ -254,15 +289,13 @@ These weaknesses were found and are not closed:
   `u_spine.u_obs_fifo.u_read.upper_half[9]`, because its routed rounds
   repaired hold only below zero. The flow of release 1.2 repairs every
   endpoint to 2.5 ps after routing, which the lane meets with +4.30 ps in
-  run hold_run_1; the top's routed hold is not measured yet.
+  run hold_run_1 and the top with +2.00 ps at FF in run clean_run_5 (flat
+  timing +1.0 ps in shift).
 - The routed top's patch route. A patch now holds every other routed net
   (run hold_run_1, section 4), and on the lane it left every other wire as
-  it was. Forced on release 1.1's routed top
-  with a 30 ps target, the clock-slew round split four leaf nets. Its patch
-  route took 75 minutes for a first attempt, and a second was still running
-  after 40 minutes when the session landed, so the round has not been seen
-  to finish on the top. The router spends its iterations on some 900
-  violations between held wires alone, which it cannot mend.
+  it was. On the top, run clean_run_5's three patch routes each ended with
+  899 violations between held wires alone, which the router cannot mend,
+  and sign-off's DRC found none.
 - Held wires are checked by the router as special wiring, which reports
   spacing to the grid and to cells that the same wires did not break as
   routed (10 on the lane, about 1,400 on the top). The patch route counts
@@ -280,7 +313,8 @@ These weaknesses were found and are not closed:
   figures has not been run.
 - The clock tree narrows the clock pulses that leave the select stage. On
   the routed netlists the narrowest low phase at the lane `clk` pins is
-  425.7 ps at SS and 431.3 ps at FF (run clean_run_4). The specification
+  425.7 ps at SS and 431.3 ps at FF (run clean_run_4), and 430.5 ps and
+  434.2 ps in run clean_run_5. The specification
   holds the 440 ps limit at the stage output, where core_clk is generated,
   and sign-off's pulse width checks at the registers pass.
 - No clock-path slew limit is set in the SDC. Flat timing's largest clock
