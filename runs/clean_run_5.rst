@@ -245,7 +245,9 @@ release 1.1 and 2,052 in run hold_run_1.
   wait's clear of the other enable (``set_max_delay`` and ``set_false_path
   -hold`` from the waits to the enables), but in shift scan_mode holds both
   clears, so the path does not exist. Commit 2adfd34 takes the two lines
-  out of the shift SDC.
+  out of the shift SDC. With it, sign-off's crossings, exceptions,
+  constrained and sdc checks pass on this run's database (``signoff run
+  --only`` those four, 13, 3, 26 and 32 items).
 - ``make handoff-model-check`` fails in all nine views on one port,
   ``s_axi_rresp[1]`` (output setup +3.86 to +5.33 ps, output hold -4.29 to
   -5.39 ps, against 3 ps). Its port buffer (``output1207``) was placed by

@@ -196,7 +196,8 @@ full run:
 - Output port buffers further than 10 um from their pin are moved beside it
   after global placement (commit dc14efe).
 - The shift SDC drops the two exceptions that matched no path (commit
-  2adfd34).
+  2adfd34). Sign-off's crossings, exceptions, constrained and sdc checks
+  pass with it on clean_run_5's database.
 
 ## Closed and open
 
