@@ -170,7 +170,7 @@ not signed off. Its figures against release 1.1 are given below.
 | Top routed rounds | no miss, 3.4 min | three rounds with a miss, each a patch route of 75 to 122 minutes (SS setup -0.04 ps, FF hold -3.17 ps, shift hold +0.07 ps under the 2.5 ps margin) |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: setup -4.07 ps at SS on one endpoint, and two shift exceptions that match no path. Hold +2.00 ps at FF, clock-pin slew 39.5 ps, 170.6 mW, IR 0.92%, 0 DRC, and 26 checks pass |
 | Block views against the routed netlist | all nine within 3 ps | **fails** on `s_axi_rresp[1]`, 3.9 to 5.4 ps, in every view |
-| Flat timing | six sessions pass | **fails** in rate_a at SS, setup -20.7 ps on lane 7's reset inputs. Hold +1.0 ps (shift, FF), insertion 497.8 ps, skew 56.9 ps (rate modes, SS), DAC 21.2 ps |
+| Flat timing | six sessions pass | **fails** in rate_a at SS, setup -20.7 ps on lane 7's reset inputs. Hold +1.0 ps (shift, FF), insertion at most 497.8 ps, skew 56.9 ps at SS in the rate modes, DAC 21.2 ps |
 | Scan shift, top | 36 chains, 0 mismatches | 36 chains, 51,108 flops, 0 mismatches |
 | Switch on the routed netlists | 443.7 ps (SS), 444.4 ps (FF) | 443.8 ps (SS), 444.4 ps (FF), with core resets at 25 points each way; lane `clk` pins at least 430.5 ps |
 | SLVT share | 4.46% | 5.15% |
