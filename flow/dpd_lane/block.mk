@@ -88,7 +88,7 @@ $(LANE_BUILD)/%_extract.stamp: $(LANE_BUILD)/%.odb lane-force
 	$(call lane_stamp,$< flow/lib/platform.tcl flow/lib/extract.tcl $(LANE_FLOW)/config.tcl,)
 
 $(LANE_VIEWS)/views.stamp: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef lane-force
-	$(call lane_stamp,$< $(LANE_BUILD)/6_final.spef flow/lib/platform.tcl flow/lib/views.tcl $(LANE_FLOW)/config.tcl $(wildcard $(LANE_FLOW)/rate_*.sdc $(LANE_FLOW)/shift.sdc),)
+	$(call lane_stamp,$< $(LANE_BUILD)/6_final.spef flow/lib/platform.tcl flow/lib/views.tcl $(LANE_FLOW)/config.tcl $(wildcard $(LANE_FLOW)/model.tcl $(LANE_FLOW)/rate_*.sdc $(LANE_FLOW)/shift.sdc),)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -349,15 +349,7 @@ proc add_early_arcs {library tolerance} {
   set figures {}
   foreach stage {input register} {
     if {$stage eq "register"} {
-      set clock_sources {}
-      foreach clock [all_clocks] {
-        lappend clock_sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
-      }
-      set data_inputs [lmap port [all_inputs] {
-        if {[get_full_name $port] in $clock_sources} continue
-        set port
-      }]
-      set_false_path -from $data_inputs
+      set_false_path -from [data_inputs]
     }
     set arrivals {}
     foreach arc $arcs {
@@ -514,6 +506,166 @@ proc merge_forwarded_clock_arcs {library port} {
 }
 
 # ----------------------------------------------------------------------------
+# Input budget
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each input one setup and one hold value, taken
+# with an ideal edge at the port and without the SDC's derates (a lane
+# model written with and without derates came out identical). A parent that
+# drives the pin with a slow edge, or times it with its own derates, then
+# reads the block's input paths as faster than they are: in run clean_run_5
+# a lane's rst_n took 750 ps of slew from the top, and the lane's first
+# cells made it 21 ps later than the view said, before the derates.
+#
+# A block that names model_input_transition (ps) in its model.tcl gets, on each
+# data input, that transition as the pin's max_transition, which the
+# parent's repair and sign-off hold it to, and setup and hold values that
+# the timer measures on the block with the mode's derates: setup with the
+# budget's transition at every data input, hold with ideal edges. Each
+# value is the model's plus the change in the worst slack from the port to
+# a register between the model's conditions (no derate, ideal edges) and
+# these. A block with one clock in the mode only, so that the worst slack
+# from a port belongs to the one related pin.
+
+# Inputs other than clock sources that reach a cell pin in the block (an
+# input that reaches none, such as a lane's scan_mode, gets no budget)
+proc data_inputs {} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    lappend clock_sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+  }
+  return [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clock_sources} continue
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set port
+  }]
+}
+
+# Worst slack from the port's rising or falling edge to a register or macro
+# pin (paths to output ports left out), or "" where there is none
+proc register_slack {port transition side} {
+  set paths [find_timing_paths -${transition}_from $port -path_delay $side \
+    -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    if {![get_property [get_property $path endpoint] is_port]} {
+      return [get_property $path slack]
+    }
+  }
+  return ""
+}
+
+proc budget_inputs {library transition} {
+  if {[llength [all_clocks]] != 1} {
+    error "views: an input budget needs one clock in the mode, found [llength [all_clocks]]"
+  }
+  set text [read_text $library]
+  set inputs [data_inputs]
+  set input_names [lmap port $inputs {get_full_name $port}]
+
+  # Constraint groups of the model, by port
+  set constraints {}
+  foreach pin_span [group_spans $text pin] {
+    lassign $pin_span pin_start pin_end
+    set pin_text [string range $text $pin_start $pin_end]
+    regexp {pin\("([^"]+)"\)} $pin_text -> name
+    if {![regexp {direction : input;} $pin_text]} {
+      continue
+    }
+    foreach timing_span [group_spans $pin_text timing] {
+      set group [string range $pin_text {*}$timing_span]
+      regexp {timing_type : (\w+);} $group -> type
+      if {![regexp {^(setup|hold)_rising$} $type -> check]} {
+        if {[regexp {setup|hold|recovery|removal|skew|width|period} $type]} {
+          error "views: $name has a $type constraint, which the input budget does not measure"
+        }
+        continue
+      }
+      if {$name ni $input_names} {
+        error "views: $name has a $type constraint but is not a data input"
+      }
+      dict set constraints $name $check 1
+    }
+  }
+  if {[dict size $constraints] == 0} {
+    error "views: $library has no input constraints"
+  }
+
+  # Worst slacks in three sessions of the timer: the budget's, with the
+  # SDC's derates (setup at the budget's transition, hold at ideal edges),
+  # then the model's, without derates.
+  set slacks {}
+  foreach {condition edge derated} [list budget_max $transition 1 budget_min 0 1 model 0 0] {
+    if {!$derated} {
+      unset_timing_derate
+    }
+    set_input_transition $edge $inputs
+    dict for {name checks} $constraints {
+      foreach check [dict keys $checks] {
+        set side [expr {$check eq "setup" ? "max" : "min"}]
+        if {$condition ne "model" && $condition ne "budget_$side"} {
+          continue
+        }
+        foreach rise_fall {rise fall} {
+          set slack [register_slack [get_ports $name] $rise_fall $side]
+          if {$slack eq ""} {
+            error "views: no path from $name ($rise_fall) to a register in the $condition session"
+          }
+          dict set slacks $name $check $rise_fall $condition $slack
+        }
+      }
+    }
+  }
+  set_input_transition 0 $inputs
+
+  # The model's values plus the slack lost under the budget
+  set largest [dict create setup 0.0 hold 0.0]
+  foreach pin_span [lreverse [group_spans $text pin]] {
+    lassign $pin_span pin_start pin_end
+    set pin_text [string range $text $pin_start $pin_end]
+    regexp {pin\("([^"]+)"\)} $pin_text -> name
+    if {![regexp {direction : input;} $pin_text] || $name ni $input_names} {
+      continue
+    }
+    foreach timing_span [lreverse [group_spans $pin_text timing]] {
+      lassign $timing_span start end
+      set group [string range $pin_text $start $end]
+      regexp {timing_type : (\w+);} $group -> type
+      if {![regexp {^(setup|hold)_rising$} $type -> check]} {
+        continue
+      }
+      set side [expr {$check eq "setup" ? "max" : "min"}]
+      foreach rise_fall {rise fall} {
+        lassign [subgroup $group ${rise_fall}_constraint] table_start table_end
+        set table [string range $group $table_start $table_end]
+        if {![regexp {\(scalar\)} $table] || ![regexp {values\("([^",]+)"\)} $table -> value]} {
+          error "views: $name $type ${rise_fall}_constraint is not a scalar"
+        }
+        set loss [expr {[dict get $slacks $name $check $rise_fall model] - [dict get $slacks $name $check $rise_fall budget_$side]}]
+        if {$loss < -0.5} {
+          error "views: $name $check ($rise_fall) gains [format %.2f [expr {-$loss}]] ps under the budget"
+        }
+        dict set largest $check [expr {max([dict get $largest $check], $loss)}]
+        regsub {values\("[^"]*"\)} $table "values(\"[format %.5f [expr {$value + $loss}]]\")" table
+        set group [string replace $group $table_start $table_end $table]
+      }
+      set pin_text [string replace $pin_text $start $end $group]
+    }
+    regsub {direction : input;} $pin_text "&\n      max_transition : [format %.1f $transition];" pin_text
+    set text [string replace $text $pin_start $pin_end $pin_text]
+  }
+
+  # Every data input carries the budget, with or without constraints
+  set limited [regexp -all {max_transition : } $text]
+  if {$limited != [llength $inputs]} {
+    error "views: $limited of [llength $inputs] data inputs carry the budget's max_transition"
+  }
+  write_text $library $text
+  puts "views: input budget [format %.1f $transition] ps on $limited inputs, setup up to\
+    [format %.2f [dict get $largest setup]] ps and hold up to [format %.2f [dict get $largest hold]] ps later"
+}
+
+# ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 
@@ -530,6 +682,9 @@ if {$fold ne ""} {
 
 set library $view_dir/${top}_${mode}_$corner.lib
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $library
+if {[info exists model_input_transition]} {
+  budget_inputs $library $model_input_transition
+}
 add_early_arcs $library $early_arc_tolerance
 if {$fold ne ""} {
   merge_forwarded_clock_arcs $library $model_forwarded_clock
