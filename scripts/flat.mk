@@ -53,9 +53,11 @@ flat-timing:
 
 # Each case adds one SDC file to a rate_a session at SS, which must fail with
 # the expected message. Lane 5 is clocked late by a derate on its root gate,
-# and a clock-path slew limit is set below what the tree can meet.
+# a clock-path slew limit is set below what the tree can meet, and a pin slew
+# limit below what any net drives.
 FLAT_BAD_CASES := flat_lane_slow_root:FAIL.DAC.output.spread.*u_lane_5/ \
-                  flat_clock_slew_limit:FAIL.clock.slew.*over.20
+                  flat_clock_slew_limit:FAIL.clock.slew.*over.20 \
+                  flat_pin_slew_limit:FAIL.[0-9]*.pins.over.their.slew.limit
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BUILD)/bad

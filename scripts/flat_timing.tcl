@@ -391,6 +391,28 @@ if {[llength $clock_slew_limits]} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin slew against the Liberty limits
+# ----------------------------------------------------------------------------
+
+# Each level's sign-off sees one side of a lane pin: the top the pin with
+# the lane view's budget, the lane the cells behind it under its own driving
+# cell. Flat, every pin is held to its limit in the library.
+set slew_violations [sta::max_slew_violation_count]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_text [sta::redirect_string_end]
+set slew_lines [regexp -all -inline -line {^\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_text]
+if {[llength $slew_lines] != $slew_violations} {
+  error "flat_timing: [llength $slew_lines] slew violations read from the report, $slew_violations counted"
+}
+if {$slew_violations > 0} {
+  set output [open $report a]
+  puts $output $slew_text
+  close $output
+  fail "$slew_violations pins over their slew limit, worst [lindex [split [lindex $slew_lines 0]] 0]"
+}
+
+# ----------------------------------------------------------------------------
 # Register arrivals
 # ----------------------------------------------------------------------------
 
@@ -575,7 +597,7 @@ if {$development} {
   set result "$result (development run, [expr {$top_spef eq "" ? "no top parasitics" : "top not final"}])"
 }
 
-set slew_text [expr {$slew_limit eq "" ? "no limit set" : "limit $slew_limit"}]
+set clock_slew_text [expr {$slew_limit eq "" ? "no limit set" : "limit $slew_limit"}]
 set lines [list \
   "" \
   "flat figures $mode $corner" \
@@ -583,7 +605,8 @@ set lines [list \
   [format "%-24s %8.1f / %.1f ps" "hold WNS / TNS" $hold_wns $hold_tns] \
   [format "%-24s %8d / %d, %d with a load" "unannotated drivers" $unannotated $partial [llength $bare_drivers]] \
   [format "%-24s %8d, %d clock generator registers left out" "$core_clock sinks" $core_sinks [dict size $clock_makers]] \
-  [format "%-24s %8d, clock-path slew %s" "clock network pins" $network_pins $slew_text] \
+  [format "%-24s %8d, clock-path slew %s" "clock network pins" $network_pins $clock_slew_text] \
+  [format "%-24s %8d" "pins over slew limits" $slew_violations] \
   "clock arrival at the source pins" \
   {*}[lmap {clock times} $port_arrival {format "  %-12s %8.1f %8.1f ps" $clock [dict get $times min] [dict get $times max]}] \
   {*}$figures \
@@ -601,9 +624,9 @@ close $output
 
 set insertion [lindex [dict get $extremes insertion $core_clock] 0]
 set ctl [expr {[dict exists $extremes insertion ctl_clk] ? [format %.1f [lindex [dict get $extremes insertion ctl_clk] 0]] : "-"}]
-set summary [format "%-7s %-3s setup %7.1f %9.1f  hold %7.1f %9.1f  insertion %6.1f ctl %6s  skew %6.1f  dac %6.1f  slew %5.1f  %s" \
+set summary [format "%-7s %-3s setup %7.1f %9.1f  hold %7.1f %9.1f  insertion %6.1f ctl %6s  skew %6.1f  dac %6.1f  slew %5.1f  over %d  %s" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $insertion $ctl \
-    [lindex $skew 0] [lindex $dac_spread 0] $slew_worst $result]
+    [lindex $skew 0] [lindex $dac_spread 0] $slew_worst $slew_violations $result]
 set output [open $line_out w]
 puts $output $summary
 close $output
