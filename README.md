@@ -120,84 +120,57 @@ the top's clock tree. `runs/signoff.csv` holds its sign-off figures.
 
 ### Release 1.2 (in progress)
 
-Release 1.2 mends four faults of the spine that simulation found (review
-rows DR22 to DR25), on the flow changes below. Each fault has a test that
-failed before its fix and passes after it, all on the RTL of commit 386af7a.
+Release 1.2 keeps the lane RTL of release 1.1 and changes the spine and the
+flow. The spine keeps the four rules below, each with its review row and the
+tests that cover it.
 
-| Fault | Fix | Test, before and after the fix |
+| Row | Rule | Tests |
 |---|---|---|
-| A power-on state reached the core. With the divider powered up at 1 and its hold synchronizers reading the resets, ctl_clk had no edge during reset, and the core took `CTRL`, `ACC_CMD` and the write events with their power-on contents | The core side sees the ctl reset through two flops on core_clk, cleared while both resets are asserted, and takes every ctl register at its reset value and no write event until the ctl reset has acted | `make sim-poweron` (128 random power-ons, only clk_a running): 6 failing, then none. The top testbench's `power_on` from random starts: 12 of 400 failing, then none |
-| A drain after a ctl reset alone ended on the old channel | The channel request follows `CTRL.channel` while a drain runs, and the engine takes it on the same edge | `drain_after_ctl_reset` (both rate directions) and `drain_across_ctl_reset`: ended on channels 6, 5 and 2 with `CTRL.channel` 0, then on 0 |
-| One `CTRL` write that set `adapt_en` and changed the channel adapted the old table | `CTRL`'s fields load on one core edge, and no update is offered while the request differs from the engine's channel | `adapt_channel`: `CNT_RETIRE` 2 and two accumulators changed, then 0 and none |
-| A core reset just after a rate change cut a core_clk pulse | During core reset the input that `rate_sel` does not name is cleared only after a wait of seven clk_a or four clk_b edges of the named clock, so a running enable is never cut and core_clk keeps running | `make sim-switch`, core reset at 301 points across 6.0 ns after each direction of change: 61 points under 440 ps each way (narrowest 2.2 ps), then none (narrowest 444.4 ps) |
+| DR22 | The core side takes every ctl register at its reset value and no write event until the ctl reset has acted (interface, section 7.1) | `make sim-poweron`, top testbench `power_on` |
+| DR23 | A drain's channel follows `CTRL.channel`, and the engine takes it on the same edge as the request (interface, section 5.7) | `drain_after_ctl_reset`, `drain_across_ctl_reset` |
+| DR24 | `CTRL`'s fields load on one core edge, and no update is offered while the request differs from the engine's channel (interface, sections 5.7 and 6.1) | `adapt_channel` |
+| DR25 | During core reset the clock select stage clears the input that `rate_sel` does not name only after a wait of seven clk_a or four clk_b edges of the named clock (interface, sections 2 and 7.2) | `make sim-switch` with core resets |
 
-The first form of the last fix took every reset off the select stage. The
-power-on run then found that an enable powered up set on a still clk_b kept
-core_clk from starting (67 of 128 power-ons), which the wait now clears. The
-wait's clear into the other input's synchronizer is an asynchronous crossing
-in the SDCs, bounded at one clk_a period. Three mutants of the top that
-survived the new code are caught by new testbench cases (`core_reset`,
-`engine`, `table_limits`), and `make mutants-top` catches 30 of 30 and 20 of
-20. The interface and the integration notes were corrected where a reader had
-to guess (power-up, table clears, the AXI master's reset, `ENTRIES` = 64,
-`obs_valid` gaps, the core edge at which each register write acts, command
-and drain durations).
+The top testbench's `core_reset`, `engine` and `table_limits` cases catch
+mutants of the new spine code.
 
-The flow changes since release 1.1 are:
-- The chains are reordered by clock leaf once the tree is built, keeping
-  their ends (specification, Scan).
-- Each SRAM is clocked ahead of the leaf that it joins, 90 ps at SS for the
-  delay line and 50 ps for the others (specification, SRAM clocks).
-- Hold repair takes the RVT delay cells HB4xp67 and HB1xp67, each stage
-  repairs to a margin derived from its measured loss, and the last routed
-  rounds repair every endpoint to 2.5 ps (specification, Hold margins).
+The flow of release 1.2 differs from release 1.1 as follows:
+- The scan chains are reordered by clock leaf once the tree is built, and
+  keep their ends (specification, section 6).
+- Each SRAM is clocked ahead of the leaf that it joins (specification,
+  section 4.6).
+- Hold is repaired with HB4xp67 and HB1xp67 to the margin of each stage, and
+  the routed rounds repair every endpoint to 2.5 ps (specification, section
+  8.4).
 - A patch route holds every routed net and routes only the patch.
-- Mirroring leaves clock cells alone, which made the top repeatable.
-- The block views carry early arcs, and the top's sign-off times the lanes
-  with their shift views (run views_1).
-
-Run clean_run_5 is the `make signoff` of this state (commit 386af7a, the
-lane's inputs unchanged since 612dc43). Every step has run, and the state is
-not signed off. Its figures against release 1.1 are given below.
-
-| Figure | Release 1.1 (clean_run_4) | clean_run_5 |
-|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.9 ps at SS, hold +3.94 ps at FF, 12.457 mW, 142,058 um of wire, IR 0.51%) |
-| Lane clock report | 205.1 ps against 215 ps | **fails**: 219.9 ps at SS against the lane's share of 215 ps. With the `clk` net's spacing rule of commit ef1ca3c: 205.3 ps, passes (run lane_clock_1, lane only) |
-| Top hold repair cells before detailed routing | 7,226 | 2,027 |
-| Top after global routing | setup +10.1 ps, hold +13.2 ps | setup +9.9 ps at SS, hold +7.6 ps (rate A) and +7.2 ps (shift) at FF |
-| Top detailed route | 53.6 min, 0 violations | 86.6 min on a loaded machine, 0 violations, 232,863 um |
-| Top routed rounds | no miss, 3.4 min | three rounds with a miss, each a patch route of 75 to 122 minutes (SS setup -0.04 ps, FF hold -3.17 ps, shift hold +0.07 ps under the 2.5 ps margin) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: setup -4.07 ps at SS on one endpoint, and two shift exceptions that match no path. Hold +2.00 ps at FF, clock-pin slew 39.5 ps, 170.6 mW, IR 0.92%, 0 DRC, and 26 checks pass |
-| Block views against the routed netlist | all nine within 3 ps | **fails** on `s_axi_rresp[1]`, 3.9 to 5.4 ps, in every view |
-| Flat timing | six sessions pass | **fails** in rate_a at SS, setup -20.7 ps on lane 7's reset inputs. Hold +1.0 ps (shift, FF), insertion at most 497.8 ps, skew 56.9 ps at SS in the rate modes, DAC 21.2 ps |
-| Scan shift, top | 36 chains, 0 mismatches | 36 chains, 51,108 flops, 0 mismatches |
-| Switch on the routed netlists | 443.7 ps (SS), 444.4 ps (FF) | 443.8 ps (SS), 444.4 ps (FF), with core resets at 25 points each way; lane `clk` pins at least 430.5 ps |
-| SLVT share | 4.46% | 5.15% |
-
-The causes are in the run's record. The setup miss came from the two FF
-rounds, whose hold cells slowed at SS a path that the SS round had met. The
-exceptions bound a clear that scan_mode holds in shift. The output buffer of
-`s_axi_rresp[1]` was placed 132 um from its pin, and the view has no place
-for that wire's resistance. Lane 7's reset input sees a slew of about
-750 ps from the top's reset net of lanes 4 to 7, which the lane's view
-neither models nor limits, and the view also lacks the lane's derates.
-
-These flow changes came after run clean_run_5 and have not been through a
-full run:
-- The lane's `clk` pin net gets double spacing before global routing
-  (commit ef1ca3c, run lane_clock_1, lane only).
-- A routed round first tries plain flavour swaps for setup, and repairs slew
-  only where it breaks a limit, so a small setup miss keeps the routed wires
-  (commit a431321). On clean_run_5's database the SS round then made one
-  swap, -0.04 to +10.8 ps, with no patch route.
-- A last SS round follows the FF rounds (commit f6b3494). On clean_run_5's
-  database it made one swap, -4.07 to +7.31 ps, with no route.
+- Mirroring in the hold stage leaves clock cells in their orientation.
+- The block views carry early arcs (integration notes, section 1.4), and the
+  top's sign-off times the lanes with their shift views.
+- The lane's `clk` pin net gets double spacing on M4 to M6 before global
+  routing.
+- A routed ECO round first tries plain flavour swaps for setup and repairs
+  slew only where a limit is broken, and a last SS round follows the FF hold
+  rounds.
 - Output port buffers further than 10 um from their pin are moved beside it
-  after global placement (commit dc14efe).
-- The shift SDC drops the two exceptions that matched no path (commit
-  2adfd34). Sign-off's crossings, exceptions, constrained and sdc checks
-  pass with it on clean_run_5's database.
+  after global placement.
+- The lane's views carry an input budget of 150 ps. Every data pin has it
+  as its max_transition, which the top's repair and sign-off hold the pin
+  to, and its setup and hold values are measured under the lane's 5%
+  derates (`flow/lib/views.tcl`, `flow/dpd_lane/model.tcl`, specification,
+  section 8.3).
+- Flat timing holds every pin to its Liberty slew limit, and its failing
+  case is `tests/cases/flat_pin_slew_limit.sdc`.
+
+Release 1.2 is not signed off. The last complete `make signoff` of its RTL,
+run clean_run_5 (commit 386af7a), was built before the last five items of
+the flow above. It failed the top's sign-off (setup -4.07 ps at SS, and two
+shift exceptions that matched no path), flat timing (setup -20.7 ps in
+rate_a at SS), the check of the block views against the routed netlist (on
+`s_axi_rresp[1]`) and the lane clock report (219.9 ps against 215 ps). The
+record of run clean_run_5 in `runs/` gives the causes (section 4).
+
+Run clean_run_6, the `make signoff` of the release candidate, has not
+finished.
 
 ## Closed and open
 
