@@ -202,17 +202,17 @@ Closed in this state:
 - Every layout stage is stamped by the content of its inputs.
 - The block's Liberty views of rate_a and rate_b have arcs on every port
   that the design uses. The clocks generated inside the block are folded
-  onto clk_a or clk_b while the views are written, and `ctl_clk_out` has
-  one arc for both edges. `make handoff-model-check` holds each of the nine
-  block views to the routed netlist within 3 ps (setup of every port, input
-  hold, the forwarded clock's latest edge), and its failing case is refused
-  (runs clean_run_3 and clean_run_4).
+  onto clk_a or clk_b while the views are written (runs clean_run_3 and
+  clean_run_4).
+- Each output arc of the block's views has an early twin, and
+  `ctl_clk_out` has one late and one early arc for both edges (integration
+  notes, section 1.4). `make handoff-model-check` holds each of the nine
+  block views to the routed netlist within 3 ps (setup and hold of every
+  port, and the forwarded clock's latest and earliest edges), and its
+  failing case is refused. Views written this way from release 1.1's
+  databases pass it in every mode and corner (run views_1).
 
-The block's Liberty views carry early arcs since commit 89133a7, and `make
-handoff-model-check` now holds output hold and the forwarded clock's
-earliest edge within 3 ps as well. On release 1.1's databases it passed in
-every mode and corner (run views_1), so the row handoff_liberty left
-`signoff/pending`. One row stays open there, and it is not a sign-off check:
+One row stays open in `signoff/pending`, and it is not a sign-off check:
 
 | Row | Reason | Figure |
 |---|---|---|
@@ -239,13 +239,12 @@ These weaknesses were found and are not closed:
   13, 8 and 2 changed nets. Since commit a431321 a setup miss that flavour
   swaps can mend needs no route, but every hold cell still costs a patch
   route.
-- The lanes' Liberty views give each input one setup value, written for a
-  0 ps input slew and without the lane's 5% derates, and their pins carry
-  no transition limit. The top's repair and sign-off therefore do not see
-  a slow edge at a lane pin. In run clean_run_5 lane 7's `rst_n` met about
-  750 ps of slew from the top's reset net of lanes 4 to 7, and flat timing
-  read -20.7 ps where the top with the views read +97.6 ps. A flat slew
-  check lists 81 data pins over the library's 320 ps. Not mended.
+- The lane views' input budget and flat timing's pin slew check have not
+  been through a full run. In run clean_run_5, built without them, lane
+  7's `rst_n` met about 750 ps of slew from the top's reset net of lanes 4
+  to 7, flat timing read -20.7 ps where the top with the views read
+  +97.6 ps, and a flat slew check listed 81 data pins over the library's
+  320 ps.
 - A power-on with only the named clock running starts core_clk up to ten
   clk_a or seven clk_b periods after that clock starts, so it can start
   after an 8.0 ns reset is released; the reset synchronizers then hold the
