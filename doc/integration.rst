@@ -96,14 +96,20 @@ mode ``analysis``, with the values ``late`` and ``early``, because OpenSTA
 reads only the first of two timing groups that are otherwise the same. A
 chip session must select no value of that mode. It then takes the early
 arc in hold analysis and the late arc in setup analysis. The input hold
-arcs already come from the earliest data path. The views of releases 1.0
-and 1.1 have late output arcs only.
+arcs already come from the earliest data path. Section 8.2 gives the
+views of release 1.1, which have late output arcs only.
 
 The lane's views relate every arc to its ``clk`` pin. Its ``shift`` views
 carry the arcs of its rate views, equal within 0.001 ps, and the setup and
 hold of ``scan_en``, which the rate modes hold low (run views_1). The
 block's sign-off therefore times the lanes with the ``shift`` views in every
 mode, so that ``scan_en`` into the lanes is timed in shift.
+
+Every data pin of the lane's views carries a maximum transition of 150 ps,
+the lane's input budget, which the block's repair and sign-off hold the pin
+to. The setup and hold values of the lane's inputs are measured under the
+lane's 5% derates (Fulmar-DPD specification, section 8.3). Flat timing
+holds every pin of both levels to its library slew limit.
 
 The block's registers run on clocks generated inside it: core_clk behind the
 select stage, ctl_clk behind the divide-by-two register and ``ctl_clk_out``
@@ -138,20 +144,21 @@ folded onto the mode's source clock, clk_a in ``rate_a`` and clk_b in
   (``flow/lib/views.tcl``), and this is checked against the times through
   the register within 0.05 ps.
 
-The ``shift`` views need no fold, since scan_clk reaches every register
-from its port. ``write_timing_model`` writes nominal delays: a lane view
-written with a late cell derate of 1.5 and an early one of 0.5 came out the
-same as the lane's hand-off view, so the chip applies its own on-chip
-variation, and the SRAMs' extra 10% in the block's SDC is not in the views
-(lane database of run clean_run_3). The block's views are written without the SDC's derates, so that the
-divider's annotation is nominal too. Output arcs are tables in the load
-that the chip gives the pin. The block's SDC puts 5 fF on every output, and
-a block view written with it kept read 7.7 to 17.9 ps later on its output
-arcs at SS (4.0 to 8.0 ps at FF) at the tables' smallest load, the 5 fF counted on top of the table's
-load, so the block's views leave it out. A lane view comes out the same
-with and without the lane SDC's 5 fF, and the lane's ``out_data[0]`` arc at
-2.88 fF, 276.7 ps rising at SS, is within 0.4 ps of the netlist's 277.1 ps
-at that load (databases of run clean_run_3).
+The ``shift`` views need no fold, since scan_clk reaches every register from
+its port. ``write_timing_model`` writes nominal delays: a lane view written
+with a late cell derate of 1.5 and an early one of 0.5 came out the same as
+the lane's hand-off view, so the chip applies its own on-chip variation, and
+the SRAMs' extra 10% in the block's SDC is not in the views (lane database
+of run clean_run_3). The lane's input setup and hold values above are the
+one exception. The block's views are written without the SDC's derates, so
+that the divider's annotation is nominal too. Output arcs are tables in the
+load that the chip gives the pin. The block's SDC puts 5 fF on every output,
+and a block view written with it kept read 7.7 to 17.9 ps later on its
+output arcs at SS (4.0 to 8.0 ps at FF) at the tables' smallest load, the 5
+fF counted on top of the table's load, so the block's views leave it out. A
+lane view comes out the same with and without the lane SDC's 5 fF, and the
+lane's ``out_data[0]`` arc at 2.88 fF, 276.7 ps rising at SS, is within 0.4
+ps of the netlist's 277.1 ps at that load (databases of run clean_run_3).
 
 ``make handoff-model-check`` compares each of the block's nine views with
 the routed netlist that it was written from
@@ -190,13 +197,6 @@ the netlist's in both analyses, so output hold is nearest the bound.
 from the ``rate_a`` SS view, slows ``dac_data[7]`` by 10 ps and delays the
 early arcs alone of ``dac_data[12]`` by 10 ps, and the check fails on all
 three.
-
-Views written from the same databases by the flow of release 1.1, without
-early arcs, fail the same check in every mode and corner (run views_1). They
-put the earliest arrival at the block's outputs up to 182.0 ps later than
-the netlist at SS (95.8 ps at FF) on ``s_axi_rresp[1]``, and
-``ctl_clk_out``'s earliest edge 36.7 ps later, which made hold at the chip
-look better than it is.
 
 ---------------------------------------------------------------------------
 2 Outline and pins
@@ -565,16 +565,11 @@ Item                      Effect
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
 
-The commits after release 1.1 change the hold repair of both levels
-(specification, SRAM clocks, Scan and Hold margins) and give the block's
-Liberty views early arcs (section 1.4). Run hold_run_1 built both levels
-with them: the lane to sign-off (SIGNOFF PASS, its moved figures recorded),
-the block through global routing. Later commits change the spine's RTL in
-the clock select stage, the core side's view of the ctl registers and the
-drain (Fulmar-DPD interface, sections 2, 5.7 and 7.1), so the block of run
-hold_run_1 does not contain them. The figures of these notes stay those of
-release 1.1 until a release run replaces them, and the README and the run
-records give the figures of later runs.
+The figures of these notes are those of release 1.1 (run clean_run_4, or
+an earlier run named beside a figure) and hold for the views that release
+1.1 delivered. Release 1.2 is not yet signed off. Where the views of the
+current flow differ from release 1.1's, section 1.4 describes the current
+views and section 8.2 gives those of release 1.1.
 
 The lane's insertion share is 215 ps of the 600 ps budget (specification,
 Insertion budget), and the lane meets it with 205.1 ps at SS.
@@ -591,11 +586,16 @@ The points below apply to the views of run clean_run_4 as collected.
   them (section 1.4).
 * The SRAMs are abstracts on this kit, so their GDS cells are empty and DRC
   and LVS do not see inside them.
-* In release 1.1 each arc of a Liberty view gives the latest analysis
-  through the block, so the views put the earliest arrivals at the block's
-  outputs later than the netlist, by up to 178.8 ps at SS. The views of
-  later commits carry early arcs under the Liberty mode ``analysis``
-  (section 1.4), which a chip session must leave unselected.
+* The views of release 1.1 have late output arcs only. They put the
+  earliest arrivals at the block's outputs later than the netlist, by up to
+  178.8 ps at SS (93.7 ps at FF) on ``s_axi_rresp[1]``, and
+  ``ctl_clk_out``'s earliest edge up to 36.2 ps later, so hold at the chip
+  reads better than it is. The lane's views of release 1.1 carry no input
+  budget. The current flow's views have both (section 1.4).
+* Each input of the block's views has one setup and one hold value, for an
+  ideal edge at the pin and nominal delays, and no transition limit. A slow
+  edge from the chip at a block input costs time inside the block that the
+  views do not show.
 * The rate-mode views relate the AXI arcs to the source clock, and the chip
   needs the generated clock and multicycles of section 1.4 to time them.
   That set of constraints was not run at chip level here.
