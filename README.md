@@ -153,6 +153,8 @@ The flow of release 1.2 differs from release 1.1 as follows:
   rounds.
 - Output port buffers further than 10 um from their pin are moved beside it
   after global placement.
+- The shift SDC puts no exception on the waits' clear of the other clock
+  enable, since scan_mode holds both clears in shift.
 - The lane's views carry an input budget of 150 ps. Every data pin has it
   as its max_transition, which the top's repair and sign-off hold the pin
   to, and its setup and hold values are measured under the lane's 5%
