@@ -901,10 +901,7 @@ that run the lane's flow and sign-off both read +6.67 ps on its worst
 endpoint, and the top's +0.38 and +0.376 ps. Flat timing read every lane
 endpoint within 0.01 ps of the lane alone in rate A (46,624 endpoints), and
 the top's worst endpoint 0.04 ps below its sign-off on run clean_run_4.
-The lane repairs one margin after both stages. Release 1.1 repaired 10 ps
-past zero after the tree at both levels and 14 ps after global routing at
-the top, margins stacked without a derivation, and its routed repair
-worked only on endpoints below zero.
+The lane repairs one margin after both stages.
 
 Release 1.2 has two goals against release 1.1, with the same workload:
 hold repair cells at each level at half of release 1.1's count or fewer

@@ -116,7 +116,8 @@ in `runs/`, which also keeps the history of the runs between them.
 
 Release 1.1 adds block Liberty views with arcs on every port, their check
 against the routed netlist, and a round that splits the slow leaf nets of
-the top's clock tree. `runs/signoff.csv` holds its sign-off figures.
+the top's clock tree. `runs/signoff.csv` holds the top's sign-off figures
+of release 1.1 and the lane's of run hold_run_1.
 
 ### Release 1.2 (in progress)
 
@@ -263,9 +264,10 @@ These weaknesses were found and are not closed:
   mode (+0.2 ps in flat timing, run clean_run_4), on the scan hop into
   `u_spine.u_obs_fifo.u_read.upper_half[9]`, because its routed rounds
   repaired hold only below zero. The flow of release 1.2 repairs every
-  endpoint to 2.5 ps after routing, which the lane meets with +4.30 ps in
-  run hold_run_1 and the top with +2.00 ps at FF in run clean_run_5 (flat
-  timing +1.0 ps in shift).
+  endpoint to 2.5 ps after routing. The lane's sign-off read +4.30 ps in
+  run hold_run_1. The top's sign-off read +2.00 ps at FF in run
+  clean_run_5, at the specification's 2 ps floor and under the 2.5 ps that
+  the flow's own session saw, and flat timing read +1.0 ps in shift.
 - The routed top's patch route. A patch now holds every other routed net
   (run hold_run_1, section 4), and on the lane it left every other wire as
   it was. On the top, run clean_run_5's three patch routes each ended with
