@@ -107,8 +107,9 @@ mode, so that ``scan_en`` into the lanes is timed in shift.
 
 Every data pin of the lane's views carries a maximum transition of 150 ps,
 the lane's input budget, which the block's repair and sign-off hold the pin
-to. The setup and hold values of the lane's inputs are measured under the
-lane's 5% derates (Fulmar-DPD specification, section 8.3). Flat timing
+to. The setup and hold of the lane's inputs are tables over the pin's
+transition up to the budget, measured under the lane's 5% derates
+(Fulmar-DPD specification, section 8.3). Flat timing
 holds every pin of both levels to its library slew limit.
 
 The block's registers run on clocks generated inside it: core_clk behind the

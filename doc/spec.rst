@@ -851,19 +851,19 @@ obs_code, obs_index       450          675          -20
 
 The output hold of -20 ps comes from the 20 ps hold of the DAC tiles.
 
-The top times the lanes from their Liberty views, which give each input one
-setup and one hold value. The lane's views therefore carry an input budget
-of 150 ps as the maximum transition of every data pin, and the top's repair
-and sign-off hold each lane pin to it. Clock pins and inputs that reach no
-cell (``scan_mode``) have no budget. The setup value of each input is
-measured under the lane's 5% derates with a 150 ps edge at every data
-input, and the hold value under the same derates with ideal edges. The
-budget is set at 150 ps, a little under half the library's 320 ps limit,
-because the loss inside the lane grows with the edge: on the lane of run
-clean_run_5 at SS, the first cells behind ``rst_n`` read some 28 ps later
-at 150 ps than with an ideal edge, and some 47 ps later at 320 ps. Flat
-timing over both levels holds every pin to the slew limit of its library
-cell, which covers an edge at a lane pin that neither level sees alone.
+The top times the lanes from their Liberty views. The lane's views carry
+an input budget of 150 ps as the maximum transition of every data pin, and
+the top's repair and sign-off hold each lane pin to it. Clock pins and
+inputs that reach no cell (``scan_mode``) have no budget. The setup and
+hold of each input are tables over the pin's transition at 5, 50, 100 and
+150 ps, measured under the lane's 5% derates with that transition at every
+data input. The budget is set at 150 ps, a little under half the library's
+320 ps limit, because the loss inside the lane grows with the edge: on the
+lane of run clean_run_5 at SS, the first cells behind ``rst_n`` read some
+28 ps later at 150 ps than with an ideal edge, and some 47 ps later at
+320 ps. Flat timing over both levels holds every pin to the slew limit of
+its library cell, which covers an edge at a lane pin that neither level
+sees alone.
 
 8.4 Hold margins
 ================

@@ -517,15 +517,20 @@ proc merge_forwarded_clock_arcs {library port} {
 # a lane's rst_n took 750 ps of slew from the top, and the lane's first
 # cells made it 21 ps later than the view said, before the derates.
 #
-# A block that names model_input_transition (ps) in its model.tcl gets, on each
-# data input, that transition as the pin's max_transition, which the
-# parent's repair and sign-off hold it to, and setup and hold values that
-# the timer measures on the block with the mode's derates: setup with the
-# budget's transition at every data input, hold with ideal edges. Each
-# value is the model's plus the change in the worst slack from the port to
-# a register between the model's conditions (no derate, ideal edges) and
-# these. A block with one clock in the mode only, so that the worst slack
-# from a port belongs to the one related pin.
+# A block that names model_input_transition (ps) in its model.tcl gets, on
+# each data input, that transition as the pin's max_transition, which the
+# parent's repair and sign-off hold it to, and setup and hold tables over
+# the pin's transition up to it, which the timer measures on the block with
+# the mode's derates. Each value is the model's plus the change in the worst
+# slack from the port to a register between the model's conditions (no
+# derate, ideal edges) and the derated block with that transition at every
+# data input. One setup value at the budget's transition would charge
+# every pin the slowest edge's setup: on run clean_run_6's top, whose lane
+# in_data pins carry 10 to 90 ps, that cost them 33 ps of setup at SS, and
+# the SS repair after global routing sped them up past their FF hold
+# repair (-21.4 ps after it).
+# A block with one clock in the mode only, so that the worst slack from a
+# port belongs to the one related pin.
 
 # Inputs other than clock sources that reach a cell pin in the block (an
 # input that reaches none, such as a lane's scan_mode, gets no budget)
@@ -562,6 +567,7 @@ proc budget_inputs {library transition} {
   set text [read_text $library]
   set inputs [data_inputs]
   set input_names [lmap port $inputs {get_full_name $port}]
+  set edges [list 5.0 [expr {$transition / 3.0}] [expr {2.0 * $transition / 3.0}] [expr {double($transition)}]]
 
   # Constraint groups of the model, by port
   set constraints {}
@@ -591,34 +597,32 @@ proc budget_inputs {library transition} {
     error "views: $library has no input constraints"
   }
 
-  # Worst slacks in three sessions of the timer: the budget's, with the
-  # SDC's derates (setup at the budget's transition, hold at ideal edges),
-  # then the model's, without derates.
+  # Worst slacks under the SDC's derates at each edge of the table, then
+  # under the model's conditions, without derates and with ideal edges
   set slacks {}
-  foreach {condition edge derated} [list budget_max $transition 1 budget_min 0 1 model 0 0] {
-    if {!$derated} {
+  foreach edge [concat $edges model] {
+    if {$edge eq "model"} {
       unset_timing_derate
+      set_input_transition 0 $inputs
+    } else {
+      set_input_transition $edge $inputs
     }
-    set_input_transition $edge $inputs
     dict for {name checks} $constraints {
       foreach check [dict keys $checks] {
         set side [expr {$check eq "setup" ? "max" : "min"}]
-        if {$condition ne "model" && $condition ne "budget_$side"} {
-          continue
-        }
         foreach rise_fall {rise fall} {
           set slack [register_slack [get_ports $name] $rise_fall $side]
           if {$slack eq ""} {
-            error "views: no path from $name ($rise_fall) to a register in the $condition session"
+            error "views: no path from $name ($rise_fall) to a register at edge $edge"
           }
-          dict set slacks $name $check $rise_fall $condition $slack
+          dict set slacks $name $check $rise_fall $edge $slack
         }
       }
     }
   }
   set_input_transition 0 $inputs
 
-  # The model's values plus the slack lost under the budget
+  # The model's values plus the slack lost at each edge
   set largest [dict create setup 0.0 hold 0.0]
   foreach pin_span [lreverse [group_spans $text pin]] {
     lassign $pin_span pin_start pin_end
@@ -634,19 +638,23 @@ proc budget_inputs {library transition} {
       if {![regexp {^(setup|hold)_rising$} $type -> check]} {
         continue
       }
-      set side [expr {$check eq "setup" ? "max" : "min"}]
       foreach rise_fall {rise fall} {
         lassign [subgroup $group ${rise_fall}_constraint] table_start table_end
         set table [string range $group $table_start $table_end]
         if {![regexp {\(scalar\)} $table] || ![regexp {values\("([^",]+)"\)} $table -> value]} {
           error "views: $name $type ${rise_fall}_constraint is not a scalar"
         }
-        set loss [expr {[dict get $slacks $name $check $rise_fall model] - [dict get $slacks $name $check $rise_fall budget_$side]}]
-        if {$loss < -0.5} {
-          error "views: $name $check ($rise_fall) gains [format %.2f [expr {-$loss}]] ps under the budget"
+        set model [dict get $slacks $name $check $rise_fall model]
+        set values {}
+        foreach edge $edges {
+          set loss [expr {$model - [dict get $slacks $name $check $rise_fall $edge]}]
+          if {$check eq "setup" && $loss < -0.5} {
+            error "views: $name setup ($rise_fall) gains [format %.2f [expr {-$loss}]] ps at a $edge ps edge"
+          }
+          dict set largest $check [expr {max([dict get $largest $check], $loss)}]
+          lappend values [format %.5f [expr {$value + $loss}]]
         }
-        dict set largest $check [expr {max([dict get $largest $check], $loss)}]
-        regsub {values\("[^"]*"\)} $table "values(\"[format %.5f [expr {$value + $loss}]]\")" table
+        set table "${rise_fall}_constraint(input_budget) \{\n          values(\"[join $values {, }]\");\n        \}"
         set group [string replace $group $table_start $table_end $table]
       }
       set pin_text [string replace $pin_text $start $end $group]
@@ -654,6 +662,15 @@ proc budget_inputs {library transition} {
     regsub {direction : input;} $pin_text "&\n      max_transition : [format %.1f $transition];" pin_text
     set text [string replace $text $pin_start $pin_end $pin_text]
   }
+
+  # The table's template, ahead of the model's own
+  set at [string first "  lu_table_template(" $text]
+  if {$at < 0} {
+    error "views: $library has no table template"
+  }
+  set index [join [lmap edge $edges {format %.5f $edge}] {, }]
+  set template "  lu_table_template(input_budget) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"
+  set text "[string range $text 0 [expr {$at - 1}]]$template[string range $text $at end]"
 
   # Every data input carries the budget, with or without constraints
   set limited [regexp -all {max_transition : } $text]

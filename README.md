@@ -158,9 +158,9 @@ The flow of release 1.2 differs from release 1.1 as follows:
   enable, since scan_mode holds both clears in shift.
 - The lane's views carry an input budget of 150 ps. Every data pin has it
   as its max_transition, which the top's repair and sign-off hold the pin
-  to, and its setup and hold values are measured under the lane's 5%
-  derates (`flow/lib/views.tcl`, `flow/dpd_lane/model.tcl`, specification,
-  section 8.3).
+  to, and its setup and hold are tables over the pin's transition up to
+  the budget, measured under the lane's 5% derates (`flow/lib/views.tcl`,
+  `flow/dpd_lane/model.tcl`, specification, section 8.3).
 - Flat timing holds every pin to its Liberty slew limit, and its failing
   case is `tests/cases/flat_pin_slew_limit.sdc`.
 
