@@ -526,7 +526,7 @@ proc merge_forwarded_clock_arcs {library port} {
 # derate, ideal edges) and the derated block with that transition at every
 # data input. One setup value at the budget's transition would charge
 # every pin the slowest edge's setup: on run clean_run_6's top, whose lane
-# in_data pins carry 10 to 90 ps, that cost them 33 ps of setup at SS, and
+# in_data pins carry 13 to 96 ps, that cost them 33 ps of setup at SS, and
 # the SS repair after global routing sped them up past their FF hold
 # repair (-21.4 ps after it).
 # A block with one clock in the mode only, so that the worst slack from a
