@@ -43,6 +43,8 @@ hold_run_1    fulmar_dpd  12babf3  global route   +10.6           0         +7.5
 clean_run_5   dpd_lane    612dc43  GDS, sign-off  +24.9           0         +3.94      0         0 / 0         3,325 um2 cells
 clean_run_5   fulmar_dpd  386af7a  GDS, sign-off  -4.07           -4.07     +2.00      0         0 / 0         56,030 um2 design
 lane_clock_1  dpd_lane    ef1ca3c  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
+clean_run_6   dpd_lane    9fc0579  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
+clean_run_6   fulmar_dpd  9fc0579  routed ECO      +0.62 (flow)    0         -19.61     0         0 / 0         stopped in FF round
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -66,7 +68,10 @@ spine (review rows DR22 to DR25) on release 1.2's flow; its record says how
 its builds were joined. Its top fails sign-off on setup and exceptions,
 and flat timing and the block views' check fail. Run
 lane_clock_1 builds only the lane, with double spacing on its ``clk`` pin's
-net, after clean_run_5's lane missed its clock insertion share. Run top_try_1 routed the tree of top_grt_1 with
+net, after clean_run_5's lane missed its clock insertion share. Run
+clean_run_6 is the ``make signoff`` of commit 9fc0579, stopped in the top's
+first FF hold round (flow figures after routing) for the reason its record
+gives. Run top_try_1 routed the tree of top_grt_1 with
 later stages and is a development run, not the committed flow's result.
 ``signoff.csv`` holds the figures of the last recorded full sign-off run of
 each level.

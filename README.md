@@ -165,15 +165,23 @@ The flow of release 1.2 differs from release 1.1 as follows:
   case is `tests/cases/flat_pin_slew_limit.sdc`.
 
 Release 1.2 is not signed off. The last complete `make signoff` of its RTL,
-run clean_run_5 (commit 386af7a), was built before the last five items of
+run clean_run_5 (commit 386af7a), was built before the last six items of
 the flow above. It failed the top's sign-off (setup -4.07 ps at SS, and two
 shift exceptions that matched no path), flat timing (setup -20.7 ps in
 rate_a at SS), the check of the block views against the routed netlist (on
 `s_axi_rresp[1]`) and the lane clock report (219.9 ps against 215 ps). The
 record of run clean_run_5 in `runs/` gives the causes (section 4).
 
-Run clean_run_6, the `make signoff` of the release candidate, has not
-finished.
+Run clean_run_6, the `make signoff` of commit 9fc0579, passed every lane
+step (SIGNOFF PASS dpd_lane with setup +27.0 ps and hold +5.16 ps, lane
+clock insertion 205.3 ps against 215 ps) and routed the top with no
+violation, and was stopped in the top's first FF hold round. With one input
+setup value at the budget's 150 ps edge, the lane's views made the top's SS
+repair undo the FF hold repair of the lanes' `in_data` pins (-19.6 ps at FF
+after routing). The lane's views now carry tables over the pin's
+transition (commit 83497c9), and run clean_run_7, the `make signoff` of
+commit 213acbf from a clean clone, was started after it and has not
+finished. The record of run clean_run_6 in `runs/` gives its figures.
 
 ## Closed and open
 
