@@ -232,30 +232,29 @@ One row stays open in `signoff/pending`, and it is not a sign-off check:
 ### Weaknesses
 
 These weaknesses were found and are not closed:
-- The top has not been built on the lane of commit ef1ca3c. In run
-  clean_run_5 the lane's clock insertion read 219.9 ps at SS, over its
-  share of 215 ps of the 600 ps budget (specification, Insertion budget),
-  and `make lane-clock-report` failed. The `clk` pin's net kept release
-  1.1's route (71.6 um on M5) but met 14.9 fF against 10.4 fF, all of it
-  coupling, and its slower slew added 14.8 ps down the tree. Commit ef1ca3c
-  gives that net double spacing on M4 to M6 before global routing. Its lane
-  (run lane_clock_1) reads 205.3 ps at SS, passes `make lane-clock-report`
-  and signs off (SIGNOFF PASS, setup +27.0 ps, hold +5.16 ps). The lane's
-  views move by about 15 ps of clock latency, so the top must be built
-  again on them before release 1.2; the top figures of run clean_run_5
-  rest on the earlier lane.
+- The top has not been built to sign-off on the lane of commit ef1ca3c,
+  whose `clk` pin net has double spacing on M4 to M6 (lane insertion
+  205.3 ps at SS against its 215 ps share, runs lane_clock_1 and
+  clean_run_6). Run clean_run_6 routed a top on it and was stopped in the
+  first FF round.
 - A patch route of the top costs about as much as its detailed route,
   because the router's first iteration works over the whole die whatever
   it has to route. Run clean_run_5's rounds took 122, 87 and 75 minutes for
   13, 8 and 2 changed nets. Since commit a431321 a setup miss that flavour
   swaps can mend needs no route, but every hold cell still costs a patch
   route.
-- The lane views' input budget and flat timing's pin slew check have not
+- The lane views' input tables and flat timing's pin slew check have not
   been through a full run. In run clean_run_5, built without them, lane
   7's `rst_n` met about 750 ps of slew from the top's reset net of lanes 4
   to 7, flat timing read -20.7 ps where the top with the views read
   +97.6 ps, and a flat slew check listed 81 data pins over the library's
   320 ps.
+- The top's setup session after global routing times SS only, and can
+  speed up a path past the FF hold that the sessions before it repaired.
+  In run clean_run_6 it did so on the lanes' `in_data` pins, whose setup
+  the lane views then charged for a 150 ps edge. The views' tables remove
+  that cause. The session itself still has no FF hold guard, and the
+  routed FF rounds repair what it leaves.
 - A power-on with only the named clock running starts core_clk up to ten
   clk_a or seven clk_b periods after that clock starts, so it can start
   after an 8.0 ns reset is released; the reset synchronizers then hold the
