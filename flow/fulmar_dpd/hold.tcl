@@ -37,9 +37,12 @@ if {$after_grt} {
   global_route -start_incremental
 }
 # The last session, rate A at SS, also repairs setup, which the hold buffers
-# of the other sessions can cost, since those do not see it.
+# of the other sessions can cost, since those do not see it. It removes no
+# buffer, since it does not see their hold either: in run clean_run_6 it
+# removed 151 buffers at global route, and the lanes' input hold in shift
+# went from -2.2 to -44.1 ps at FF.
 if {$corners eq "SS" && $hold_mode eq "rate_a"} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 }
 puts "$::env(HOLD_OUTPUT): hold margin $hold_margin ps"
 # A first round can stop (RSZ-0064) with short scan hops still open, so a
