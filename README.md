@@ -253,8 +253,8 @@ These weaknesses were found and are not closed:
   speed up a path past the FF hold that the sessions before it repaired.
   In run clean_run_6 it did so on the lanes' `in_data` pins, whose setup
   the lane views then charged for a 150 ps edge. The views' tables remove
-  that cause, and the session no longer removes buffers (commit after
-  83497c9). It still has no FF hold guard on the cells that it resizes,
+  that cause, and the session no longer removes buffers (commit dae8002).
+  It still has no FF hold guard on the cells that it resizes,
   and the routed FF rounds repair what it leaves.
 - A power-on with only the named clock running starts core_clk up to ten
   clk_a or seven clk_b periods after that clock starts, so it can start
