@@ -163,10 +163,12 @@ The flow of release 1.2 differs from release 1.1 as follows:
   `flow/dpd_lane/model.tcl`, specification, section 8.3).
 - Flat timing holds every pin to its Liberty slew limit, and its failing
   case is `tests/cases/flat_pin_slew_limit.sdc`.
+- The top's SS setup session after the FF and shift hold sessions removes
+  no buffer, since it does not time their hold.
 
 Release 1.2 is not signed off. The last complete `make signoff` of its RTL,
-run clean_run_5 (commit 386af7a), was built before the last six items of
-the flow above. It failed the top's sign-off (setup -4.07 ps at SS, and two
+run clean_run_5 (commit 386af7a), was built before the last seven items
+of the flow above. It failed the top's sign-off (setup -4.07 ps at SS, and two
 shift exceptions that matched no path), flat timing (setup -20.7 ps in
 rate_a at SS), the check of the block views against the routed netlist (on
 `s_axi_rresp[1]`) and the lane clock report (219.9 ps against 215 ps). The
@@ -179,8 +181,9 @@ violation, and was stopped in the top's first FF hold round. With one input
 setup value at the budget's 150 ps edge, the lane's views made the top's SS
 repair undo the FF hold repair of the lanes' `in_data` pins (-19.6 ps at FF
 after routing). The lane's views now carry tables over the pin's
-transition (commit 83497c9), and run clean_run_7, the `make signoff` of
-commit 213acbf from a clean clone, was started after it and has not
+transition (commit 83497c9), the SS session after global routing removes
+no buffer (commit dae8002), and run clean_run_7, the `make signoff` of
+commit 31df721 from a clean clone, was started after them and has not
 finished. The record of run clean_run_6 in `runs/` gives its figures.
 
 ## Closed and open
