@@ -45,6 +45,8 @@ clean_run_5   fulmar_dpd  386af7a  GDS, sign-off  -4.07           -4.07     +2.0
 lane_clock_1  dpd_lane    ef1ca3c  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
 clean_run_6   dpd_lane    9fc0579  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
 clean_run_6   fulmar_dpd  9fc0579  routed ECO      +0.62 (flow)    0         -19.61     0         0 / 0         stopped in FF round
+clean_run_7   dpd_lane    31df721  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
+clean_run_7   fulmar_dpd  31df721  global route   -8.3            -8.3      +7.6       0         n/a           running
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -71,7 +73,8 @@ lane_clock_1 builds only the lane, with double spacing on its ``clk`` pin's
 net, after clean_run_5's lane missed its clock insertion share. Run
 clean_run_6 is the ``make signoff`` of commit 9fc0579, stopped in the top's
 first FF hold round (flow figures after routing) for the reason its record
-gives. Run top_try_1 routed the tree of top_grt_1 with
+gives. Run clean_run_7 is the ``make signoff`` of commit 31df721, which had
+not finished when its record was written. Run top_try_1 routed the tree of top_grt_1 with
 later stages and is a development run, not the committed flow's result.
 ``signoff.csv`` holds the figures of the last recorded full sign-off run of
 each level.

@@ -184,7 +184,9 @@ after routing). The lane's views now carry tables over the pin's
 transition (commit 83497c9), the SS session after global routing removes
 no buffer (commit dae8002), and run clean_run_7, the `make signoff` of
 commit 31df721 from a clean clone, was started after them and has not
-finished. The record of run clean_run_6 in `runs/` gives its figures.
+finished. Its lane passed every lane step again, and its top had reached
+the detailed route. The records of runs clean_run_6 and clean_run_7 in
+`runs/` give their figures.
 
 ## Closed and open
 
