@@ -174,19 +174,13 @@ rate_a at SS), the check of the block views against the routed netlist (on
 `s_axi_rresp[1]`) and the lane clock report (219.9 ps against 215 ps). The
 record of run clean_run_5 in `runs/` gives the causes (section 4).
 
-Run clean_run_6, the `make signoff` of commit 9fc0579, passed every lane
-step (SIGNOFF PASS dpd_lane with setup +27.0 ps and hold +5.16 ps, lane
-clock insertion 205.3 ps against 215 ps) and routed the top with no
-violation, and was stopped in the top's first FF hold round. With one input
-setup value at the budget's 150 ps edge, the lane's views made the top's SS
-repair undo the FF hold repair of the lanes' `in_data` pins (-19.6 ps at FF
-after routing). The lane's views now carry tables over the pin's
-transition (commit 83497c9), the SS session after global routing removes
-no buffer (commit dae8002), and run clean_run_7, the `make signoff` of
-commit 31df721 from a clean clone, was started after them and has not
-finished. Its lane passed every lane step again, and its top had reached
-the detailed route. The records of runs clean_run_6 and clean_run_7 in
-`runs/` give their figures.
+Run clean_run_7, the `make signoff` of commit 31df721 from a clean clone,
+has not finished. Its lane passed every lane step (SIGNOFF PASS dpd_lane,
+setup +27.0 ps at SS, hold +5.16 ps at FF, 12.464 mW, lane clock insertion
+205.3 ps against 215 ps), and its top had reached the detailed route.
+Run clean_run_6, the `make signoff` of commit 9fc0579, was stopped in the
+top's first routed FF round. The records of both runs in `runs/` give their
+figures and the cause of the stop.
 
 ## Closed and open
 
