@@ -57,7 +57,7 @@ top-place:     $(TOP_BUILD)/3_3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_6_eco.odb
+top-eco:       $(TOP_BUILD)/5_7_reroute.odb
 top-final:     $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 top-gds:       $(TOP_BUILD)/6_final.gds
 
@@ -234,7 +234,10 @@ $(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef
 $(TOP_BUILD)/eco_last.stamp: $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef top-force
 	$(call top_stamp,$(filter-out top-force,$^) $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/eco.tcl flow/lib/patch.tcl,)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_6_eco.odb top-force
+$(TOP_BUILD)/reroute.stamp: $(TOP_BUILD)/5_6_eco.odb top-force
+	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/patch.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/reroute_nets.tcl,)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_7_reroute.odb top-force
 	$(call top_stamp,$< $(TOP_LIBRARY) $(TOP_ROUTE_SETTINGS) flow/lib/finish.tcl,)
 
 # The select stage's NANDs are sized first on the global route's wires,
@@ -293,8 +296,14 @@ $(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/eco_shift.stamp
 $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/eco_last.stamp
 	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_6_eco.log flow/lib/eco.tcl
 
+# Nets that sign-off found too close to a held wire of a patch route are
+# routed again around a keep-out (reroute_nets.tcl).
+$(TOP_BUILD)/5_7_reroute.odb: $(TOP_BUILD)/reroute.stamp
+	THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS REROUTE_INPUT=5_6_eco REROUTE_OUTPUT=5_7_reroute $(TOP_BLOCK) $(TOP_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/5_7_reroute.log $(TOP_FLOW)/reroute.tcl
+
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
-	CORNERS=SS FINAL_INPUT=5_6_eco $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
+	CORNERS=SS FINAL_INPUT=5_7_reroute $(TOP_BLOCK) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/lib/finish.tcl
 
 # ----------------------------------------------------------------------------
 # GDS
