@@ -27,11 +27,10 @@ rebuilt from a later run.
 folder for each level, with a manifest that gives every file's SHA-256, the
 commit and whether the tree was clean, and the run that made the views
 (``make handoff HANDOFF_RUN=NAME``, the commit by default, as in run
-clean_run_4, whose manifest names commit 7ad20ab). The views of release 1.1
-come from run clean_run_4, and those of release 1.0 from run clean_run_2;
-they differ in the block's Liberty views (section 1.4) and in the block's
-routed wires and two clock buffers (section 8.1). The views and their use
-are listed below.
+clean_run_7, whose manifest names commit 8873191). The views of release 1.2
+come from run clean_run_7, those of release 1.1 from run clean_run_4, and
+those of release 1.0 from run clean_run_2. The views and their use are
+listed below.
 
 ==============================  ========  ==========================================================
 File                            Count     Use
@@ -96,8 +95,8 @@ mode ``analysis``, with the values ``late`` and ``early``, because OpenSTA
 reads only the first of two timing groups that are otherwise the same. A
 chip session must select no value of that mode. It then takes the early
 arc in hold analysis and the late arc in setup analysis. The input hold
-arcs already come from the earliest data path. Section 8.2 gives the
-views of release 1.1, which have late output arcs only.
+arcs already come from the earliest data path. The block views of
+releases 1.0 and 1.1 have late output arcs only.
 
 The lane's views relate every arc to its ``clk`` pin. Its ``shift`` views
 carry the arcs of its rate views, equal within 0.001 ps, and the setup and
@@ -542,23 +541,18 @@ and ``scan_out`` sampled before the next rising edge.
 8.1 Sign-off state
 ==================
 
-Release 1.1 is signed off: in run clean_run_4, one ``make signoff`` from a
-clean checkout of commit 7ad20ab, the lane and the block gave SIGNOFF PASS,
-the block in ``rate_a``, ``rate_b`` and ``shift`` (setup +23.8 ps, hold
-+0.24 ps at FF, clock-pin slew 38.75 ps at TT, power 171.7 mW), flat timing
+Release 1.2 is signed off: in run clean_run_7, the ``make signoff`` of
+commit 8873191 from a clean clone, the lane and the block gave SIGNOFF PASS,
+the block in ``rate_a``, ``rate_b`` and ``shift`` (setup +9.56 ps at SS, hold
++1.98 ps at FF, clock-pin slew 33.06 ps at TT, power 169.8 mW), flat timing
 passed every mode and corner, ``make handoff-model-check`` passed in every
 mode and corner, and ``make handoff`` collected the views of both levels.
-Against release 1.0 (run clean_run_2, commit 26c4ff0), its block has the
-Liberty views of section 1.4 and two more clock buffers
-(``eco_clock_buffer_1`` and ``eco_clock_buffer_2``), which split two leaf
-nets of the block's tree so that no register clock pin exceeds sign-off's
-60 ps at TT; run clean_run_3 had missed that limit at one pin.
 
-The block's hold margin at FF is small in release 1.1: +0.24 ps on the
-scan hop into ``u_spine.u_obs_fifo.u_read.upper_half[9]`` (+0.2 ps in flat
-timing). Chip-level timing of the block's inside uses its netlist and SPEF
-as delivered; the margin matters only if the chip times the block with
-other parasitics or derates than sign-off's.
+The block's hold margin at FF is about 2 ps: +1.98 ps in sign-off on
+``u_spine.u_reg_core.event_pulse[8]`` (+2.0 ps in flat timing). Chip-level
+timing of the block's inside uses its netlist and SPEF as delivered; the
+margin matters only if the chip times the block with other parasitics or
+derates than sign-off's. One item stays open, as given below.
 
 ========================  ==================================================================
 Item                      Effect
@@ -566,19 +560,15 @@ Item                      Effect
 Scan in the testbenches   The chains are tested by the scan shift simulation only
 ========================  ==================================================================
 
-The figures of these notes are those of release 1.1 (run clean_run_4, or
-an earlier run named beside a figure) and hold for the views that release
-1.1 delivered. Release 1.2 is not yet signed off. Where the views of the
-current flow differ from release 1.1's, section 1.4 describes the current
-views and section 8.2 gives those of release 1.1.
-
 The lane's insertion share is 215 ps of the 600 ps budget (specification,
-Insertion budget), and the lane meets it with 205.1 ps at SS.
+Insertion budget), and the lane meets it with 205.3 ps at SS (run
+clean_run_7). Elsewhere in these notes, a figure without a run beside it is
+that of release 1.1 (run clean_run_4).
 
 8.2 Limits of the views
 =======================
 
-The points below apply to the views of run clean_run_4 as collected.
+The points below apply to the views of run clean_run_7 as collected.
 
 * The SRAMs have a typical Liberty only, and the block's timing uses it at
   every corner under a 10% derate. The block's Liberty views and every SRAM
@@ -587,12 +577,12 @@ The points below apply to the views of run clean_run_4 as collected.
   them (section 1.4).
 * The SRAMs are abstracts on this kit, so their GDS cells are empty and DRC
   and LVS do not see inside them.
-* The views of release 1.1 have late output arcs only. They put the
+* The block views of release 1.1 have late output arcs only. They put the
   earliest arrivals at the block's outputs later than the netlist, by up to
   178.8 ps at SS (93.7 ps at FF) on ``s_axi_rresp[1]``, and
   ``ctl_clk_out``'s earliest edge up to 36.2 ps later, so hold at the chip
   reads better than it is. The lane's views of release 1.1 carry no input
-  budget. The current flow's views have both (section 1.4).
+  budget. The views of release 1.2 have both (section 1.4).
 * Each input of the block's views has one setup and one hold value, for an
   ideal edge at the pin and nominal delays, and no transition limit. A slow
   edge from the chip at a block input costs time inside the block that the
@@ -602,5 +592,5 @@ The points below apply to the views of run clean_run_4 as collected.
   That set of constraints was not run at chip level here.
 * The mean core_clk arrival that the budgets count from is not in the run
   records.
-* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_4. It
+* ``make handoff`` ran as a step of ``make signoff`` in run clean_run_7. It
   collected 18 files of each level, 9 of the block's marked as estimates.

@@ -46,7 +46,8 @@ lane_clock_1  dpd_lane    ef1ca3c  GDS, sign-off  +27.0           0         +5.1
 clean_run_6   dpd_lane    9fc0579  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
 clean_run_6   fulmar_dpd  9fc0579  routed ECO      +0.62 (flow)    0         -19.61     0         0 / 0         stopped in FF round
 clean_run_7   dpd_lane    31df721  GDS, sign-off  +27.0           0         +5.16      0         0 / 0         3,325 um2 cells
-clean_run_7   fulmar_dpd  31df721  global route   -8.3            -8.3      +7.6       0         n/a           running
+clean_run_7   fulmar_dpd  31df721  GDS, sign-off  +9.56           0         +1.98      0         1 / 0         one M3 corner, first pass
+clean_run_7   fulmar_dpd  8873191  GDS, sign-off  +9.56           0         +1.98      0         0 / 0         56,026 um2 design
 ============  ==========  =======  =============  ==============  ========  =========  ========  ============  =================
 
 Each run's record in this folder carries the run's name. The hold of
@@ -73,8 +74,10 @@ lane_clock_1 builds only the lane, with double spacing on its ``clk`` pin's
 net, after clean_run_5's lane missed its clock insertion share. Run
 clean_run_6 is the ``make signoff`` of commit 9fc0579, stopped in the top's
 first FF hold round (flow figures after routing) for the reason its record
-gives. Run clean_run_7 is the ``make signoff`` of commit 31df721, which had
-not finished when its record was written. Run top_try_1 routed the tree of top_grt_1 with
+gives. Run clean_run_7 is the ``make signoff`` of release 1.2: its first
+pass, at commit 31df721, failed the top's routing and DRC checks on one M3
+corner spacing, and its second pass, at commit 8873191, ran the stage that
+routes that net again and every step after it. Run top_try_1 routed the tree of top_grt_1 with
 later stages and is a development run, not the committed flow's result.
 ``signoff.csv`` holds the figures of the last recorded full sign-off run of
 each level.
@@ -91,11 +94,13 @@ Release  Commit   Run          ``make signoff``                   Sign-off
 =======  =======  ===========  =================================  =========================
 1.0      26c4ff0  clean_run_2  25 passed, 0 failed, 4.5 hours     SIGNOFF PASS, both levels
 1.1      7ad20ab  clean_run_4  28 passed, 0 failed, 4.0 hours     SIGNOFF PASS, both levels
+1.2      8873191  clean_run_7  30 passed, 0 failed, two passes    SIGNOFF PASS, both levels
 =======  =======  ===========  =================================  =========================
 
 The record of a release is the record of its run, with the stage times, both
 sign-off lines, the own scripts' results and the layout picture.
-``signoff.csv`` holds the sign-off figures of release 1.1.
+``signoff.csv`` holds the top's sign-off figures of release 1.2 and the
+lane's of run hold_run_1.
 
 3 History
 =========
@@ -181,3 +186,37 @@ Mutants caught, each level             30 of 30, 20 of 20 control         30 of 
 Block Liberty against routed block     not run, views without arcs on     nine views within 3 ps, earliest
                                        1,188 pins                         outputs up to 178.8 ps later
 =====================================  =================================  ==================================
+
+3.4 Release 1.2 against release 1.1
+-----------------------------------
+
+The figures of the two release runs are compared below, on the same terms
+as above.
+
+=====================================  ==================================  ==================================
+Figure                                 clean_run_4 (release 1.1)           clean_run_7 (release 1.2)
+=====================================  ==================================  ==================================
+Lane sign-off                          SIGNOFF PASS, 27 checks             SIGNOFF PASS, 27 checks
+Lane setup (SS), hold (FF)             +11.7 ps, +6.7 ps                   +27.0 ps, +5.16 ps
+Top sign-off                           SIGNOFF PASS, 28 checks             SIGNOFF PASS, 28 checks
+Top setup (SS), hold (FF)              +23.8 ps, +0.24 ps                  +9.56 ps, +1.98 ps
+Register clock-pin slew (TT)           38.75 ps                            33.06 ps
+Power (workload, rate_a, TT)           171.7 mW                            169.8 mW
+Lane cells, top logic cells            17,047 and 22,267                   17,047 and 22,316
+Top wire                               276,721 um                          233,030 um
+Flat setup (SS), hold (FF)             +11.7 ps, +0.2 ps                   +11.0 ps, +2.0 ps
+Flat insertion (SS), ctl_clk           500.8 ps, 526.5 ps                  500.1 ps, 463.9 ps
+Lane share of insertion                205.1 ps                            205.3 ps
+Skew over lanes and top (SS, FF)       74.2 ps, 77.2 ps                    57.1 ps, 57.2 ps
+DAC output registers (SS, FF)          30.4 ps, 27.1 ps                    23.6 ps, 21.2 ps
+SLVT share                             4.46%                               5.09%
+IR drop, lane                          0.50%                               0.51%
+IR drop, top (VDD, VSS)                0.90%, 0.88%                        0.91%, 1.46%
+Clock select distortion (SS, FF)       0.96 ps, 0.46 ps                    0.56 ps, 0.32 ps
+Switch, netlists (SS, FF)              443.7 ps, 444.4 ps                  443.9 ps, 444.4 ps
+Lane ``clk`` pins, low phase (SS, FF)  425.7 ps, 431.3 ps                  429.5 ps, 433.4 ps
+Scan shift                             36 chains, 51,106 flops, 0 misses   36 chains, 51,108 flops, 0 misses
+Coverage, lines and branches           lane 100%, 100%, top 98.8%, 98.6%   lane 100%, 100%, top 98.8%, 98.7%
+Mutants caught, each level             30 of 30, 20 of 20 control          30 of 30, 20 of 20 control
+Block Liberty against routed block     nine views within 3 ps (views_1)    nine views within 3 ps
+=====================================  ==================================  ==================================

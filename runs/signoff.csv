@@ -16,16 +16,16 @@ dpd_lane,wire_length_um,142029
 fulmar_dpd,bench_latency_cycles,5
 fulmar_dpd,bench_samples_per_cycle,4
 fulmar_dpd,bench_updates_per_cycle,2
-fulmar_dpd,cell_area_um2,4446.83
+fulmar_dpd,cell_area_um2,4025.77
 fulmar_dpd,core_area_um2,81190
 fulmar_dpd,die_area_um2,81430.9
-fulmar_dpd,excepted_endpoints,164
-fulmar_dpd,exceptions,31
-fulmar_dpd,hold_slack_ns,0.000239
-fulmar_dpd,max_delays_ns,2.2222
+fulmar_dpd,excepted_endpoints,268
+fulmar_dpd,exceptions,37
+fulmar_dpd,hold_slack_ns,0.001982
+fulmar_dpd,max_delays_ns,12.2222
 fulmar_dpd,period_ns,0.8889
-fulmar_dpd,power_mw,171.703
-fulmar_dpd,setup_slack_ns,0.023803
-fulmar_dpd,synth_cells,22267
-fulmar_dpd,timed_endpoints,37100
-fulmar_dpd,wire_length_um,276721
+fulmar_dpd,power_mw,169.788
+fulmar_dpd,setup_slack_ns,0.009561
+fulmar_dpd,synth_cells,22316
+fulmar_dpd,timed_endpoints,37182
+fulmar_dpd,wire_length_um,233030
